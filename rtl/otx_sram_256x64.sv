@@ -1,0 +1,21 @@
+// Single-port 256x64 table memory on clk_fast.
+module otx_sram_256x64 (
+  input  logic         clock,
+  input  logic         reset,       // first synchronised reset stage, blocks every access
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clock),
+    .ce_in   (enable & ~reset),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
