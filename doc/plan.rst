@@ -1,0 +1,904 @@
+OTX plan
+========
+
+OTX takes finished orders on two 256-bit request ports, looks up each order in
+six tables, checks it, and sends it as an Ethernet/IPv4/TCP frame on the XLGMII
+port of the same number. A copied order is sent on both ports. The block is one
+flat level in ASAP7 of about 50,000 standard cells and nine SRAMs, and it is
+signed off in two modes (``func`` and ``shift``) at the SS and FF corners. What is
+seen at the ports and registers is specified in OTX interface. This note gives
+the structure behind it, and derives the sizes and margins that the flow and the
+sign-off limits depend on.
+
+The design has three parts that meet at fixed cycles:
+
+* A table pipeline on ``clk_fast`` reads the session, limits, position and
+  instrument rows of each order in a fixed read slot, runs the checks, and writes
+  the updated sequence and token rows back in a fixed write slot.
+* Two queues and two encoders on ``clk_line`` build each frame in place from a
+  template, one 64-bit word per line cycle.
+* Input registers on ``clk_host`` take requests and fills, and an APB bridge on
+  ``pclk`` loads the tables and the port configuration.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - clock
+     - contents
+   * - ``otx_clocks``
+     - fast
+     - phase counter, divider gates, reset synchronisers and reset sequence,
+       phase outputs
+   * - ``otx_request`` x2
+     - host
+     - request input register and ready, reserved jointly with the other port
+   * - ``otx_lookup``
+     - fast
+     - slot schedule, address select, the nine SRAM wrappers, read registers
+   * - ``otx_checks``
+     - fast
+     - instrument, quantity, notional (hand-pipelined 32x32 multiply), collar and
+       position checks
+   * - ``otx_session``
+     - fast
+     - sequence and token read-modify-write with forwarding, verdict, write-back,
+       token refill and sweep, copies
+   * - ``otx_fill``
+     - host, fast
+     - fill input register, position read-modify-write, APB position operations
+   * - ``otx_queue`` x2
+     - line
+     - ``QUEUE_DEPTH`` entries (2 to 6, planned 4), each clock-gated
+   * - ``otx_encoder`` x2
+     - line
+     - frame sequencer, in-flight descriptor, header template, FIX formatter,
+       checksum patch, FCS
+   * - ``otx_apb``
+     - pclk, fast
+     - APB slave, four-phase crossing, staging register, configuration registers
+       on the core side
+   * - wrappers
+     -
+     - ``otx_sram_256x128``, ``otx_sram_256x64``, ``otx_sram_256x32``,
+       ``otx_clock_gate``, ``otx_sync``
+
+We built the hardest parts first: ``otx_session`` with ``otx_checks``, because
+they hold the one-cycle forwarding at 1.25 GHz, and then the FIX path of
+``otx_encoder``.
+
+Clocks
+------
+
+``clk_fast`` comes from the chip PLL. We make ``clk_line`` and ``clk_host`` on the
+block by clock gating, not by toggle dividers, so that every divided edge is a
+``clk_fast`` edge and every path between the three domains is an ordinary
+synchronous path.
+
+Phase counter and gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A 2-bit counter on ``clk_fast`` numbers each fast cycle 0 to 3. Phase 0 is the
+fast cycle that starts at a ``clk_host`` edge, and ``clk_line`` edges start phases
+0 and 2. Two ``otx_clock_gate`` cells at the clock root pass every second and
+every fourth ``clk_fast`` pulse. Their latch takes the enable while the clock is
+low, so each enable is a register that is high in the fast cycle before the edge
+that it lets through:
+
+* the line gate is enabled in phases 1 and 3,
+* the host gate is enabled in phase 3.
+
+The divided clocks are therefore high for one ``clk_fast`` high phase (25% duty
+for ``clk_line``, 12.5% for ``clk_host``). Every user of the phase (slot selects,
+write slots, the phase outputs) takes it from this one counter through registers
+of fixed depth, so that no unit can drift off the common numbering.
+
+The gates' test enable is ``test_mode``. In scan shift both gates are open and
+all three domains run on ``clk_fast``.
+
+Generated clocks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - clock
+     - ``func``
+     - ``shift``
+   * - ``clk_fast``
+     - port, 0.8 ns
+     - port, 10 ns
+   * - ``clk_line``
+     - generated on the line gate output, ``-edges {1 2 5}`` of ``clk_fast``
+     - gate held open, divide by 1 or not defined
+   * - ``clk_host``
+     - generated on the host gate output, ``-edges {1 2 9}``
+     - gate held open, divide by 1 or not defined
+   * - ``pclk``
+     - port, 10 ns, asynchronous to the others
+     - port, 10 ns
+
+The ``func`` edges must not be reused in ``shift``. With ``clk_fast`` at 10 ns
+they would give ``clk_line`` 20 ns and ``clk_host`` 40 ns, over the shift period,
+and the timer passes no edge through a gate whose test enable is held at 1, so
+hold in those registers would go unrepaired.
+
+Clock tree
+~~~~~~~~~~
+
+All three domains hang from one trunk, so that a crossing pair shares everything
+but its last branches. The tree is built by our own script rather than the stock
+builder:
+
+* a buffer at the ``clk_fast`` pin on the east edge,
+* a repeated trunk west to channel CD,
+* the two divider gates and a root buffer for ``clk_fast`` in channel CD,
+* ``clock_tree_synthesis -clk_nets`` on the three root nets,
+* the SRAM clock pins hung on leaf nets afterwards and tuned to the registers
+  that launch into them.
+
+The stock builder merged the nine SRAM clock pins and both divider gates into one
+macro net, which doubled the insertion delay in a trial placement (see Design
+review, DR-21). Targets are given under `Margins`_.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - reset
+     - resets
+     - note
+   * - ``div_rst_n``
+     - the phase counter, and through it the whole core
+     - power-up and PLL lock only
+   * - ``rst_n``
+     - fast, line and host domains, configuration registers
+     - the counter keeps running, so synchronous resets act and ``phase_*`` stay
+       valid
+   * - ``presetn``
+     - APB slave and staging register
+     - tables, configuration and traffic are not touched
+
+All three are asynchronous at the pins and synchronised in the block. Every flop
+resets synchronously or not at all, because no ASAP7 scan flop has an
+asynchronous reset. ``otx_clocks`` drives the domain resets (``reset_fast``,
+``reset_line``, ``reset_host``) from ``clk_fast`` registers, together with a
+``quiet`` level that blocks every SRAM access and forces the readies low.
+
+Valid and state bits sit on ungated flops, or their clock gate enable includes
+the domain reset. A synchronous reset behind a closed gate would otherwise leave
+a power-up valid in place (Design review, DR-9).
+
+Sequence
+~~~~~~~~
+
+The sequence below counts ``clk_fast`` edges. The bounds that software and the
+neighbours see are given in OTX interface, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - event
+   * - A
+     - the synchroniser's first stage takes ``rst_n`` low
+   * - A + 1
+     - ``quiet`` is high. Every SRAM chip enable is off from here on, and no
+       write-back, fill or APB operation reaches a memory.
+   * - next host edge
+     - ``reqN_ready`` and ``fill_ready`` are low (host registers)
+   * - A + 2
+     - ``reset_fast``, ``reset_line`` and ``reset_host`` are high. The encoders
+       send one Error word at their next line edge and Idle after it.
+   * - B
+     - the synchroniser's first stage takes ``rst_n`` high
+   * - first phase-0 edge after B + 2
+     - the three domain resets and ``quiet`` fall at this one edge
+   * - one host cycle later
+     - ``fill_enable`` rises, so ``fill_ready`` can rise at the next host edge.
+       The request readies wait for ``PORT_CTRL.enable``.
+
+The release is aligned to phase 0 so that the first active edge of every domain
+has the same phase after every reset. The host domain is never released ahead of
+the fast domain. Otherwise a request could be registered whose lookup falls
+inside the fast reset, and its frame would leave with a stale entry's results
+(Design review, DR-8).
+
+Edges A + 1 and A + 2 are the plan's figures. The RTL's own edge numbers are
+entered here when ``otx_clocks`` has landed.
+
+Minimum widths
+~~~~~~~~~~~~~~
+
+The minimum ``rst_n`` width in OTX interface, Resets, covers three needs:
+
+* the two synchroniser stages,
+* ``reset_host`` held high across at least one ``clk_host`` edge, which can be
+  four fast cycles away,
+* the core-ready flag held low for longer than one ``pclk`` period, so that the
+  APB slave sees every core reset and ends an access that is waiting on the core
+  with ``apb_pslverr``.
+
+The third need sets the figure. The flag is low from A + 2 to the release, which
+is at least the ``rst_n`` width plus the synchroniser delay, and that must exceed
+10 ns.
+
+``div_rst_n`` must be low with ``clk_fast`` running for at least the ``rst_n``
+minimum, for the same reasons. ``presetn`` must be low for at least two ``pclk``
+edges, so that its synchroniser resets the slave. Neither figure is in OTX
+interface yet.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+* ``div_rst_n`` alone resets everything, and the counter restarts in phase 0 at
+  a fixed edge after release. Neighbours must then take the phase again from
+  ``phase_*``. The four-state simulation shows that the counter leaves reset in
+  one fixed phase from an unknown start.
+* ``rst_n`` alone resets the three core domains and the configuration registers
+  while the counter and ``phase_*`` run on. A frame being sent is cut and the
+  queues are emptied. Table rows are kept, but a row that an operation in flight
+  was to write may hold its old or new value. Sequence, token and position rows
+  are not rolled back, so software reloads them for active sessions. An APB
+  access to the core during the reset ends with ``apb_pslverr`` and never hangs.
+* ``presetn`` alone resets the APB slave and the staging register. A table
+  access that the core has already taken completes inside the core, and after
+  its reset the slave runs only a request that it has first seen low, so no
+  access is replayed or invented (Design review, DR-5).
+
+Slot schedule
+-------------
+
+Every SRAM is single-port on ``clk_fast``. An SRAM edge takes the name of the
+phase that it starts. Odd phases are read slots and even phases are write slots.
+Port 0 owns the read slot in phase 1 and port 1 the read slot in phase 3, so a
+request registered at host edge H is read at fast edge H + 1 or H + 3 without
+arbitration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 31 31
+
+   * - phase
+     - sequence and token tables
+     - header, limits, instrument tables
+     - position table
+   * - 0
+     - write-back of port 0's slot
+     - APB write or read
+     - fill write
+   * - 1
+     - read, port 0's slot
+     - read, port 0's slot
+     - read, port 0's slot
+   * - 2
+     - write-back of port 1's slot
+     - APB write or read
+     - fill read
+   * - 3
+     - read, port 1's slot
+     - read, port 1's slot
+     - read, port 1's slot
+
+A read slot carries one table operation. Its owner port's request has it first.
+When the owner leaves it empty, it is given in this order:
+
+#. the backup operation of a copy that the owner registered at the previous host
+   edge (the owner's ready is low for that host cycle, so the slot is always
+   free),
+#. an APB access to the sequence or token table,
+#. a sweep step of the token refill.
+
+When both ports keep both slots busy, the bridge or the sweep takes a slot by
+dropping that port's ready for one host cycle.
+
+APB accesses to the header, limits and instrument tables use the even phases,
+which no traffic uses on those tables. Fills use the position table's even
+phases, one fill per host cycle. An APB access to a position row takes the fill
+slots of one host cycle by dropping ``fill_ready``, so it is ordered with the
+fills.
+
+Lookup pipeline
+---------------
+
+Each operation is counted from its read edge R. The instrument row is read from
+the one bank that the instrument's bits 9:8 select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - registered at this edge
+   * - R
+     - SRAM address and enable taken. Port 0 reads at H + 1 and port 1 at H + 3.
+   * - R + 1
+     - read data of all six tables, at the macros' pins
+   * - R + 2
+     - check stage 1 (instrument, quantity limits, collar bounds, first partial
+       products of the notional)
+   * - R + 3
+     - forwarded sequence, token and position values, notional carry-save tree
+   * - R + 4
+     - ``pass`` of the checks (instrument, quantity, notional, collar, position)
+   * - R + 5
+     - verdict with the session enable and the tokens, updated sequence and
+       token rows, queue result part
+   * - R + 6
+     - write data held at the macros
+   * - R + 7
+     - write-back, the first write slot after R + 5 (phase 0 for port 0,
+       phase 2 for port 1)
+
+The verdict is registered at H + 6 for port 0 and H + 8 for port 1. Every
+operation writes back in its own slot's phase, so two write-backs never meet in
+one slot.
+
+This table is the plan's. The registers that the RTL actually has are entered
+here, with any difference stated, when ``otx_lookup``, ``otx_session`` and
+``otx_checks`` have landed.
+
+Forwarding
+~~~~~~~~~~
+
+Forwarding is defined by edges. An operation takes, from a write-back history,
+every older update to its row whose SRAM write edge comes after its own read
+edge, and the youngest of them wins. That is up to three older operations for the
+sequence and token rows, plus fills and APB position operations for positions.
+The match key is the session for the sequence and token tables and the position
+row for positions.
+
+Defining it by edges rather than by stages in flight closes the gap that DR-1 of
+Design review found. An order on port 1 read at H + 7 comes after an order of the
+same session on port 0 read at H + 1, but before that order's write at H + 8, and
+must take its update from the history.
+
+The next order of a session takes the previous one's update one fast cycle after
+it is registered. A failed order, and an APB read, write back their forwarded
+input and never raw SRAM data. A failed order advances neither the sequence nor
+the tokens.
+
+Copies
+~~~~~~
+
+A copy is checked once, against its own session (one account, one position, one
+token, one verdict). The backup frame belongs to another session, named by the
+primary's header row. Its operation reads and writes only the sequence and header
+rows of that session, in the copying port's slot of the next host cycle (H + 5 or
+H + 7), and it advances that row only when the primary passed. Keeping the backup
+connection in its own rows is what leaves room in each row for the message
+sequence and the acknowledgement number (Design review, DR-2).
+
+APB table operations
+~~~~~~~~~~~~~~~~~~~~
+
+``otx_apb`` copies the command, row and data when it takes a request, and holds
+them until the pipeline answers. APB accesses to the sequence and token tables
+run as operations in a read slot. Their 32-bit word mask is merged after
+forwarding, in the modify stage, so a write of one field never undoes an update
+of another that traffic has just made (Design review, DR-13). Header, limits and
+instrument rows are written whole in an even phase.
+
+Fills
+~~~~~
+
+A fill registered at host edge H reads its position row at H + 2, registers the
+read data at H + 3, adds the delta in the full fast cycle after that, and writes
+at H + 4. The add gets a whole cycle from a registered read, with a structured
+64-bit adder, because a read, add and write in one cycle left about 450 ps for a
+64-bit add that mapped to 0.84 ns at best (Design review, DR-22). Two fills of
+one row on consecutive host edges need no forwarding, because the second reads at
+H + 6, after the first one's write. Lookups forward from the fill history.
+
+Token refill
+~~~~~~~~~~~~
+
+The refill of OTX interface, Token refill, is computed when a row is taken from
+the memory, outside the one-cycle forwarding loop, and a row taken from the
+history is used as it stands. A refill inside the loop would add an adder chain
+to the one-cycle path. The sweep takes a free read slot as the slot schedule
+gives it.
+
+Queues and frames
+-----------------
+
+Where each frame field comes from is given in OTX interface, Frames. Three kinds
+of source meet in a frame:
+
+* the request word, written into the queue entry,
+* the lookup results (the frame's session, its header row, its sequence row as
+  the frame must carry it, and the verdict), written into the same entry later,
+* the port configuration, which the encoder samples once at the Start word.
+
+Queue entry
+~~~~~~~~~~~
+
+An entry is written in two parts. The request part is written at the first line
+edge after the registration edge. The result part is written when the lookup has
+registered it, one line cycle after R + 5. The two parts of one queue arrive in
+the order of the operations' read slots, at most one of each per line cycle, so a
+copy and an own order of one connection leave in sequence order (Design review,
+DR-11).
+
+The encoder copies the head entry into its in-flight descriptor at the Start
+word and frees the entry. A result part that arrives after that goes straight to
+the descriptor. A port's ready is reserved jointly with the other port's: each
+queue that a registered request could write must have room beyond what the other
+ready already reserves, counting descriptors in flight (Design review, DR-3).
+
+Start of frame
+~~~~~~~~~~~~~~
+
+Line edges are numbered from the registration edge H, which is line edge L0 and
+fast edge H.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - line edge
+     - event for a request on an idle port with an empty queue
+   * - L0
+     - request registered at host edge H
+   * - L1
+     - request part written into the queue entry
+   * - L2
+     - encoder takes the head into its descriptor
+   * - L3
+     - Start word at the XLGMII output register
+   * - L4, L5
+     - result part written (L4 for port 0, whose R + 5 is fast edge H + 6, and L5
+       for port 1, whose R + 5 is H + 8)
+   * - L7
+     - word 4 at the output register, the first word that needs a lookup result
+       (destination IPv4 and the IPv4 checksum)
+   * - L8, L10
+     - words 5 (sequence) and 7 (TCP checksum) at the output register
+   * - L19
+     - last data word with the FCS, the first word that needs the verdict
+
+Word 4 is formed in the line cycle before L7, so the result part must be in by
+L6. Port 1 has one line cycle to spare and port 0 two. The IPv4 checksum patch
+takes one line cycle from the result part, between L5 and L6 for port 1. This is
+why the Start word can leave at L3 before any lookup result exists.
+
+A backup frame's result part comes one host cycle later, at L6 for a copy on
+port 0 and L7 for a copy on port 1. With a Start word at L3 that leaves no time
+for the checksum patch before word 4. The encoder must therefore send the Start
+word of a backup frame no earlier than two line cycles before its result part
+arrives, which is L5 at the latest. The latency bound of OTX interface applies
+to the request's own port only, so this costs no stated figure. Whether the encoder does
+this is checked against ``otx_encoder`` when it lands.
+
+For a FIX frame the message sequence must be converted to ten ASCII digits
+before the TCP checksum word, because the checksum covers them. The result part
+at L5 leaves the line cycles L5 to L9 for the conversion and the digit sum.
+Price and quantity come with the request part at L1 and have eight line cycles.
+
+Rate
+~~~~
+
+A binary frame of 128 bytes is 16 data words. With the Start word in front and
+the Terminate and Idle words behind, a port sends one frame every
+
+    1 + 16 + 1 + 1 = 19 line cycles,
+
+which leaves an inter-frame gap of 16 bytes with the Terminate character, above
+the Ethernet minimum of 12. The encoder frees the entry at the Start word,
+so the next descriptor only has to be in the queue by the following Start word
+and a depth of 2 keeps this rate. Freeing the entry at the FCS instead gave 21 to
+23 line cycles per frame at depth 2 (Design review, DR-10).
+
+The table pipeline takes one operation per line cycle (two read slots per host
+cycle), so it keeps up with both ports at one request per host cycle each, the
+backup half of a copy included, because a copy blocks its port for one host
+cycle.
+
+FIX frame length
+~~~~~~~~~~~~~~~~
+
+The FIX message of OTX interface, FIX payload, has fixed-width fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fields
+     - bytes
+     - note
+   * - ``8=FIX.4.4`` and ``9=119``
+     - 16
+     - header, each with its SOH
+   * - ``35``, ``34``, ``49``, ``56``, ``11``, ``48``, ``22``, ``54``,
+       ``38``, ``40``, ``44``, ``59``
+     - 119
+     - body, which is the BodyLength value
+   * - ``10=CCC``
+     - 7
+     - trailer
+   * - payload
+     - 142
+     -
+
+With 54 bytes of Ethernet, IPv4 and TCP headers and the 4-byte FCS the frame is
+200 bytes, which is 25 data words and, by the same count as above, 28 line
+cycles per frame. Both agree with OTX interface, Frames.
+
+Floorplan
+---------
+
+Data flows west to east. Requests enter on the west edge, cross the SRAM columns
+on M6, meet the lookup results in channel CD, and leave as frames on the east
+edge. The fill port and APB enter on the south edge.
+
+Size
+~~~~
+
+The SRAM area from the kit's LEF sizes is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 6
+     - 16.72 x 84
+     - 8,426.9
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42
+     - 1,404.5
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+     - 351.1
+   * - total
+     - 9
+     -
+     - 10,182.5
+
+The cell area is estimated from the planned 50,000 cells: about 11,000 scan
+flops at 0.36 um2 (4,000 um2), about 34,000 logic cells at 0.09 um2 (3,100 um2),
+about 5,000 hold delay cells at 0.058 um2 (300 um2), and clock gates and clock
+buffers (300 um2), so about 7,700 um2. At 53% utilization
+
+    core area = (7,700 + 10,183) / 0.53 = 33,740 um2,
+
+and with the height 1.5 times the width the core is about 150 um wide and 225 um
+tall, long edges west and east. The outline is fixed at RTL freeze from the cell
+area of the first full synthesis, with hold cells counted.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM columns stand flush with the north edge and are 168 um tall (two
+256x128 macros). Every macro has its pins on one long edge, on M4, with the read
+data in the lower 37 um and address, enable and clock at the top. Each column
+turns its pin edge to a logic channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - column or band
+     - width (um)
+     - contents, north to south
+   * - west band
+     - about 10
+     - request input registers
+   * - column A
+     - 16.72
+     - instrument bank 0 (MY), bank 1 (R180), pins east
+   * - channel AB
+     - about 17
+     - instrument 4:1 select and collar check only
+   * - column B
+     - 16.72
+     - instrument bank 2 (R0), bank 3 (MX), pins west
+   * - column C
+     - 16.72
+     - limits, tokens, positions (MY), pins east, back to back with B
+   * - channel CD
+     - about 23
+     - notional multiplier, quantity, limit and position checks, verdict,
+       sequence update, descriptor assembly, clock root
+   * - column D
+     - 16.72
+     - headers, sequence (R0), pins west. Logic below them.
+   * - east band
+     - about 33
+     - queue and encoder of port 0 (north half) and port 1 (south half), the
+       XLGMII output registers at the edge
+   * - south strip
+     - about 57 tall
+     - under columns A to D: APB bridge, staging register, fill port
+
+The widths add up to 150 um. The flipped lower instrument banks put all four
+read-data groups next to each other at mid-column, so the 4:1 select needs no
+84 um vertical run. The price is that the lower banks' address and clock pins
+sit at the south end of the column, a handful of address and control nets, where
+the first plan ran 256 read-data nets 84 um up the channel (Design review,
+DR-26). The multiplier's operands are request fields
+and its bound is in column C, so it sits in channel CD, which keeps channel AB
+inside its routing and area limits under the M7 band.
+
+The position SRAM sits at the south end of column C, next to the fill port in the
+south strip.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - pins
+     - count and layer
+   * - west
+     - ``req0_*`` on the north half, ``req1_*`` on the south half,
+       ``phase_req``
+     - 517, M4
+   * - east
+     - ``xlgmii0_*`` north, ``xlgmii1_*`` south, ``clk_fast``, ``rst_n``,
+       ``div_rst_n`` and ``phase_tx`` at mid-height near the clock root
+     - 148, M4
+   * - south
+     - ``fill_*``, ``phase_fill``, ``apb_*``, ``pclk``, ``presetn``
+     - 214, M5
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 34, M5
+
+The west edge is the densest, at 517 pins on 225 um, one pin per 0.44 um against
+an M4 pitch of 0.048 um.
+
+M7 band and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top level runs its market-data bus over the block on one third of the M7
+tracks. We leave it a vertical band 50 um wide (one third of the 150 um width)
+over columns A and B and channel AB, with an M7 routing blockage and no M7 straps
+inside it.
+
+The grid has M1 and M2 rails, an M5 and M6 mesh, M5 straps over the SRAMs' M4
+supply pins, and M7 straps with pins outside the band. M7 straps stand on both
+sides of the band, one of them over the west band, so that the instrument SRAMs
+and channel AB are fed from both sides on M6. Fed from one side only they would
+drop about 22 mV (Design review, DR-24).
+
+Margins
+-------
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% derates on cells and nets,
+early and late, and a setup uncertainty of 3% of each period (24 ps on
+``clk_fast``, 48 ps on ``clk_line``, 96 ps on ``clk_host``). The SRAM Liberty
+views are typical only (0.7 V, 25 C), so every SRAM figure below is an estimate,
+and sign-off derates the macros by 10%.
+
+Cell figures are from the kit's SS Liberty for LVT cells at 20 ps input slew:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - arc
+     - ps
+     - note
+   * - ``SDFHx1`` clock to Q, 3 fF
+     - 73
+     - scan flop
+   * - ``SDFHx1`` setup, D
+     - 24
+     -
+   * - ``NAND2xp5``, 1.4 fF
+     - 20
+     -
+   * - ``XOR2xp5``, 1.4 fF
+     - 36
+     -
+   * - ``BUFx4f``, 6 fF
+     - 27
+     -
+   * - ``HB1xp67``, 1.4 fF
+     - 31
+     - hold delay cell
+   * - ``ICGx2`` clock to gated clock, 6 fF
+     - 30
+     -
+   * - SRAM clock to read data
+     - 218
+     - 240 with the 10% derate
+   * - SRAM setup and hold, every input
+     - 50
+     - 55 with the derate
+
+A fast cycle of 800 ps, less clock to Q, setup, uncertainty and skew, leaves
+about 600 ps, which is 15 to 18 loaded gate levels. We plan for 12 to 15.
+
+Address path
+~~~~~~~~~~~~
+
+The path from a host input register to the SRAM address pins is the tightest
+crossing. It is launched by ``clk_host`` at H and captured by ``clk_fast`` at
+H + 1, one fast cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock to Q of the input register
+     - 73
+   * - fan-out of the session bits to five macros and the forwarding compare,
+       two buffers
+     - 55
+   * - slot select (port 0, port 1, backup, APB, sweep, fill), three levels
+     - 70
+   * - route from the west band to column D, about 110 um on M6, one repeater
+     - 60
+   * - SRAM setup, derated
+     - 55
+   * - 5% derate on the data path
+     - 16
+   * - 5% derate on the clock branches below the common trunk
+     - 15
+   * - skew between the launching register and the SRAM clock pin
+     - 80
+   * - setup uncertainty
+     - 24
+   * - total
+     - 448
+
+This leaves about 350 ps. The placed figure will come from the first full flow
+run.
+
+Forwarding loop
+~~~~~~~~~~~~~~~
+
+The one-cycle loop is from the update register of one operation to the register
+that holds the next operation's forwarded input, and from there through the
+update to that operation's own update register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clock to Q of the update register
+     - 73
+   * - youngest of three matching updates (match keys compared a stage earlier),
+       two levels
+     - 50
+   * - word-mask merge for APB operations
+     - 25
+   * - 32-bit add of the payload length to the TCP sequence, and the message
+       sequence increment in parallel, prefix adder of about seven levels
+     - 220
+   * - select on the verdict (advance or keep)
+     - 30
+   * - fan-out to write-back and history
+     - 40
+   * - setup, derate and uncertainty
+     - 80
+   * - skew within ``clk_fast``
+     - 80
+   * - total
+     - 598
+
+About 200 ps is left. The add is the only wide arithmetic in the loop, and the
+token refill is kept out of it. The stage boundaries of the RTL, and the slack
+from the first synthesis, are entered here when the RTL has landed.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+From the SRAM clock at R to the read register at R + 1 the path is 240 ps of
+derated read delay, about 40 ps of route to the channel beside the macro, and
+24 ps of setup. For the instruments a 4:1 select of two levels comes before the
+register. The path uses about 400 ps of the 800 ps cycle with skew and
+uncertainty.
+
+Ports
+~~~~~
+
+The sign-off counts port budgets from the mean clock arrival at the registers,
+so the insertion delay does not come out of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 20 28
+
+   * - port
+     - clock
+     - outside (ns)
+     - left inside (ns)
+     - what uses it
+   * - ``reqN_data``, ``reqN_valid``
+     - host, 3.2
+     - 1.45
+     - 1.65
+     - pin to input register in the west band
+   * - ``reqN_ready``
+     - host
+     - 1.45
+     - 1.65
+     - register at the pin
+   * - ``fill_*``
+     - host
+     - 1.75
+     - 1.35
+     - pin to the fill register in the south strip
+   * - ``xlgmiiN_*``
+     - line, 1.6
+     - 0.72
+     - 0.83
+     - output register at the east edge
+   * - ``apb_*``
+     - ``pclk``, 10
+     - 4.5
+     - 5.2
+     - APB slave in the south strip
+   * - ``phase_*``
+     - fast, 0.8
+     - 0.4
+     - 0.38
+     - register at the pin
+
+Each figure left inside is the period less the outside delay and the setup
+uncertainty. The request port's 1.45 ns in and 1.45 ns out leave the neighbour
+0.3 ns, so its ready can never depend on the copy bit of the request that it is
+about to send. The sign-off also holds every register on a port path to a narrow
+window around the mean clock arrival, so port registers take no scheduled skew.
+The XLGMII and phase outputs have the tightest budgets, which is why their
+registers are placed at the pins.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay from the ``clk_fast`` pin is at most 350 ps to ``clk_fast``
+registers and 420 ps through the dividers. The extra 70 ps pays for the gate and
+the larger fan-out behind it. Skew is at most 80 ps within a domain and between
+the registers of every crossing pair. Every SRAM clock pin captures from
+``clk_host`` registers (and the position SRAM from the fill register), so SRAM
+clocks hang on the register tree within that skew and are never scheduled. Their
+50 ps hold is met with about 5,000 delay cells, which the area estimate counts
+(Design review, DR-14). Scheduled skew is allowed only among ``clk_fast``
+registers that share no crossing pair. The insertion and skew per domain come
+from the first full flow run, measured by our own script after the tree.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the 0.7 V supply, 21 mV per rail. The SRAMs draw 23 mW (six
+256x128 at 3 mW, two 256x64 at 2 mW, one 256x32 at 1 mW), 33 mA per rail. The
+four instrument SRAMs and channel AB take about 27 mA per rail, and fed from
+both sides of the band they drop about 5.5 mV. The logic power and the drop map
+of the whole block will come from the first full flow run (power and ir of the
+sign-off), with the activity of the sustained workload.
+
+Scan
+----
+
+Full scan with 16 chains, 15 on the core clocks and one on ``pclk``, stitched by
+location. Lockup latches sit where a chain changes clock tree. The stages of a
+synchroniser are kept consecutive on a chain, and no chain ends on a first stage.
+Clock gates on queue entries and pipeline stages take ``scan_en`` as test enable,
+and the divider gates take ``test_mode``. The flow repairs shift-mode hold with
+``scan_en`` and ``test_mode`` left free. SLVT cells are at most 28% of the cells,
+and LVT is used first.
