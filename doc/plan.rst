@@ -822,47 +822,40 @@ so the insertion delay does not come out of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 20 28
+   :widths: 26 18 22 34
 
    * - port
-     - clock
-     - outside (ns)
+     - clock (ns)
      - left inside (ns)
      - what uses it
    * - ``reqN_data``, ``reqN_valid``
      - host, 3.2
-     - 1.45
      - 1.65
      - pin to input register in the west band
    * - ``reqN_ready``
-     - host
-     - 1.45
+     - host, 3.2
      - 1.65
      - register at the pin
    * - ``fill_*``
-     - host
-     - 1.75
+     - host, 3.2
      - 1.35
      - pin to the fill register in the south strip
    * - ``xlgmiiN_*``
      - line, 1.6
-     - 0.72
      - 0.83
      - output register at the east edge
    * - ``apb_*``
      - ``pclk``, 10
-     - 4.5
      - 5.2
      - APB slave in the south strip
    * - ``phase_*``
      - fast, 0.8
-     - 0.4
      - 0.38
      - register at the pin
 
-Each figure left inside is the period less the outside delay and the setup
-uncertainty. The request port's 1.45 ns in and 1.45 ns out leave the neighbour
-0.3 ns, so its ready can never depend on the copy bit of the request that it is
+Each figure left inside is the period less the outside budget of OTX
+integration, Port budgets, and the setup uncertainty. The request port's two
+outside budgets leave the neighbour 0.3 ns, so its ready can never depend on the copy bit of the request that it is
 about to send. The sign-off also holds every register on a port path to a narrow
 window around the mean clock arrival, so port registers take no scheduled skew.
 The XLGMII and phase outputs have the tightest budgets, which is why their
@@ -895,8 +888,8 @@ sign-off), with the activity of the sustained workload.
 Scan
 ----
 
-Full scan with 16 chains, 15 on the core clocks and one on ``pclk``, stitched by
-location. Lockup latches sit where a chain changes clock tree. The stages of a
+The block has full scan with 16 chains, 15 on the core clocks and one on
+``pclk``, stitched by location. Lockup latches sit where a chain changes clock tree. The stages of a
 synchroniser are kept consecutive on a chain, and no chain ends on a first stage.
 Clock gates on queue entries and pipeline stages take ``scan_en`` as test enable,
 and the divider gates take ``test_mode``. The flow repairs shift-mode hold with

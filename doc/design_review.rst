@@ -1,0 +1,282 @@
+OTX design review
+=================
+
+Before design work the plan was worked through with concrete cases (area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards), and each fault found is kept
+below with the case that fails under the first plan. The plan in OTX plan has
+every fix in it. A row stays open until the test or run named in it has passed.
+Fast cycles are counted from the registration edge H, and bench runs are named
+by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 31 28 20 8
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+     - state
+   * - DR-1
+     - high
+     - Session s: port 0 reads at H + 1 and writes at H + 8. Port 1 reads s at
+       H + 7, before that write, when the first order is no longer in flight.
+       It repeats the sequence number, spends the same token, and its write-back
+       erases the first advance. An APB sequence write against a later order
+       fails the same way.
+     - Forwarding defined by edges from a write-back history. Failed orders and
+       APB reads write back their forwarded input.
+     - pipeline model (``make model``), bench run ``test=ordering``
+     - open
+   * - DR-2
+     - high
+     - A copy with one lookup must hold two connections' sequences in one 64-bit
+       row and two acknowledgement numbers in one header row, which do not fit.
+     - The backup connection is another session named by the primary's header.
+       Its sequence and header operation uses the copying port's slot of the next
+       host cycle. Checks run once, and the backup advances only on a pass.
+     - bench run ``test=copies``, pipeline model
+     - open
+   * - DR-3
+     - high
+     - At depth 2 with a frame in each queue, port 0 registers a copy and port 1
+       an order at one edge, and queue 1 must take two entries into one free
+       place. Ready cannot see the copy bit in time.
+     - Readies reserved jointly, counting entries in flight.
+     - extra bench at ``QUEUE_DEPTH`` 2 and 6 with both ports saturated with
+       copies, and an assertion that no write finds its queue full
+     - open
+   * - DR-4
+     - high
+     - Fills at one per host cycle use both write slots of the position SRAM. An
+       APB position write in a lookup slot lands on a fill's edges, and a fill
+       that read before it overwrites it.
+     - APB position operations take a fill slot pair by dropping ``fill_ready``.
+       Lookups forward from fills and these writes by position row.
+     - bench run ``test=fills``, pipeline model
+     - open
+   * - DR-5
+     - high
+     - Across independent resets a toggle handshake replays the last APB access
+       after ``rst_n`` and invents a write of zeros after ``presetn``. A plain
+       four-phase handshake hangs on a core reset, and a second access can
+       complete with the first one's data.
+     - Four-phase handshake gated by a synchronised core-ready flag. The core
+       copies the command when it takes it and, after its reset, runs only a
+       request it has first seen low. ``apb_pslverr`` if core-ready falls while
+       waiting. Read data enters ``pclk`` under the synchronised acknowledge.
+     - bench run ``test=resets`` (``presetn`` mid-access, ``rst_n`` during an
+       access, back-to-back accesses, an access right after each reset)
+     - open
+   * - DR-6
+     - high
+     - Port configuration in the ``pclk`` domain: ``presetn`` or a configuration
+       write mid-frame changes the source IPv4 after the checksum was patched,
+       and the frame is dropped with its sequence number spent.
+     - Configuration registers in ``clk_fast``, reset only by ``rst_n``, sampled
+       by the encoder at the Start word.
+     - bench run ``test=apb`` (``presetn`` and configuration writes mid-frame,
+       every frame against the model)
+     - open
+   * - DR-7
+     - high
+     - A divider reset by ``rst_n`` stops the divided clocks or runs them at the
+       fast rate during core reset, so the phase outputs are lost and the
+       counter restarts off the neighbours' phase.
+     - Separate ``div_rst_n`` for the counter. ``rst_n`` leaves it running, and
+       the core leaves reset at a phase-0 edge.
+     - four-state run from unknown (counter leaves ``div_rst_n`` in phase 0 at a
+       fixed edge), bench run ``test=resets`` with ``phase_*`` checked every
+       cycle
+     - open
+   * - DR-8
+     - high
+     - The host domain is released a host cycle before the fast domain. A
+       request is registered whose lookup falls inside the fast reset, and its
+       frame leaves with a stale entry's results.
+     - One reset sequence in ``otx_clocks``. Readies and SRAM enables off from
+       the first synchronised stage, all domains released at one phase-0 edge,
+       readies a host cycle later. Rows are not rolled back, a cut frame ends
+       with Error, and the verdict assertion is off in reset.
+     - bench run ``test=resets`` (``rst_n`` mid-frame and mid-lookup, a request in
+       the first cycle after release)
+     - open
+   * - DR-9
+     - high
+     - A write-back valid behind a clock gate that reset holds closed keeps its
+       power-up 1, and writes all ones to row 255 in every write slot.
+     - Valid and state bits on ungated flops, or the domain reset in the gate
+       enable.
+     - gate simulation from all ones, bench run ``test=resets`` (idle after
+       reset, tables read back, no frame sent)
+     - open
+   * - DR-10
+     - medium
+     - At depth 2 with entries freed after the FCS, a port sends one frame every
+       21 to 23 line cycles.
+     - The encoder copies the head at the Start word and frees the entry.
+     - extra bench at ``QUEUE_DEPTH`` 2, ``FIGURE line_cycles_per_frame``
+     - open
+   * - DR-11
+     - medium
+     - A copy of s on port 0 and an order of s's backup session on port 1 in one
+       host cycle leave out of sequence order when each queue takes its own
+       orders first.
+     - Each queue is written in the order of the operations' read slots.
+     - bench run ``test=copies`` (sequence order on the wire)
+     - open
+   * - DR-12
+     - medium
+     - A 16-bit stamp wraps, so a session idle for a whole number of wrap
+       periods gets no refill. A refill inside the forwarding loop lengthens the
+       one-cycle path.
+     - Refill outside the loop, a sweep in free read slots, saturation at burst.
+     - bench run ``test=tokens`` (empty and full buckets, idle past a wrap with a
+       short tick)
+     - open
+   * - DR-13
+     - medium
+     - Software rewrites one half of a sequence row by read and write while
+       traffic advances the other half, and every order in between is undone.
+     - APB operations carry a word mask, merged after forwarding.
+     - bench run ``test=apb`` (one field written under sustained traffic on the
+       other)
+     - open
+   * - DR-14
+     - medium
+     - Every SRAM address comes from ``clk_host`` registers, so every SRAM clock
+       pin is on a crossing pair and cannot take scheduled skew. About 5,100 hold
+       cells remain.
+     - SRAM clocks on the register tree within the skew target. Hold met with
+       delay cells, counted in the area and channel widths.
+     - own skew script at the SRAM clock pins, hold cell count in the run
+       record of the first full flow run
+     - open
+   * - DR-15
+     - medium
+     - In shift, the functional ``-edges`` clocks give 20 ns and 40 ns against
+       the 10 ns shift limit, and the timer passes no edge through a gate held
+       open, so shift hold goes unrepaired.
+     - Divided clocks divide by 1 or are left undefined in ``shift``. The flow
+       repairs with ``scan_en`` and ``test_mode`` free.
+     - ``signoff run --early`` in both modes in CI, sign-off ``timing`` in
+       ``shift``
+     - open
+   * - DR-16
+     - medium
+     - In four-state simulation the kit's SRAM models OR a write into the old
+       word and fill the array with unknowns on an unknown address, unreset
+       XLGMII data is an unknown output, and an unknown ``test_mode`` clocks the
+       divided domains every fast cycle.
+     - SRAM wrappers with their own model, enable qualified by reset, XLGMII
+       reset to Idle, ``test_mode`` and ``scan_en`` driven low by the bench.
+     - four-state run (no control output unknown after reset, tables intact
+       after idle read slots)
+     - open
+   * - DR-17
+     - low
+     - Stitching by location can end a chain on, or pass through, the first stage
+       of a synchroniser, and the crossing check then fails after layout.
+     - Synchroniser stages stitched consecutively, no chain ending on a first
+       stage, lockup latches listed as allowed.
+     - sign-off ``crossings`` on the final netlist, own scan-shift simulation of
+       every chain
+     - open
+   * - DR-18
+     - medium
+     - FIX needs a message sequence that advances only on a pass, an
+       acknowledgement number and CompIDs, and the first plan stored none.
+     - Message sequence in the sequence row, acknowledgement number in the
+       header row, CompIDs in the port configuration.
+     - bench run ``test=fix`` (two orders of a session with a failed one between)
+     - open
+   * - DR-19
+     - low
+     - Bounds were not stated: inclusive limits, signed price, reference plus or
+       minus band overflow, FIX fields too narrow for the largest value, and the
+       checksum patch at 0x0000, 0xFFFF and at sequence wrap.
+     - OTX interface fixes each, and the checksums are patched by RFC 1624.
+     - bench run ``test=bounds`` at each bound and extreme
+     - open
+   * - DR-20
+     - medium
+     - The locked cell limit lets a netlist of 2.4 times the planned size pass.
+     - None. The limit is a ceiling on the synthesised count, twice the estimate,
+       because synthesis settings alone move the count by half. The planned size
+       is met with ``QUEUE_DEPTH`` and reported against the measured count.
+     - cell count of the first synthesis in the run table
+     - open
+   * - DR-21
+     - medium
+     - In a trial placement of this outline the stock tree builder made the nine
+       SRAMs and both divider gates one macro net, giving 568 ps at the SRAMs and
+       727 to 734 ps at divided registers. Scripted, host-register-to-SRAM skew
+       stayed 112 ps until the SRAM branch was tuned, and the 67 um trunk had
+       130 ps slew.
+     - The tree is built by script: pin buffer, repeated trunk, divider gates
+       and root buffer in channel CD, root nets built separately, SRAM clock pins
+       on leaf nets tuned to their launchers.
+     - own insertion and skew script after the tree, first full flow run
+     - open
+   * - DR-22
+     - medium
+     - A fill that reads in phase 2 and writes in the next phase 0 has about
+       450 ps for its 64-bit add, while mapped 64-bit adders took 0.84 to
+       2.06 ns.
+     - A full fast cycle for the add from a registered read, with a structured
+       adder.
+     - placed timing at SS in the first full flow run, bench run ``test=fills``
+       (a fill to one row every host cycle)
+     - open
+   * - DR-23
+     - medium
+     - A plain 32x32 notional multiply maps to 2.43 ns of logic, over the 1.95 to
+       2.05 ns that three fast stages leave, and its synthesis did not finish
+       the first ABC pass in 20 minutes.
+     - Hand-pipelined multiplier with a carry-save tree and registers inside it,
+       in channel CD.
+     - synthesis time and placed timing at SS in the first full flow run
+     - open
+   * - DR-24
+     - low
+     - Without M7 over the band, the instrument SRAMs and channel AB fed from one
+       side drop about 22 mV, over the 21 mV limit before via drop.
+     - M7 straps with pins on both sides of the band, one over the west band.
+     - sign-off ``ir`` in the first full flow run
+     - open
+   * - DR-25
+     - low
+     - The locked limits set no bound on insertion delay or skew.
+     - None in the limits. The sign-off's clock figures are a mean arrival and
+       one level's skew, so our own script measures the largest insertion per
+       domain and the skew at crossing pairs, and its misses are listed as
+       pending under our own keys.
+     - own insertion and skew script (as DR-21)
+     - open
+   * - DR-26
+     - medium
+     - Channel AB in the first plan carried about 480 vertical nets at
+       mid-column against about 786 tracks, 256 of them from the instrument
+       select because the lower banks' read pins sat 84 um below the upper
+       ones, and it reached about 77% local density with the multiplier there.
+     - Lower instrument banks flipped so that the four read groups meet at
+       mid-column. Multiplier moved to channel CD.
+     - congestion map and density at global placement of the first full flow
+       run
+     - open
+   * - DR-27
+     - low
+     - Writing the queue's result part at the verdict carries the 128-bit header
+       and 64-bit sequence read data to R + 5, 256 to 770 flops that the size
+       estimate left out.
+     - Counted in the size estimate, or the header part written from the R + 1
+       register by RTL that holds it, with an assertion for any multicycle path.
+     - cell count per unit of the first synthesis
+     - open
+
+The first plan was also found sound on these points, which need no row: the slot
+schedule, the idle-port frame timing, every crossing between the divided clocks
+as a whole-cycle synchronous path, the host-register-to-SRAM address path, the
+outline with its south strip, and the IR drop under the M7 band.
