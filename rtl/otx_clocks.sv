@@ -75,8 +75,9 @@ module otx_clocks (
   );
 
   // CORE RESET SEQUENCE
-  // Assertion acts at the first edge after the synchronisers, release only at an
-  // edge that starts phase 0, so the three domains leave reset together.
+  // quiet follows the synchroniser outputs directly, a cycle ahead of the domain
+  // resets. Both fall only at an edge that starts phase 0, so the three domains
+  // leave reset together.
   logic reset_request;
   logic core_reset;
 
@@ -94,7 +95,7 @@ module otx_clocks (
   assign reset_fast = test_mode ? pin_reset : core_reset;
   assign reset_line = test_mode ? pin_reset : core_reset;
   assign reset_host = test_mode ? pin_reset : core_reset;
-  assign quiet      = test_mode ? pin_reset : core_reset;
+  assign quiet      = test_mode ? pin_reset : reset_request | core_reset;
 
   // FILL ENABLE
   always_ff @(posedge clk_host) begin
