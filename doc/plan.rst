@@ -180,41 +180,60 @@ a power-up valid in place (Design review, DR-9).
 Sequence
 ~~~~~~~~
 
-The sequence below counts ``clk_fast`` edges. The bounds that software and the
-neighbours see are given in OTX interface, Resets.
+``otx_clocks`` passes ``rst_n`` and ``div_rst_n`` through two-stage
+synchronisers on ``clk_fast``. ``quiet`` is taken straight from the synchroniser
+outputs, and one register (the core reset) drives ``reset_fast``,
+``reset_line`` and ``reset_host`` alike. The sequence below counts ``clk_fast``
+edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - edge
      - event
    * - A
-     - the synchroniser's first stage takes ``rst_n`` low
+     - the first synchroniser stage takes ``rst_n`` low
    * - A + 1
-     - ``quiet`` is high. Every SRAM chip enable is off from here on, and no
-       write-back, fill or APB operation reaches a memory.
-   * - next host edge
-     - ``reqN_ready`` and ``fill_ready`` are low (host registers)
+     - the synchroniser output is low, so ``quiet`` is high. No SRAM is enabled
+       at any later edge, and the readies are cleared at the next host edge.
    * - A + 2
-     - ``reset_fast``, ``reset_line`` and ``reset_host`` are high. The encoders
-       send one Error word at their next line edge and Idle after it.
+     - the core reset register is high, and with it the three domain resets
+   * - next line edge
+     - an encoder that was sending puts out one Error word, then Idle
    * - B
-     - the synchroniser's first stage takes ``rst_n`` high
-   * - first phase-0 edge after B + 2
-     - the three domain resets and ``quiet`` fall at this one edge
-   * - one host cycle later
-     - ``fill_enable`` rises, so ``fill_ready`` can rise at the next host edge.
-       The request readies wait for ``PORT_CTRL.enable``.
+     - the first synchroniser stage takes ``rst_n`` high
+   * - P, the first phase-0 edge at or after B + 2
+     - the core reset and ``quiet`` fall together
+   * - P + 4
+     - first host edge out of reset, ``fill_enable`` is set
+   * - P + 8
+     - ``fill_ready`` is high, unless APB has claimed the fill slot. The request
+       readies rise at the host edge after ``PORT_CTRL.enable`` is written.
 
-The release is aligned to phase 0 so that the first active edge of every domain
-has the same phase after every reset. The host domain is never released ahead of
-the fast domain. Otherwise a request could be registered whose lookup falls
-inside the fast reset, and its frame would leave with a stale entry's results
-(Design review, DR-8).
+Because the core reset is a ``clk_fast`` register that falls only at a phase-0
+edge, the fast, line and host domains see their first active edge in the same
+phase after every reset. The host domain is never released ahead of the fast
+domain. Otherwise a request could be registered whose lookup falls inside the
+fast reset, and its frame would leave with a stale entry's results (Design
+review, DR-8).
 
-Edges A + 1 and A + 2 are the plan's figures. The RTL's own edge numbers are
-entered here when ``otx_clocks`` has landed.
+The readies are ``clk_host`` registers, so they fall at the first host edge after
+A + 1. Counted from the ``rst_n`` edge this takes up to six ``clk_fast`` cycles,
+more than the bound given in OTX interface, Resets. Only the memories meet that
+bound, since ``quiet`` blocks them from A + 2 on. The difference is open, and the
+bound or the design must change.
+
+``div_rst_n`` takes the same path, and also holds the phase counter at 3 while
+its synchroniser output is low. Both divider gates are then open, so the line and
+host domains are clocked at the ``clk_fast`` rate during the reset, and every
+synchronous reset acts within a few fast cycles. All three phase outputs are low
+meanwhile. If D is the edge at which the first stage takes ``div_rst_n`` high,
+phase 0 starts at D + 2, and the core reset falls at that same edge when
+``rst_n`` is already high.
+
+In scan mode (``test_mode`` high) the domain resets and ``quiet`` follow the pins
+directly and the synchronisers are bypassed.
 
 Minimum widths
 ~~~~~~~~~~~~~~
@@ -228,9 +247,11 @@ The minimum ``rst_n`` width in OTX interface, Resets, covers three needs:
   APB slave sees every core reset and ends an access that is waiting on the core
   with ``apb_pslverr``.
 
-The third need sets the figure. The flag is low from A + 2 to the release, which
-is at least the ``rst_n`` width plus the synchroniser delay, and that must exceed
-10 ns.
+The third need sets the figure. ``otx_apb`` clears its core-ready flag at A + 3
+and sets it again at P + 1 at the earliest, so the flag is low for about the
+``rst_n`` width. A ``pclk`` synchroniser catches a level that lasts longer than
+one ``pclk`` period, 10 ns, and the minimum width in ``clk_fast`` cycles exceeds
+that.
 
 ``div_rst_n`` must be low with ``clk_fast`` running for at least the ``rst_n``
 minimum, for the same reasons. ``presetn`` must be low for at least two ``pclk``
@@ -241,9 +262,9 @@ One reset alone
 ~~~~~~~~~~~~~~~
 
 * ``div_rst_n`` alone resets everything, and the counter restarts in phase 0 at
-  a fixed edge after release. Neighbours must then take the phase again from
-  ``phase_*``. The four-state simulation shows that the counter leaves reset in
-  one fixed phase from an unknown start.
+  D + 2. Neighbours must then take the phase again from ``phase_*``. The
+  four-state simulation shows that the counter leaves reset in phase 0 at that
+  edge from an unknown start.
 * ``rst_n`` alone resets the three core domains and the configuration registers
   while the counter and ``phase_*`` run on. A frame being sent is cut and the
   queues are emptied. Table rows are kept, but a row that an operation in flight
