@@ -128,59 +128,8 @@ module otx #(
     .table_rdata   (table_rdata)
   );
 
-  // REQUEST PORTS
-  logic         request_valid [2];
-  logic [255:0] request_word [2];
-  logic         request_hold [2];
-
-  otx_request u_request_0 (
-    .clock         (clk_host),
-    .reset         (reset_host),
-    .quiet         (quiet),
-    .enable        (port_enable[0]),
-    .hold          (request_hold[0]),
-    .valid         (req0_valid),
-    .ready         (req0_ready),
-    .data          (req0_data),
-    .request_valid (request_valid[0]),
-    .request_word  (request_word[0])
-  );
-
-  otx_request u_request_1 (
-    .clock         (clk_host),
-    .reset         (reset_host),
-    .quiet         (quiet),
-    .enable        (port_enable[1]),
-    .hold          (request_hold[1]),
-    .valid         (req1_valid),
-    .ready         (req1_ready),
-    .data          (req1_data),
-    .request_valid (request_valid[1]),
-    .request_word  (request_word[1])
-  );
-
   // TABLE PIPELINE
-  logic         operation_valid;
-  logic [3:0]   operation_kind;
-  logic [255:0] operation_word;
-  logic [127:0] header_row;
-  logic [63:0]  sequence_row;
-  logic [31:0]  token_row;
-  logic [63:0]  position_row;
-  logic [127:0] limits_row;
-  logic [127:0] instrument_row;
-  logic         writeback_sequence;
-  logic         writeback_token;
-  logic [7:0]   writeback_row;
-  logic [63:0]  writeback_sequence_data;
-  logic [31:0]  writeback_token_data;
-  logic         fill_read;
-  logic         fill_write;
-  logic [7:0]   fill_row;
-  logic [63:0]  fill_position;
-  logic [63:0]  fill_read_data;
-  logic [63:0]  check_position;
-  logic         check_pass;
+  // otx_lookup carries the request ports, fills, session and checks.
   logic         request_write [2];
   logic [255:0] request_data [2];
   logic         result_write [2];
@@ -190,111 +139,52 @@ module otx #(
   logic         result_pass [2];
   logic         taken [2];
 
-  otx_lookup u_lookup (
-    .clock                   (clk_fast),
-    .reset                   (reset_fast),
-    .quiet                   (quiet),
-    .phase                   (phase),
-    .request_valid_0         (request_valid[0]),
-    .request_word_0          (request_word[0]),
-    .request_valid_1         (request_valid[1]),
-    .request_word_1          (request_word[1]),
-    .request_hold_0          (request_hold[0]),
-    .request_hold_1          (request_hold[1]),
-    .table_request           (table_request),
-    .table_id                (table_id),
-    .table_row               (table_row),
-    .table_write             (table_write),
-    .table_mask              (table_mask),
-    .table_wdata             (table_wdata),
-    .table_done              (table_done),
-    .table_rdata             (table_rdata),
-    .operation_valid         (operation_valid),
-    .operation_kind          (operation_kind),
-    .operation_word          (operation_word),
-    .header_row              (header_row),
-    .sequence_row            (sequence_row),
-    .token_row               (token_row),
-    .position_row            (position_row),
-    .limits_row              (limits_row),
-    .instrument_row          (instrument_row),
-    .writeback_sequence      (writeback_sequence),
-    .writeback_token         (writeback_token),
-    .writeback_row           (writeback_row),
-    .writeback_sequence_data (writeback_sequence_data),
-    .writeback_token_data    (writeback_token_data),
-    .fill_read               (fill_read),
-    .fill_write              (fill_write),
-    .fill_row                (fill_row),
-    .fill_position           (fill_position),
-    .fill_read_data          (fill_read_data)
-  );
-
-  otx_fill u_fill (
-    .clk_host       (clk_host),
-    .clk_fast       (clk_fast),
-    .reset_host     (reset_host),
-    .reset_fast     (reset_fast),
-    .quiet          (quiet),
-    .fill_enable    (fill_enable),
-    .phase          (phase),
-    .valid          (fill_valid),
-    .ready          (fill_ready),
-    .data           (fill_data),
-    .fill_read      (fill_read),
-    .fill_write     (fill_write),
-    .fill_row       (fill_row),
-    .fill_position  (fill_position),
-    .fill_read_data (fill_read_data)
-  );
-
-  otx_checks u_checks (
-    .clock           (clk_fast),
-    .price           (operation_word[63:32]),
-    .quantity        (operation_word[95:64]),
-    .side            (operation_word[9]),
-    .instrument_high (operation_word[31:26]),
-    .limits_row      (limits_row),
-    .instrument_row  (instrument_row),
-    .position        (check_position),
-    .pass            (check_pass)
-  );
-
-  otx_session u_session (
-    .clock                   (clk_fast),
-    .reset                   (reset_fast),
-    .phase                   (phase),
-    .token_tick              (token_tick),
-    .operation_valid         (operation_valid),
-    .operation_kind          (operation_kind),
-    .operation_word          (operation_word),
-    .header_row              (header_row),
-    .sequence_row            (sequence_row),
-    .token_row               (token_row),
-    .position_row            (position_row),
-    .check_position          (check_position),
-    .check_pass              (check_pass),
-    .writeback_sequence      (writeback_sequence),
-    .writeback_token         (writeback_token),
-    .writeback_row           (writeback_row),
-    .writeback_sequence_data (writeback_sequence_data),
-    .writeback_token_data    (writeback_token_data),
-    .request_write_0         (request_write[0]),
-    .request_data_0          (request_data[0]),
-    .result_write_0          (result_write[0]),
-    .result_session_0        (result_session[0]),
-    .result_header_0         (result_header[0]),
-    .result_sequence_0       (result_sequence[0]),
-    .result_pass_0           (result_pass[0]),
-    .taken_0                 (taken[0]),
-    .request_write_1         (request_write[1]),
-    .request_data_1          (request_data[1]),
-    .result_write_1          (result_write[1]),
-    .result_session_1        (result_session[1]),
-    .result_header_1         (result_header[1]),
-    .result_sequence_1       (result_sequence[1]),
-    .result_pass_1           (result_pass[1]),
-    .taken_1                 (taken[1])
+  otx_lookup #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_lookup (
+    .clk_fast          (clk_fast),
+    .clk_host          (clk_host),
+    .reset_fast        (reset_fast),
+    .reset_host        (reset_host),
+    .quiet             (quiet),
+    .fill_enable       (fill_enable),
+    .phase             (phase),
+    .scan_en           (scan_en),
+    .req0_valid        (req0_valid),
+    .req0_ready        (req0_ready),
+    .req0_data         (req0_data),
+    .req1_valid        (req1_valid),
+    .req1_ready        (req1_ready),
+    .req1_data         (req1_data),
+    .fill_valid        (fill_valid),
+    .fill_ready        (fill_ready),
+    .fill_data         (fill_data),
+    .port_enable       (port_enable),
+    .token_tick        (token_tick),
+    .table_request     (table_request),
+    .table_id          (table_id),
+    .table_row         (table_row),
+    .table_write       (table_write),
+    .table_mask        (table_mask),
+    .table_wdata       (table_wdata),
+    .table_done        (table_done),
+    .table_rdata       (table_rdata),
+    .request_write_0   (request_write[0]),
+    .request_data_0    (request_data[0]),
+    .result_write_0    (result_write[0]),
+    .result_session_0  (result_session[0]),
+    .result_header_0   (result_header[0]),
+    .result_sequence_0 (result_sequence[0]),
+    .result_pass_0     (result_pass[0]),
+    .taken_0           (taken[0]),
+    .request_write_1   (request_write[1]),
+    .request_data_1    (request_data[1]),
+    .result_write_1    (result_write[1]),
+    .result_session_1  (result_session[1]),
+    .result_header_1   (result_header[1]),
+    .result_sequence_1 (result_sequence[1]),
+    .result_pass_1     (result_pass[1]),
+    .taken_1           (taken[1])
   );
 
   // TRANSMIT PORTS
@@ -303,14 +193,22 @@ module otx #(
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic         head_valid;
-    logic [511:0] head_entry;
+    logic [255:0] head_request;
+    logic         take;
+    logic         result_wait;
+    logic         result_load;
+    logic [7:0]   load_session;
+    logic [111:0] load_header;
+    logic         load_format;
+    logic [63:0]  load_sequence;
+    logic         load_pass;
 
     otx_queue #(
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clock           (clk_line),
       .reset           (reset_line),
-      .scan_en         (scan_en),
+      .scan_enable     (scan_en),
       .request_write   (request_write[p]),
       .request_data    (request_data[p]),
       .result_write    (result_write[p]),
@@ -318,24 +216,40 @@ module otx #(
       .result_header   (result_header[p]),
       .result_sequence (result_sequence[p]),
       .result_pass     (result_pass[p]),
+      .taken           (taken[p]),
       .head_valid      (head_valid),
-      .head_entry      (head_entry),
-      .take            (taken[p])
+      .head_request    (head_request),
+      .take            (take),
+      .result_wait     (result_wait),
+      .result_load     (result_load),
+      .load_session    (load_session),
+      .load_header     (load_header),
+      .load_format     (load_format),
+      .load_sequence   (load_sequence),
+      .load_pass       (load_pass)
     );
 
     otx_encoder u_encoder (
-      .clock      (clk_line),
-      .reset      (reset_line),
-      .head_valid (head_valid),
-      .head_entry (head_entry),
-      .taken      (taken[p]),
-      .dst_mac    (dst_mac[p]),
-      .src_mac    (src_mac[p]),
-      .src_ip     (src_ip[p]),
-      .sender_id  (sender_id[p]),
-      .target_id  (target_id[p]),
-      .txd        (txd[p]),
-      .txc        (txc[p])
+      .clock         (clk_line),
+      .reset         (reset_line),
+      .scan_enable   (scan_en),
+      .dst_mac       (dst_mac[p]),
+      .src_mac       (src_mac[p]),
+      .src_ip        (src_ip[p]),
+      .sender_id     (sender_id[p]),
+      .target_id     (target_id[p]),
+      .head_valid    (head_valid),
+      .head_request  (head_request),
+      .take          (take),
+      .result_wait   (result_wait),
+      .result_load   (result_load),
+      .load_session  (load_session),
+      .load_header   (load_header),
+      .load_format   (load_format),
+      .load_sequence (load_sequence),
+      .load_pass     (load_pass),
+      .txd           (txd[p]),
+      .txc           (txc[p])
     );
   end
 
