@@ -331,62 +331,104 @@ fills.
 Lookup pipeline
 ---------------
 
-Each operation is counted from its read edge R. The instrument row is read from
-the one bank that the instrument's bits 9:8 select.
+Each operation is counted from its read edge R, which is an odd-phase edge, so
+R + 1, R + 3 and R + 5 are even edges. Operations come at most one per line
+cycle, and every stage register holds its operation for two fast cycles. The
+instrument row is read from the one bank that the instrument's bits 9:8 select,
+and the 4:1 select sits before the read register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 10 58 32
 
    * - edge
      - registered at this edge
+     - registers
    * - R
-     - SRAM address and enable taken. Port 0 reads at H + 1 and port 1 at H + 3.
+     - operation kind, row and bank, and the SRAM read. Port 0 reads at H + 1
+       and port 1 at H + 3.
+     - ``issued_*`` in ``otx_lookup``
    * - R + 1
-     - read data of all six tables, at the macros' pins
+     - read data of every table that was read, price, quantity, side and
+       instrument bits of the request
+     - ``stage1_*``
    * - R + 2
-     - check stage 1 (instrument, quantity limits, collar bounds, first partial
-       products of the notional)
+     - row matches against the three older operations, elapsed ticks and room
+       for the refill, session enable and format, check stage 1, the first five
+       compressor levels of the notional
+     - ``stage2_*``, ``early_pass_2``
    * - R + 3
-     - forwarded sequence, token and position values, notional carry-save tree
+     - sequence and token from the two older write-backs, position from the
+       fill history, refill product in carry-save form, header row held for the
+       queue, position bounds, notional carry groups
+     - ``stage3_*``, ``header_hold``, ``upper_3``, ``lower_3``
    * - R + 4
-     - ``pass`` of the checks (instrument, quantity, notional, collar, position)
+     - sequence and token with the nearest write-back, refilled tokens, ``pass``
+       of checks 2 to 6
+     - ``stage4_*``, ``pass``
    * - R + 5
-     - verdict with the session enable and the tokens, updated sequence and
-       token rows, queue result part
-   * - R + 6
-     - write data held at the macros
+     - verdict, updated sequence and token rows, result part for the queue, the
+       primary's pass kept for its backup
+     - ``history0_*``, ``result_*``, ``verdict``
    * - R + 7
-     - write-back, the first write slot after R + 5 (phase 0 for port 0,
-       phase 2 for port 1)
+     - write-back from ``history0``, which then moves to ``history1``
+     - SRAM write
 
-The verdict is registered at H + 6 for port 0 and H + 8 for port 1. Every
-operation writes back in its own slot's phase, so two write-backs never meet in
-one slot.
+The verdict is registered at H + 6 for port 0 and H + 8 for port 1, and an
+assertion in ``otx_lookup`` holds both. A port 0 operation writes back at a
+phase-0 edge and a port 1 operation at a phase-2 edge, so two write-backs never
+meet in one slot.
 
-This table is the plan's. The registers that the RTL actually has are entered
-here, with any difference stated, when ``otx_lookup``, ``otx_session`` and
-``otx_checks`` have landed.
+The first plan put all forwarding at R + 3. The RTL spreads it over three
+stages, so that only the nearest update is taken in the cycle after it is
+registered. The header row reaches the queue at R + 5 through ``header_hold``,
+so the 256 extra flops of Design review, DR-27, are in the design and must be in
+the size estimate.
 
 Forwarding
 ~~~~~~~~~~
 
-Forwarding is defined by edges. An operation takes, from a write-back history,
-every older update to its row whose SRAM write edge comes after its own read
-edge, and the youngest of them wins. That is up to three older operations for the
-sequence and token rows, plus fills and APB position operations for positions.
-The match key is the session for the sequence and token tables and the position
-row for positions.
+Forwarding is defined by edges. An operation takes every older update to its row
+whose SRAM write edge comes after its own read edge, and the youngest of them
+wins. For the sequence and token rows that is up to three older operations,
+because the fourth one back wrote at R - 1. The match key is the session.
 
-Defining it by edges rather than by stages in flight closes the gap that DR-1 of
-Design review found. An order on port 1 read at H + 7 comes after an order of the
-same session on port 0 read at H + 1, but before that order's write at H + 8, and
-must take its update from the history.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
 
-The next order of a session takes the previous one's update one fast cycle after
-it is registered. A failed order, and an APB read, write back their forwarded
-input and never raw SRAM data. A failed order advances neither the sequence nor
-the tokens.
+   * - older operation
+     - its write edge
+     - where it is
+     - taken into
+   * - one slot back
+     - R + 5
+     - stage 3 from R + 1, ``history0`` from R + 3
+     - ``stage4`` at R + 4
+   * - two slots back
+     - R + 3
+     - ``history0`` from R + 1
+     - ``stage3`` at R + 3
+   * - three slots back
+     - R + 1
+     - ``history1`` from R + 1
+     - ``stage3`` at R + 3
+
+All three matches are decided at R + 2, when each older operation's row is still
+in a register. Defining forwarding by edges rather than by stages in flight
+closes the gap of Design review, DR-1. An order on port 1 read at H + 7 comes
+after an order of the same session on port 0 read at H + 1, but before that
+order's write at H + 8, and takes its update from the history.
+
+The one-cycle forwarding loop has two halves, each a single fast cycle:
+
+* ``history0`` of the nearer operation to ``stage4`` of the next one, through a
+  2:1 select,
+* ``stage4`` to ``history0`` of the same operation, through the sequence add,
+  the verdict and the result select.
+
+A failed order, and an APB read, write back their forwarded input and never raw
+SRAM data. A failed order advances neither the sequence nor the tokens.
 
 Copies
 ~~~~~~
@@ -412,13 +454,26 @@ instrument rows are written whole in an even phase.
 Fills
 ~~~~~
 
-A fill registered at host edge H reads its position row at H + 2, registers the
-read data at H + 3, adds the delta in the full fast cycle after that, and writes
-at H + 4. The add gets a whole cycle from a registered read, with a structured
-64-bit adder, because a read, add and write in one cycle left about 450 ps for a
-64-bit add that mapped to 0.84 ns at best (Design review, DR-22). Two fills of
-one row on consecutive host edges need no forwarding, because the second reads at
-H + 6, after the first one's write. Lookups forward from the fill history.
+A fill registered at host edge H reads its position row at H + 2 and registers
+the read data at H + 3. The delta is added in the full fast cycle after that with
+a 64-bit prefix adder, and the sum is registered at H + 4. A read, add and write
+in one cycle left about 450 ps for the add, while mapped 64-bit adders took 0.84
+to 2.06 ns (Design review, DR-22).
+
+The sum is written at H + 8, the phase-0 edge one host cycle later. A write at
+H + 4 would put the add, the write select and the SRAM setup, with the hold cells
+on the SRAM pins, into the one cycle after H + 3. The first plan wrote at H + 4. Writing later needs
+two kinds of forwarding, which the RTL has:
+
+* a fill registered at H + 4 reads at H + 6, before the write of the fill from
+  H, so it takes that fill's sum instead (``chained``, decided in phase 1),
+* a lookup takes the newest fill that it read before and that has not been
+  written at its read edge. That is the fill held in ``latest`` (written at the
+  next phase-0 edge) and, for port 1 only, the one in ``previous`` (written at
+  the last phase-0 edge).
+
+An APB position access takes the fill slots of one host cycle and runs through
+the same path, so lookups and later fills see it in the same way.
 
 Token refill
 ~~~~~~~~~~~~
@@ -755,7 +810,9 @@ Address path
 
 The path from a host input register to the SRAM address pins is the tightest
 crossing. It is launched by ``clk_host`` at H and captured by ``clk_fast`` at
-H + 1, one fast cycle.
+H + 1, one fast cycle. In ``otx_lookup`` the address passes the select of the
+owning port's word by phase, the slot priority (request, backup, APB, sweep) and
+the select between read and write address.
 
 .. list-table::
    :header-rows: 1
@@ -763,19 +820,19 @@ H + 1, one fast cycle.
 
    * - item
      - ps
-   * - clock to Q of the input register
+   * - clock to Q of the request word register
      - 73
-   * - fan-out of the session bits to five macros and the forwarding compare,
-       two buffers
+   * - fan-out of the session bits to five macros and the issue register, two
+       buffers
      - 55
-   * - slot select (port 0, port 1, backup, APB, sweep, fill), three levels
-     - 70
+   * - port select, slot priority and read or write select, four levels
+     - 100
    * - route from the west band to column D, about 110 um on M6, one repeater
      - 60
    * - SRAM setup, derated
      - 55
    * - 5% derate on the data path
-     - 16
+     - 17
    * - 5% derate on the clock branches below the common trunk
      - 15
    * - skew between the launching register and the SRAM clock pin
@@ -783,17 +840,17 @@ H + 1, one fast cycle.
    * - setup uncertainty
      - 24
    * - total
-     - 448
+     - 479
 
-This leaves about 350 ps. The placed figure will come from the first full flow
-run.
+This leaves about 320 ps. The request word registers sit behind a clock gate on
+``clk_host``, so the SRAM leaves of the tree are tuned to that gated branch. The
+placed figure will come from the first full flow run.
 
 Forwarding loop
 ~~~~~~~~~~~~~~~
 
-The one-cycle loop is from the update register of one operation to the register
-that holds the next operation's forwarded input, and from there through the
-update to that operation's own update register.
+Of the two halves of the loop (see `Forwarding`_), the second carries the
+arithmetic. It runs from ``stage4`` to ``history0`` of one operation.
 
 .. list-table::
    :header-rows: 1
@@ -801,30 +858,26 @@ update to that operation's own update register.
 
    * - item
      - ps
-   * - clock to Q of the update register
+   * - clock to Q of ``stage4_sequence``
      - 73
-   * - youngest of three matching updates (match keys compared a stage earlier),
-       two levels
-     - 50
-   * - word-mask merge for APB operations
-     - 25
-   * - 32-bit add of the payload length to the TCP sequence, and the message
-       sequence increment in parallel, prefix adder of about seven levels
-     - 220
-   * - select on the verdict (advance or keep)
-     - 30
-   * - fan-out to write-back and history
-     - 40
-   * - setup, derate and uncertainty
-     - 80
+   * - 32-bit Kogge-Stone add of the payload length, XOR, five prefix levels
+       and XOR
+     - 200
+   * - advance select, fanned out to 64 bits
+     - 60
+   * - setup, uncertainty and derate
+     - 68
    * - skew within ``clk_fast``
      - 80
    * - total
-     - 598
+     - 481
 
-About 200 ps is left. The add is the only wide arithmetic in the loop, and the
-token refill is kept out of it. The stage boundaries of the RTL, and the slack
-from the first synthesis, are entered here when the RTL has landed.
+About 320 ps is left. The verdict that drives the select (token select, check
+pass, session enable) takes about four levels, in parallel with the add. The
+token path (select, 16-bit decrement, select) is about 50 ps shorter. The first
+half of the loop is a clock to Q, a 2:1 select and a setup, about 290 ps with the
+same margins, so its risk is hold rather than setup. The refill is kept out of
+both halves. The slack of both comes from the first synthesis and placement.
 
 SRAM read path
 ~~~~~~~~~~~~~~
