@@ -498,24 +498,28 @@ of source meet in a frame:
 Queue entry
 ~~~~~~~~~~~
 
-An entry is written in two parts. The request part is written at the first line
-edge after the registration edge. The result part is written when the lookup has
-registered it, one line cycle after R + 5. The two parts of one queue arrive in
-the order of the operations' read slots, at most one of each per line cycle, so a
-copy and an own order of one connection leave in sequence order (Design review,
-DR-11).
+An entry of ``otx_queue`` is written in two parts, each behind its own clock
+gate. The request part (the 256-bit request word) is written at the first line
+edge after the registration edge. The result part (the frame's session, its
+header fields, format, sequence row and verdict) is written at the line edge
+after R + 5. The two parts of one queue arrive in the order of the operations'
+read slots, at most one of each per line cycle, so a copy and an own order of one
+connection leave in sequence order (Design review, DR-11). Entries that hold
+their result are therefore always the oldest ones, and the queue only counts
+them from the head.
 
-The encoder copies the head entry into its in-flight descriptor at the Start
-word and frees the entry. A result part that arrives after that goes straight to
-the descriptor. A port's ready is reserved jointly with the other port's: each
-queue that a registered request could write must have room beyond what the other
-ready already reserves, counting descriptors in flight (Design review, DR-3).
+The encoder takes the head entry at the Start word and frees it there. A result
+part that arrives after that goes straight to the encoder's descriptor. A port's
+ready is reserved jointly with the other port's: each queue that a registered
+request could write must have room beyond what the other ready already reserves,
+counting entries in flight (Design review, DR-3). ``otx_reserve`` counts an
+entry from the first fast edge after its host edge until the encoder takes it.
 
 Start of frame
 ~~~~~~~~~~~~~~
 
 Line edges are numbered from the registration edge H, which is line edge L0 and
-fast edge H.
+fast edge H. Word k of a frame is at the output register at L3 + k.
 
 .. list-table::
    :header-rows: 1
@@ -528,37 +532,46 @@ fast edge H.
    * - L1
      - request part written into the queue entry
    * - L2
-     - encoder takes the head into its descriptor
+     - the encoder registers its take of the head (``starting``)
    * - L3
-     - Start word at the XLGMII output register
+     - Start word at the XLGMII output register, the request word and the port
+       configuration copied into the descriptor, the entry freed
    * - L4, L5
-     - result part written (L4 for port 0, whose R + 5 is fast edge H + 6, and L5
-       for port 1, whose R + 5 is H + 8)
-   * - L7
-     - word 4 at the output register, the first word that needs a lookup result
-       (destination IPv4 and the IPv4 checksum)
-   * - L8, L10
-     - words 5 (sequence) and 7 (TCP checksum) at the output register
+     - result part in the descriptor (L4 for port 0, whose R + 5 is fast edge
+       H + 6, and L5 for port 1, whose R + 5 is H + 8)
+   * - L6
+     - word 3 at the output register, the first that depends on a lookup result
+       (the IPv4 total length follows the session's format)
+   * - L7, L8
+     - words 4 (destination IPv4 and its checksum) and 5 (TCP sequence)
+   * - L10
+     - word 7 with the TCP checksum
    * - L19
-     - last data word with the FCS, the first word that needs the verdict
+     - word 16 with the FCS, the first that needs the verdict
 
-Word 4 is formed in the line cycle before L7, so the result part must be in by
-L6. Port 1 has one line cycle to spare and port 0 two. The IPv4 checksum patch
-takes one line cycle from the result part, between L5 and L6 for port 1. This is
-why the Start word can leave at L3 before any lookup result exists.
+Word 3 is built in the line cycle before L6 from the result registered at L5. So
+the Start word can leave at L3 before any lookup result exists, with no line
+cycle to spare for port 1 and one for port 0. The assertion ``result_in_time`` in
+``otx_encoder`` fails if a result is missing when word 3 is built.
 
-A backup frame's result part comes one host cycle later, at L6 for a copy on
-port 0 and L7 for a copy on port 1. With a Start word at L3 that leaves no time
-for the checksum patch before word 4. The encoder must therefore send the Start
-word of a backup frame no earlier than two line cycles before its result part
-arrives, which is L5 at the latest. The latency bound of OTX interface applies
-to the request's own port only, so this costs no stated figure. Whether the encoder does
-this is checked against ``otx_encoder`` when it lands.
+A backup frame's result part comes one host cycle after the primary's, at L6 for
+a copy on port 0 and at L7 for a copy on port 1. ``otx_lookup`` writes the
+backup's request part into the other queue later to match, at L2 for a copy on
+port 0 and at L4 for a copy on port 1. On an idle port the backup's Start word is
+then at L4 or L6, and its word 3 is built after its result part has arrived,
+with none and one line cycle to spare. The same write times keep each queue in
+read-slot order. The first plan let a backup frame start as early as a primary,
+which would have built word 3 before its result. The latency bound of OTX
+interface applies to the request's own port only, so the later start of a
+backup frame costs no stated figure.
 
-For a FIX frame the message sequence must be converted to ten ASCII digits
-before the TCP checksum word, because the checksum covers them. The result part
-at L5 leaves the line cycles L5 to L9 for the conversion and the digit sum.
-Price and quantity come with the request part at L1 and have eight line cycles.
+For a FIX frame the TCP checksum covers the ASCII digits of the message
+sequence. ``otx_decimal`` converts one 32-bit number per line cycle to ten
+digits and their digit sums, three line cycles later. The encoder feeds it the
+price and quantity while words 1 and 2 are built, and the message sequence while
+word 3 is built, so the last digit sums are there while word 6 is built and the
+TCP checksum of word 7 is complete at L10. Each number is converted again just
+before its digits are sent, so only one set of digits is held.
 
 Rate
 ~~~~
