@@ -23,6 +23,10 @@ The design has three parts that meet at fixed cycles:
 Units
 -----
 
+The top ``otx`` holds five kinds of unit. The table pipeline is one
+``otx_lookup`` instance, with the request ports, the fill port and the checks
+inside it.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 70
@@ -34,42 +38,45 @@ Units
      - fast
      - phase counter, divider gates, reset synchronisers and reset sequence,
        phase outputs
-   * - ``otx_request`` x2
-     - host
-     - request input register and ready, reserved jointly with the other port
-   * - ``otx_lookup``
-     - fast
-     - slot schedule, address select, the nine SRAM wrappers, read registers
-   * - ``otx_checks``
-     - fast
-     - instrument, quantity, notional (hand-pipelined 32x32 multiply), collar and
-       position checks
-   * - ``otx_session``
-     - fast
-     - sequence and token read-modify-write with forwarding, verdict, write-back,
-       token refill and sweep, copies
-   * - ``otx_fill``
-     - host, fast
-     - fill input register, position read-modify-write, APB position operations
-   * - ``otx_queue`` x2
-     - line
-     - ``QUEUE_DEPTH`` entries (2 to 6, planned 4), each clock-gated
-   * - ``otx_encoder`` x2
-     - line
-     - frame sequencer, in-flight descriptor, header template, FIX formatter,
-       checksum patch, FCS
    * - ``otx_apb``
      - pclk, fast
      - APB slave, four-phase crossing, staging register, configuration registers
        on the core side
+   * - ``otx_lookup``
+     - fast, host
+     - slot schedule, address select, the nine SRAM wrappers, read registers,
+       queue request parts, and the units below
+   * - ``otx_request`` x2
+     - host
+     - request word register and ready
+   * - ``otx_reserve``
+     - fast, host
+     - joint reservation of queue room behind both readies
+   * - ``otx_session``
+     - fast
+     - sequence and token forwarding, verdict, write-back history, token refill
+       and sweep, queue result parts
+   * - ``otx_checks``
+     - fast
+     - instrument, quantity, collar and position checks, with ``otx_notional``
+       (32x32 multiply in a registered carry-save tree)
+   * - ``otx_fill``
+     - host, fast
+     - fill register, position read-modify-write, APB position accesses
+   * - ``otx_queue`` x2
+     - line
+     - ``QUEUE_DEPTH`` entries (2 to 6, planned 4), each part clock-gated
+   * - ``otx_encoder`` x2
+     - line
+     - frame sequencer, descriptor, header template, FIX formatter with
+       ``otx_decimal``, checksum patch, FCS with ``otx_crc``
    * - wrappers
      -
      - ``otx_sram_256x128``, ``otx_sram_256x64``, ``otx_sram_256x32``,
-       ``otx_clock_gate``, ``otx_sync``
+       ``otx_clock_gate``, ``otx_sync``, and the prefix adder ``otx_adder``
 
-We built the hardest parts first: ``otx_session`` with ``otx_checks``, because
-they hold the one-cycle forwarding at 1.25 GHz, and then the FIX path of
-``otx_encoder``.
+The hardest parts are ``otx_session`` with ``otx_checks``, because they hold
+the one-cycle forwarding at 1.25 GHz, and the FIX path of ``otx_encoder``.
 
 Clocks
 ------
