@@ -28,7 +28,7 @@ by their plusargs.
        fails the same way.
      - Forwarding defined by edges from a write-back history. Failed orders and
        APB reads write back their forwarded input.
-     - pipeline model (``make model``), bench run ``test=ordering``
+     - pipeline model (``make model``), bench run ``test=forwarding``
      - open
    * - DR-2
      - high
@@ -45,8 +45,9 @@ by their plusargs.
        an order at one edge, and queue 1 must take two entries into one free
        place. Ready cannot see the copy bit in time.
      - Readies reserved jointly, counting entries in flight.
-     - extra bench at ``QUEUE_DEPTH`` 2 and 6 with both ports saturated with
-       copies, and an assertion that no write finds its queue full
+     - bench run ``test=saturate`` (both ports saturated with copies), repeated
+       at ``QUEUE_DEPTH`` 2 and 6 in an extra bench, with the ``request_room``
+       assertion of ``otx_queue``
      - open
    * - DR-4
      - high
@@ -67,8 +68,8 @@ by their plusargs.
        copies the command when it takes it and, after its reset, runs only a
        request it has first seen low. ``apb_pslverr`` if core-ready falls while
        waiting. Read data enters ``pclk`` under the synchronised acknowledge.
-     - bench run ``test=resets`` (``presetn`` mid-access, ``rst_n`` during an
-       access, back-to-back accesses, an access right after each reset)
+     - bench runs ``test=apb_reset`` (``presetn`` mid-access, an access right
+       after it) and ``test=core_reset`` (``rst_n`` during an access)
      - open
    * - DR-6
      - high
@@ -77,8 +78,9 @@ by their plusargs.
        and the frame is dropped with its sequence number spent.
      - Configuration registers in ``clk_fast``, reset only by ``rst_n``, sampled
        by the encoder at the Start word.
-     - bench run ``test=apb`` (``presetn`` and configuration writes mid-frame,
-       every frame against the model)
+     - bench runs ``test=apb`` (configuration writes while frames are sent) and
+       ``test=apb_reset`` (``presetn`` with traffic running), every frame
+       against the model
      - open
    * - DR-7
      - high
@@ -88,7 +90,7 @@ by their plusargs.
      - Separate ``div_rst_n`` for the counter. ``rst_n`` leaves it running, and
        the core leaves reset at a phase-0 edge.
      - four-state run from unknown (counter leaves ``div_rst_n`` in phase 0 at a
-       fixed edge), bench run ``test=resets`` with ``phase_*`` checked every
+       fixed edge), bench run ``test=core_reset`` with ``phase_*`` checked every
        cycle
      - open
    * - DR-8
@@ -100,8 +102,8 @@ by their plusargs.
        the first synchronised stage, all domains released at one phase-0 edge,
        readies a host cycle later. Rows are not rolled back, a cut frame ends
        with Error, and the verdict assertion is off in reset.
-     - bench run ``test=resets`` (``rst_n`` mid-frame and mid-lookup, a request in
-       the first cycle after release)
+     - bench run ``test=core_reset`` (``rst_n`` mid-frame and mid-lookup, a
+       request in the first cycle after release)
      - open
    * - DR-9
      - high
@@ -109,7 +111,7 @@ by their plusargs.
        power-up 1, and writes all ones to row 255 in every write slot.
      - Valid and state bits on ungated flops, or the domain reset in the gate
        enable.
-     - gate simulation from all ones, bench run ``test=resets`` (idle after
+     - gate simulation from all ones, bench run ``test=idle_reset`` (idle after
        reset, tables read back, no frame sent)
      - open
    * - DR-10
@@ -117,7 +119,8 @@ by their plusargs.
      - At depth 2 with entries freed after the FCS, a port sends one frame every
        21 to 23 line cycles.
      - The encoder copies the head at the Start word and frees the entry.
-     - extra bench at ``QUEUE_DEPTH`` 2, ``FIGURE line_cycles_per_frame``
+     - ``FIGURE line_cycles_per_frame`` of ``test=workload`` in the extra bench
+       at ``QUEUE_DEPTH`` 2
      - open
    * - DR-11
      - medium
@@ -198,7 +201,7 @@ by their plusargs.
        minus band overflow, FIX fields too narrow for the largest value, and the
        checksum patch at 0x0000, 0xFFFF and at sequence wrap.
      - OTX interface fixes each, and the checksums are patched by RFC 1624.
-     - bench run ``test=bounds`` at each bound and extreme
+     - bench run ``test=checks`` at each bound and extreme
      - open
    * - DR-20
      - medium
