@@ -135,6 +135,38 @@ module otx_fourstate_tb;
       end
     end
     core_reset_seen = dut.reset_fast;
+
+    // The host domain leaves reset at P + 4 and fill_ready follows a host cycle later.
+    if (release_edge.size() > 0 && dut.reset_fast === 1'b0) begin
+      if (fast_edge < release_edge[$] + 8 && fill_ready !== 1'b0) begin
+        fail($sformatf("fill_ready high at edge %0d, before P + 8", fast_edge));
+      end
+      if (fast_edge == release_edge[$] + 8 && fill_ready !== 1'b1) begin
+        fail($sformatf("fill_ready low at edge %0d, P + 8", fast_edge));
+      end
+    end
+  end
+
+  // READIES AFTER RST_N
+  // The readies are host registers, so they fall at the first host edge after
+  // quiet rises.
+  int   rst_n_fall_edge = -1;
+  int   quiet_edge = -1;
+  int   ready_fall_cycles = -1;
+  logic quiet_seen = 1'b1;
+
+  always @(negedge clk_fast) begin
+    if (quiet_seen === 1'b0 && dut.quiet === 1'b1) begin
+      quiet_edge = fast_edge;
+    end
+    quiet_seen = dut.quiet;
+    if (rst_n_fall_edge >= 0 && quiet_edge >= 0 && ready_fall_cycles < 0) begin
+      if ({req0_ready, req1_ready, fill_ready} === 3'b000) begin
+        ready_fall_cycles = fast_edge - rst_n_fall_edge;
+      end else if (fast_edge > quiet_edge && (fast_edge - phase_start) % 4 == 0) begin
+        fail($sformatf("a ready is high after the host edge %0d that follows quiet", fast_edge));
+      end
+    end
   end
 
   task automatic release_divider(input real offset_ns);
@@ -233,7 +265,6 @@ module otx_fourstate_tb;
 
   // STIMULUS
   real release_offset_ns [3] = '{0.05, 0.45, 0.75};
-  int ready_low_by;
   int expected_release [3];
 
   initial begin
@@ -257,15 +288,10 @@ module otx_fourstate_tb;
       release_divider(0.3);
     end
 
-    // first release of the core and fill_ready one host cycle later
+    // first release of the core
     repeat (12) @(posedge clk_fast);
     if (release_edge.size() != 1 || release_edge[0] != phase_start) begin
       fail($sformatf("core reset not released at the first phase-0 edge %0d", phase_start));
-    end
-    @(negedge clk_fast);
-    if (release_edge.size() == 1) begin
-      while (fast_edge < release_edge[0] + 4) @(negedge clk_fast);
-      if (fill_ready !== 1'b1) fail($sformatf("fill_ready low at edge %0d, one host cycle after release", fast_edge));
     end
 
     // registers and a table row
@@ -282,14 +308,15 @@ module otx_fourstate_tb;
     check_header_row();
 
     // rst_n alone in mid-run
-    @(posedge clk_fast);
+    // Asserted just after a phase-2 edge, so that quiet rises at a host edge and
+    // the readies wait a whole host cycle, the latest case.
+    while (phase_req !== 1'b1) @(negedge clk_fast);
+    repeat (2) @(posedge clk_fast);
     #0.1;
     rst_n = 1'b0;
-    ready_low_by = fast_edge + 4;
-    while (fast_edge < ready_low_by) @(negedge clk_fast);
-    @(negedge clk_fast);
-    if ({req0_ready, req1_ready, fill_ready} !== 3'b000) fail("a ready is high 4 clk_fast cycles into rst_n");
+    rst_n_fall_edge = fast_edge;
     #20.0;
+    if (ready_fall_cycles < 0) fail("readies still high in rst_n");
     rst_n = 1'b1;
     repeat (40) @(posedge clk_fast);
     if (release_edge.size() != 2) fail("no core release after rst_n");
@@ -328,6 +355,7 @@ module otx_fourstate_tb;
 
     #200.0;
     $display("FOURSTATE controls checked from %0.1f ns, %0d phase checks", CHECK_FROM_NS, phase_checks);
+    $display("FOURSTATE readies low %0d clk_fast edges after rst_n fell", ready_fall_cycles);
     foreach (release_edge[i]) begin
       $display("FOURSTATE core reset released at edge %0d", release_edge[i]);
     end
