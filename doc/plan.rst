@@ -666,16 +666,22 @@ The SRAM area from the kit's LEF sizes is
      -
      - 10,182.5
 
-The cell area is estimated from the planned 50,000 cells: about 11,000 scan
-flops at 0.36 um2 (4,000 um2), about 34,000 logic cells at 0.09 um2 (3,100 um2),
-about 5,000 hold delay cells at 0.058 um2 (300 um2), and clock gates and clock
-buffers (300 um2), so about 7,700 um2. At 53% utilization
+The cell area is estimated from the planned 50,000 cells:
+
+* about 11,000 scan flops (``SDFHx1``, 0.36 um2), 4,000 um2,
+* about 34,000 logic cells at 0.09 um2 on average, 3,100 um2,
+* about 5,000 hold cells on the SRAM inputs (``BUFx2``, 0.073 um2), 360 um2,
+* clock gates and clock buffers, about 250 um2,
+
+so about 7,700 um2. At 53% utilization
 
     core area = (7,700 + 10,183) / 0.53 = 33,740 um2,
 
 and with the height 1.5 times the width the core is about 150 um wide and 225 um
-tall, long edges west and east. The outline is fixed at RTL freeze from the cell
-area of the first full synthesis, with hold cells counted.
+tall, long edges west and east. The flow maps no cell of the ``xp`` and ``x1p``
+sizes, so the logic average may come out nearer 0.11 um2. That would add about
+700 um2 and give about 153 x 229 um. The outline is fixed at RTL freeze from the
+cell area of the first full synthesis, with hold cells counted.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -708,21 +714,23 @@ turns its pin edge to a logic channel.
      - 16.72
      - limits, tokens, positions (MY), pins east, back to back with B
    * - channel CD
-     - about 23
+     - about 28
      - notional multiplier, quantity, limit and position checks, verdict,
        sequence update, descriptor assembly, clock root
    * - column D
      - 16.72
      - headers, sequence (R0), pins west. Logic below them.
    * - east band
-     - about 33
+     - about 28
      - queue and encoder of port 0 (north half) and port 1 (south half), the
        XLGMII output registers at the edge
    * - south strip
      - about 57 tall
      - under columns A to D: APB bridge, staging register, fill port
 
-The widths add up to 150 um. The flipped lower instrument banks put all four
+The widths add up to 150 um. Channel CD and the east band share what the
+columns, channel AB and the west band leave, half each, and every macro keeps a
+2 um halo. The flipped lower instrument banks put all four
 read-data groups next to each other at mid-column, so the 4:1 select needs no
 84 um vertical run. The price is that the lower banks' address and clock pins
 sit at the south end of the column, a handful of address and control nets, where
@@ -800,18 +808,21 @@ Cell figures are from the kit's SS Liberty for LVT cells at 20 ps input slew:
    * - ``SDFHx1`` setup, D
      - 24
      -
-   * - ``NAND2xp5``, 1.4 fF
+   * - ``NAND2x1``, 1.4 fF
+     - 21
+     -
+   * - ``AOI22x1``, 1.4 fF
      - 20
      -
-   * - ``XOR2xp5``, 1.4 fF
-     - 36
+   * - ``XOR2x1``, 1.4 fF
+     - 31
      -
    * - ``BUFx4f``, 6 fF
      - 27
      -
-   * - ``HB1xp67``, 1.4 fF
-     - 31
-     - hold delay cell
+   * - ``BUFx2``, 2.9 fF
+     - 29
+     - hold cell
    * - ``ICGx2`` clock to gated clock, 6 fF
      - 30
      -
