@@ -326,8 +326,9 @@ When the owner leaves it empty, it is given in this order:
 #. an APB access to the sequence or token table,
 #. a sweep step of the token refill.
 
-When both ports keep both slots busy, the bridge or the sweep takes a slot by
-dropping that port's ready for one host cycle.
+An APB access that has found no free slot for a whole host cycle, or a sweep
+step still pending at the next tick, drops one port's ready for a host cycle,
+the two ports in turn, and takes the slot that this frees.
 
 APB accesses to the header, limits and instrument tables use the even phases,
 which no traffic uses on those tables. Fills use the position table's even
