@@ -101,8 +101,8 @@ that it lets through:
 
 The divided clocks are therefore high for one ``clk_fast`` high phase (25% duty
 for ``clk_line``, 12.5% for ``clk_host``). Every user of the phase (slot selects,
-write slots, the phase outputs) takes it from this one counter through registers
-of fixed depth, so that no unit can drift off the common numbering.
+write slots, the phase outputs) decodes this one counter, so that no unit can
+drift off the common numbering.
 
 The gates' test enable is ``test_mode``. In scan shift both gates are open and
 all three domains run on ``clk_fast``.
@@ -122,10 +122,10 @@ Generated clocks
      - port, 10 ns
    * - ``clk_line``
      - generated on the line gate output, ``-edges {1 2 5}`` of ``clk_fast``
-     - gate held open, divide by 1 or not defined
+     - generated on the open gate, ``-divide_by 1 -combinational``
    * - ``clk_host``
      - generated on the host gate output, ``-edges {1 2 9}``
-     - gate held open, divide by 1 or not defined
+     - as ``clk_line``
    * - ``pclk``
      - port, 10 ns, asynchronous to the others
      - port, 10 ns
@@ -389,9 +389,9 @@ meet in one slot.
 
 The first plan put all forwarding at R + 3. The RTL spreads it over three
 stages, so that only the nearest update is taken in the cycle after it is
-registered. The header row reaches the queue at R + 5 through ``header_hold``,
-so the 256 extra flops of Design review, DR-27, are in the design and must be in
-the size estimate.
+registered. The header row reaches the queue at R + 5 through ``header_hold``
+and the result registers, so the extra flops of Design review, DR-27, are in the
+design and must be in the size estimate.
 
 Forwarding
 ~~~~~~~~~~
@@ -443,9 +443,10 @@ Copies
 
 A copy is checked once, against its own session (one account, one position, one
 token, one verdict). The backup frame belongs to another session, named by the
-primary's header row. Its operation reads and writes only the sequence and header
-rows of that session, in the copying port's slot of the next host cycle (H + 5 or
-H + 7), and it advances that row only when the primary passed. Keeping the backup
+primary's header row, which ``otx_lookup`` keeps from R + 2 of the primary. The
+backup operation reads the sequence and header rows of that session and writes
+only the sequence row, in the copying port's slot of the next host cycle (H + 5
+or H + 7). It advances the row only when the primary passed. Keeping the backup
 connection in its own rows is what leaves room in each row for the message
 sequence and the acknowledgement number (Design review, DR-2).
 
@@ -455,7 +456,7 @@ APB table operations
 ``otx_apb`` copies the command, row and data when it takes a request, and holds
 them until the pipeline answers. APB accesses to the sequence and token tables
 run as operations in a read slot. Their 32-bit word mask is merged after
-forwarding, in the modify stage, so a write of one field never undoes an update
+forwarding, between R + 4 and R + 5, so a write of one field never undoes an update
 of another that traffic has just made (Design review, DR-13). Header, limits and
 instrument rows are written whole in an even phase.
 
@@ -470,8 +471,8 @@ to 2.06 ns (Design review, DR-22).
 
 The sum is written at H + 8, the phase-0 edge one host cycle later. A write at
 H + 4 would put the add, the write select and the SRAM setup, with the hold cells
-on the SRAM pins, into the one cycle after H + 3. The first plan wrote at H + 4. Writing later needs
-two kinds of forwarding, which the RTL has:
+on the SRAM pins, into the one cycle after H + 3. The first plan wrote at H + 4.
+Writing later needs two kinds of forwarding, which the RTL has:
 
 * a fill registered at H + 4 reads at H + 6, before the write of the fill from
   H, so it takes that fill's sum instead (``chained``, decided in phase 1),
@@ -498,19 +499,18 @@ Queues and frames
 Where each frame field comes from is given in OTX interface, Frames. Three kinds
 of source meet in a frame:
 
-* the request word, written into the queue entry,
+* the request word, written into the queue entry (the request part),
 * the lookup results (the frame's session, its header row, its sequence row as
-  the frame must carry it, and the verdict), written into the same entry later,
+  the frame must carry it, and the verdict), written into the same entry later
+  (the result part),
 * the port configuration, which the encoder samples once at the Start word.
 
 Queue entry
 ~~~~~~~~~~~
 
 An entry of ``otx_queue`` is written in two parts, each behind its own clock
-gate. The request part (the 256-bit request word) is written at the first line
-edge after the registration edge. The result part (the frame's session, its
-header fields, format, sequence row and verdict) is written at the line edge
-after R + 5. The two parts of one queue arrive in the order of the operations'
+gate. The request part of a primary frame is written at the first line edge
+after the registration edge, and the result part at the line edge after R + 5. The two parts of one queue arrive in the order of the operations'
 read slots, at most one of each per line cycle, so a copy and an own order of one
 connection leave in sequence order (Design review, DR-11). Entries that hold
 their result are therefore always the oldest ones, and the queue only counts
@@ -567,7 +567,7 @@ a copy on port 0 and at L7 for a copy on port 1. ``otx_lookup`` writes the
 backup's request part into the other queue later to match, at L2 for a copy on
 port 0 and at L4 for a copy on port 1. On an idle port the backup's Start word is
 then at L4 or L6, and its word 3 is built after its result part has arrived,
-with none and one line cycle to spare. The same write times keep each queue in
+with no line cycle to spare for a copy on port 0 and one for a copy on port 1. The same write times keep each queue in
 read-slot order. The first plan let a backup frame start as early as a primary,
 which would have built word 3 before its result. The latency bound of OTX
 interface applies to the request's own port only, so the later start of a
@@ -731,14 +731,15 @@ turns its pin edge to a logic channel.
 
 The widths add up to 150 um. Channel CD and the east band share what the
 columns, channel AB and the west band leave, half each, and every macro keeps a
-2 um halo. The flipped lower instrument banks put all four
-read-data groups next to each other at mid-column, so the 4:1 select needs no
-84 um vertical run. The price is that the lower banks' address and clock pins
-sit at the south end of the column, a handful of address and control nets, where
-the first plan ran 256 read-data nets 84 um up the channel (Design review,
-DR-26). The multiplier's operands are request fields
-and its bound is in column C, so it sits in channel CD, which keeps channel AB
-inside its routing and area limits under the M7 band.
+2 um halo.
+
+The flipped lower instrument banks put all four read-data groups next to each
+other at mid-column, so the 4:1 select needs no 84 um vertical run. The price is
+that the lower banks' address and clock pins sit at the south end of the column,
+a handful of address and control nets, where the first plan ran 256 read-data
+nets 84 um up the channel (Design review, DR-26). The multiplier's operands are
+request fields and its bound is in column C, so it sits in channel CD, which
+keeps channel AB inside its routing and area limits under the M7 band.
 
 The position SRAM sits at the south end of column C, next to the fill port in the
 south strip.
@@ -961,8 +962,8 @@ so the insertion delay does not come out of them.
 
 Each figure left inside is the period less the outside budget of OTX
 integration, Port budgets, and the setup uncertainty. The request port's two
-outside budgets leave the neighbour 0.3 ns, so its ready can never depend on the copy bit of the request that it is
-about to send. The sign-off also holds every register on a port path to a narrow
+outside budgets leave the neighbour 0.3 ns, so its ready can never depend on the
+copy bit of the request that it is about to send. The sign-off also holds every register on a port path to a narrow
 window around the mean clock arrival, so port registers take no scheduled skew.
 The XLGMII and phase outputs have the tightest budgets, which is why their
 registers are placed at the pins.
@@ -973,9 +974,10 @@ Clock tree
 The insertion delay from the ``clk_fast`` pin is at most 350 ps to ``clk_fast``
 registers and 420 ps through the dividers. The extra 70 ps pays for the gate and
 the larger fan-out behind it. Skew is at most 80 ps within a domain and between
-the registers of every crossing pair. Every SRAM clock pin captures from
-``clk_host`` registers (and the position SRAM from the fill register), so SRAM
-clocks hang on the register tree within that skew and are never scheduled. Their
+the registers of every crossing pair. Every SRAM clock pin captures addresses
+from ``clk_host`` registers (the request words, and the fill register for the
+position SRAM), so SRAM clocks hang on the register tree within that skew and are
+never scheduled. Their
 50 ps hold is met with about 5,000 delay cells, which the area estimate counts
 (Design review, DR-14). Scheduled skew is allowed only among ``clk_fast``
 registers that share no crossing pair. The insertion and skew per domain come
@@ -995,8 +997,9 @@ Scan
 ----
 
 The block has full scan with 16 chains, 15 on the core clocks and one on
-``pclk``, stitched by location. Lockup latches sit where a chain changes clock tree. The stages of a
-synchroniser are kept consecutive on a chain, and no chain ends on a first stage.
+``pclk``, stitched by location. Lockup latches sit where a chain changes clock
+tree. The stages of a synchroniser are kept consecutive on a chain, and no chain
+ends on a first stage.
 Clock gates on queue entries and pipeline stages take ``scan_en`` as test enable,
 and the divider gates take ``test_mode``. The flow repairs shift-mode hold with
 ``scan_en`` and ``test_mode`` left free. SLVT cells are at most 28% of the cells,
