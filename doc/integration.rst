@@ -86,8 +86,8 @@ Clocks and resets
 ``clk_fast`` enters on the east edge at mid-height, next to the block's clock
 root. The top must meet these conditions:
 
-* The setup uncertainty in the block's SDC must cover the PLL's jitter and the top's own distribution. The hold uncertainty covers only
-  the hold margin.
+* The setup uncertainty in the block's SDC must cover the PLL's jitter and the
+  top's own distribution. The hold uncertainty covers only the hold margin.
 * The divided clocks are high for the ``clk_fast`` high phase, so any duty-cycle
   distortion of ``clk_fast`` reaches all three domains. The SDC assumes 50%.
 * The block's insertion delay, from the ``clk_fast`` pin to its registers, is

@@ -260,10 +260,9 @@ and sets it again at P + 1 at the earliest, so the flag is low for about the
 one ``pclk`` period, 10 ns, and the minimum width in ``clk_fast`` cycles exceeds
 that.
 
-``div_rst_n`` must be low with ``clk_fast`` running for at least the ``rst_n``
-minimum, for the same reasons. ``presetn`` must be low for at least two ``pclk``
-edges, so that its synchroniser resets the slave. Neither figure is in OTX
-interface yet.
+The same needs set the minimum ``div_rst_n`` width, and the two ``pclk``
+synchroniser stages set the minimum ``presetn`` width. Both are given in OTX
+integration, Clocks and resets, and neither is in OTX interface yet.
 
 One reset alone
 ~~~~~~~~~~~~~~~
