@@ -96,7 +96,8 @@ module otx_fill (
 
   // READ AT PHASE 2, REGISTER AT PHASE 3
   // The previous operation writes only at the next phase-0 edge, after this
-  // read, so a chain to it is decided here and its sum is used instead.
+  // read, so a chain to it is decided in phase 1 and its sum replaces the read
+  // data in the read register, which keeps the select out of the add cycle.
   logic        chained;
   logic [63:0] read_data;
   logic        read_clock;
@@ -115,7 +116,7 @@ module otx_fill (
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= memory_read_data;
+    read_data <= chained ? latest_value : memory_read_data;
   end
 
   // ADD OR MERGE IN PHASE 3
@@ -124,7 +125,7 @@ module otx_fill (
   logic [63:0] merged;
   logic [63:0] result;
 
-  assign base = chained ? latest_value : read_data;
+  assign base = read_data;
 
   otx_adder #(
     .WIDTH (64)

@@ -682,13 +682,22 @@ module otx_lookup #(
   assign result_pass_1     = result_pass;
 
   // VERDICT LATENCY
-  // Port 0 has its verdict at H+6 and port 1 at H+8, inside the bound of eight
-  // fast cycles from the registered request.
+  // The shift register only feeds the assertions and is removed in synthesis.
   logic [1:0] registered;
+  logic [7:0] registered_delay [2];
 
   assign registered = {2{phase == 2'd0}} & request_valid;
 
-  assert property (@(posedge clk_fast) disable iff (reset_fast) $past(registered[0], 6) |-> verdict[0]);
-  assert property (@(posedge clk_fast) disable iff (reset_fast) $past(registered[1], 8) |-> verdict[1]);
+  always_ff @(posedge clk_fast) begin
+    if (reset_fast) begin
+      registered_delay[0] <= 8'd0;
+      registered_delay[1] <= 8'd0;
+    end else begin
+      registered_delay[0] <= {registered_delay[0][6:0], registered[0]};
+      registered_delay[1] <= {registered_delay[1][6:0], registered[1]};
+      verdict_port0 : assert (!registered_delay[0][5] || verdict[0]);
+      verdict_port1 : assert (!registered_delay[1][7] || verdict[1]);
+    end
+  end
 
 endmodule

@@ -27,7 +27,7 @@ module otx_reserve #(
   // A registered request counts in its own queue, and a copy also in the other
   // one, from the first fast edge after its host edge until its queue entry is
   // taken. Each taken pulse lasts a line cycle and is counted at its end.
-  logic [COUNT_BITS-1:0] count [2];
+  logic [1:0][COUNT_BITS-1:0] count;
 
   for (genvar q = 0; q < 2; q++) begin : g_count
     logic [COUNT_BITS-1:0] added;
@@ -41,10 +41,9 @@ module otx_reserve #(
         count[q] <= '0;
       end else begin
         count[q] <= count[q] + added - COUNT_BITS'(removed);
+        within_depth : assert (count[q] <= COUNT_BITS'(QUEUE_DEPTH));
       end
     end
-
-    assert property (@(posedge clk_fast) disable iff (reset_fast) count[q] <= COUNT_BITS'(QUEUE_DEPTH));
   end
 
   // ROOM AFTER THIS HOST EDGE

@@ -81,16 +81,20 @@ module otx_session (
   logic        history1_token_nonzero;
 
   // TICK AND SWEEP
+  // The prescaler moves only at host edges, so its zero flag is registered
+  // and is settled three cycles before it is used.
   logic [15:0] prescale;
+  logic        prescale_zero;
   logic [15:0] tick;
   logic        tick_event;
 
-  assign tick_event = (phase == 2'd3) & (prescale == 16'd0);
+  assign tick_event = (phase == 2'd3) & prescale_zero;
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
-      prescale     <= 16'd0;
-      tick         <= 16'd0;
+      prescale      <= 16'd0;
+      prescale_zero <= 1'b1;
+      tick          <= 16'd0;
       sweep_due    <= 1'b0;
       sweep_urgent <= 1'b0;
       sweep_row    <= 8'd0;
@@ -98,6 +102,7 @@ module otx_session (
       if (phase == 2'd3) begin
         prescale <= tick_event ? token_tick : prescale - 16'd1;
       end
+      prescale_zero <= prescale == 16'd0;
       if (tick_event) begin
         tick <= tick + 16'd1;
       end
@@ -361,9 +366,11 @@ module otx_session (
     .pass            (checks_pass)
   );
 
-  // STAGE 4: NEAREST HISTORY AND REFILL
+  // STAGE 4: NEAREST HISTORY, ADVANCE AND REFILL
   // This mux closes the one-cycle forwarding loop: the operation one slot back
-  // registered its result into history0 at this stage's start.
+  // registered its result into history0 at this stage's start. The advanced
+  // sequence is added here too, so that each half of the loop has one adder
+  // or the verdict, not both.
   logic        stage3_valid;
   logic [63:0] sequence_forward;
   logic [31:0] token_forward;
@@ -375,6 +382,27 @@ module otx_session (
   assign token_forward         = stage3_token_near ? history0_token : stage3_token_older;
   assign token_forward_nonzero = stage3_token_near ? history0_token_nonzero : stage3_token_older_nonzero;
   assign token_forward_memory  = ~stage3_token_near & stage3_token_older_memory;
+
+  logic [31:0] tcp_next;
+  logic [31:0] message_next;
+
+  otx_adder #(
+    .WIDTH (32)
+  ) u_tcp (
+    .a        (sequence_forward[31:0]),
+    .b        (stage3_format ? 32'd142 : 32'd70),
+    .carry_in (1'b0),
+    .sum      (tcp_next)
+  );
+
+  otx_adder #(
+    .WIDTH (32)
+  ) u_message (
+    .a        (sequence_forward[63:32]),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (message_next)
+  );
 
   // Refill: tokens + product, or burst when the product reaches burst - tokens.
   // Only the low half of the refill sum and the sign of the comparison are
@@ -429,8 +457,8 @@ module otx_session (
   logic        stage4_port;
   logic [7:0]  stage4_session;
   logic        stage4_enable;
-  logic        stage4_format;
   logic [63:0] stage4_sequence;
+  logic [63:0] stage4_advanced;
   logic [31:0] stage4_token;
   logic        stage4_token_nonzero;
   logic        stage4_token_memory;
@@ -465,8 +493,8 @@ module otx_session (
     stage4_port           <= stage3_port;
     stage4_session        <= stage3_session;
     stage4_enable         <= stage3_enable;
-    stage4_format         <= stage3_format;
     stage4_sequence       <= sequence_forward;
+    stage4_advanced       <= {message_next, tcp_next};
     stage4_token          <= token_forward;
     stage4_token_nonzero  <= token_forward_nonzero;
     stage4_token_memory   <= token_forward_memory;
@@ -492,27 +520,7 @@ module otx_session (
   assign advance             = (stage4_request | stage4_backup) & pass;
   assign take                = stage4_request & request_pass;
 
-  logic [31:0] tcp_next;
-  logic [31:0] message_next;
   logic [15:0] tokens_next;
-
-  otx_adder #(
-    .WIDTH (32)
-  ) u_tcp (
-    .a        (stage4_sequence[31:0]),
-    .b        (stage4_format ? 32'd142 : 32'd70),
-    .carry_in (1'b0),
-    .sum      (tcp_next)
-  );
-
-  otx_adder #(
-    .WIDTH (32)
-  ) u_message (
-    .a        (stage4_sequence[63:32]),
-    .b        (32'd0),
-    .carry_in (1'b1),
-    .sum      (message_next)
-  );
 
   otx_adder #(
     .WIDTH (16)
@@ -539,7 +547,7 @@ module otx_session (
   logic [31:0] token_result;
   logic        token_result_nonzero;
 
-  assign sequence_result      = advance ? {message_next, tcp_next} : sequence_base;
+  assign sequence_result      = advance ? stage4_advanced : sequence_base;
   assign token_result         = take ? {token_input[31:16], tokens_next} : token_base;
   assign token_result_nonzero = take ? (|token_input[15:1]) : token_base_nonzero;
 
