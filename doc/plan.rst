@@ -370,8 +370,9 @@ and the 4:1 select sits before the read register.
        queue, position bounds, notional carry groups
      - ``stage3_*``, ``header_hold``, ``upper_3``, ``lower_3``
    * - R + 4
-     - sequence and token with the nearest write-back, refilled tokens, ``pass``
-       of checks 2 to 6
+     - sequence and token with the nearest write-back, the sequence row already
+       advanced (payload length and 1 added), refilled tokens, ``pass`` of checks
+       2 to 6
      - ``stage4_*``, ``pass``
    * - R + 5
      - verdict, updated sequence and token rows, result part for the queue, the
@@ -427,12 +428,13 @@ closes the gap of Design review, DR-1. An order on port 1 read at H + 7 comes
 after an order of the same session on port 0 read at H + 1, but before that
 order's write at H + 8, and takes its update from the history.
 
-The one-cycle forwarding loop has two halves, each a single fast cycle:
+The one-cycle forwarding loop has two halves, each a single fast cycle, and
+each holds either the adder or the verdict, never both:
 
 * ``history0`` of the nearer operation to ``stage4`` of the next one, through a
-  2:1 select,
-* ``stage4`` to ``history0`` of the same operation, through the sequence add,
-  the verdict and the result select.
+  2:1 select and the 32-bit adds of the sequence advance,
+* ``stage4`` to ``history0`` of the same operation, through the verdict, the
+  token decrement and the result select.
 
 A failed order, and an APB read, write back their forwarded input and never raw
 SRAM data. A failed order advances neither the sequence nor the tokens.
@@ -463,8 +465,10 @@ Fills
 ~~~~~
 
 A fill registered at host edge H reads its position row at H + 2 and registers
-the read data at H + 3. The delta is added in the full fast cycle after that with
-a 64-bit prefix adder, and the sum is registered at H + 4. A read, add and write
+the read data at H + 3. When the previous fill wrote the same row, the register
+takes that fill's sum in place of the read data, so the select stays out of the
+add cycle. The delta is added in the full fast cycle after that with a 64-bit
+prefix adder, and the sum is registered at H + 4. A read, add and write
 in one cycle left about 450 ps for the add, while mapped 64-bit adders took 0.84
 to 2.06 ns (Design review, DR-22).
 
@@ -474,7 +478,8 @@ on the SRAM pins, into the one cycle after H + 3. The first plan wrote at H + 4.
 Writing later needs two kinds of forwarding, which the RTL has:
 
 * a fill registered at H + 4 reads at H + 6, before the write of the fill from
-  H, so it takes that fill's sum instead (``chained``, decided in phase 1),
+  H, so it takes that fill's sum instead (``chained``, decided in phase 1 and
+  applied at the read register),
 * a lookup takes the newest fill that it read before and that has not been
   written at its read edge. That is the fill held in ``latest`` (written at the
   next phase-0 edge) and, for port 1 only, the one in ``previous`` (written at
@@ -881,21 +886,46 @@ placed figure will come from the first full flow run.
 Forwarding loop
 ~~~~~~~~~~~~~~~
 
-Of the two halves of the loop (see `Forwarding`_), the second carries the
-arithmetic. It runs from ``stage4`` to ``history0`` of one operation.
+Both halves of the loop (see `Forwarding`_) are single fast cycles. The first
+carries the sequence add.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - item
+   * - item, ``history0`` to ``stage4_advanced``
      - ps
-   * - clock to Q of ``stage4_sequence``
+   * - clock to Q of ``history0_sequence``
      - 73
+   * - its fan-out to the SRAM write data, ``history1`` and the select
+     - 30
+   * - 2:1 select of the nearest update
+     - 30
    * - 32-bit Kogge-Stone add of the payload length, XOR, five prefix levels
        and XOR
      - 200
-   * - advance select, fanned out to 64 bits
+   * - setup, uncertainty and derate
+     - 68
+   * - skew within ``clk_fast``
+     - 80
+   * - total
+     - 481
+
+The second carries the verdict and the token decrement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item, ``stage4`` to ``history0``
+     - ps
+   * - clock to Q of ``stage4_token``
+     - 73
+   * - select of the refilled or forwarded tokens
+     - 30
+   * - 16-bit decrement, XOR, four prefix levels and XOR
+     - 170
+   * - take select, with the verdict fanned out to 96 bits
      - 60
    * - setup, uncertainty and derate
      - 68
@@ -904,12 +934,16 @@ arithmetic. It runs from ``stage4`` to ``history0`` of one operation.
    * - total
      - 481
 
-About 320 ps is left. The verdict that drives the select (token select, check
-pass, session enable) takes about four levels, in parallel with the add. The
-token path (select, 16-bit decrement, select) is about 50 ps shorter. The first
-half of the loop is a clock to Q, a 2:1 select and a setup, about 290 ps with the
-same margins, so its risk is hold rather than setup. The refill is kept out of
-both halves. The slack of both comes from the first synthesis and placement.
+Each leaves about 320 ps. The verdict itself (token select, check pass, session
+enable, pass select) is about five levels and runs beside the decrement. The
+refill is kept out of both halves.
+
+These figures assume that the prefix trees stay log-deep after mapping.
+``otx_carry_tree`` keeps every level of its trees as a kept net, because ABC
+turned free trees into ripple chains that cost up to 0.6 ns on a 34-bit sum.
+``otx_adder``, which makes the sequence add, the token decrement and the fill
+add, has no such guard yet, so its depth must be checked in the first synthesis.
+The slack of both halves comes from that synthesis and the first placement.
 
 SRAM read path
 ~~~~~~~~~~~~~~
