@@ -1,0 +1,106 @@
+source /opt/signoff/sdc.tcl
+
+proc divider_gate {name} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_${name}_gate.*]
+  if {[llength $gates] != 1} {
+    error "expected one ${name} divider gate, found [llength $gates]"
+  }
+  return [get_pins -of_objects $gates -filter "direction == output"]
+}
+
+# CLOCKS
+create_clock -name clk_fast -period 800 [get_ports clk_fast]
+
+# The gates pass one clk_fast pulse in two (clk_line) or four (clk_host), so the divided clocks keep the
+# clk_fast high phase and their rising edges fall on clk_fast rising edges.
+create_generated_clock -name clk_line -source [get_ports clk_fast] -edges {1 2 5} [divider_gate line]
+create_generated_clock -name clk_host -source [get_ports clk_fast] -edges {1 2 9} [divider_gate host]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 24 [get_clocks clk_fast]
+set_clock_uncertainty -setup 48 [get_clocks clk_line]
+set_clock_uncertainty -setup 96 [get_clocks clk_host]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories have only a typical view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+# Scan shift is off in functional sign-off. The flow leaves both pins free so that hold on the scan
+# paths is repaired with the functional clocks.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# REQUEST PORTS
+set outside [at_mean_arrival clk_host]
+set request_inputs [get_ports {req0_valid req0_data[*] req1_valid req1_data[*]}]
+set_input_delay {*}$outside -max 1450 $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+set_output_delay {*}$outside -max 1450 [get_ports {req0_ready req1_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {req0_ready req1_ready}]
+
+# FILL PORT
+set fill_inputs [get_ports {fill_valid fill_data[*]}]
+set_input_delay {*}$outside -max 1750 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 1750 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# XLGMII TRANSMIT
+set outside [at_mean_arrival clk_line]
+set transmit [get_ports {xlgmii0_* xlgmii1_*}]
+set_output_delay {*}$outside -max 720 $transmit
+set_output_delay {*}$outside -min 0 $transmit
+
+# PHASE OUTPUTS AND TEST PORTS
+set outside [at_mean_arrival clk_fast]
+set phases [get_ports {phase_req phase_fill phase_tx}]
+set_output_delay {*}$outside -max 400 $phases
+set_output_delay {*}$outside -min 0 $phases
+
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 400 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# APB
+set outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$outside -max 4500 $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max 4500 $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# CROSSINGS
+# APB commands and read data cross between pclk and clk_fast through synchronised handshakes. The data
+# is held while the handshake settles, so only its delay is bounded, to one fast period.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_fast]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks pclk]
+# Hold is meaningless between the unrelated clocks.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fast]
+set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks pclk]
+
+# RESETS
+set_input_delay {*}[at_mean_arrival clk_fast] -max 400 [get_ports {rst_n div_rst_n}]
+set_input_delay {*}[at_mean_arrival clk_fast] -min 0 [get_ports {rst_n div_rst_n}]
+set_input_delay {*}[at_mean_arrival pclk] -max 400 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+# The reset pins are asynchronous and enter through synchronisers, so their paths are only bounded.
+set resets [get_ports {rst_n div_rst_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from $resets
+# No hold requirement exists against an asynchronous pin.
+set_false_path -hold -from $resets

@@ -1,0 +1,32 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(FLOW_DIR)/..)
+PLATFORM_ROOT = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = otx
+export DESIGN_NICKNAME  = otx
+
+# SOURCES
+# The stub variant stands in for the RTL while floorplan and power grid scripts are developed.
+ifeq ($(FLOW_VARIANT),stub)
+export VERILOG_FILES    = $(addprefix $(PROJECT)/rtl/,otx_sync.sv otx_clock_gate.sv otx_sram_256x128.sv otx_sram_256x64.sv otx_sram_256x32.sv) \
+                          $(PROJECT)/build/flow/stub/otx.sv
+else
+export VERILOG_FILES    = $(addprefix $(PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT)/design.json'))['files']))"))
+endif
+export SDC_FILE         = $(PROJECT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(or $(QUEUE_DEPTH),4)
+
+# MACROS
+SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS  = $(foreach m,$(SRAMS),$(PLATFORM_ROOT)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(SRAMS),$(PLATFORM_ROOT)/lib/NLDM/$(m).lib)
+
+# CORNERS
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+include $(FLOW_DIR)/synth.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/place.mk

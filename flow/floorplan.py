@@ -1,0 +1,196 @@
+import argparse
+import json
+import math
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+import odb
+
+ROW_UM = 0.270
+SITE_UM = 0.054
+MACRO_GRID_UM = 0.048
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--cell-area", type=float)
+    args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else None)
+
+    plan = tomllib.loads(Path(args.plan).read_text())
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+
+    def area_um2(master):
+        return master.getWidth() * master.getHeight() / units**2
+
+    # AREA
+    outline = plan["outline"]
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cell_area = sum(area_um2(inst.getMaster()) for inst in cells)
+    sram_area = sum(area_um2(inst.getMaster()) for inst in macros)
+
+    scan_growth = 0.0
+    flops = 0
+    for inst in cells:
+        name = inst.getMaster().getName()
+        if name.startswith(outline["scan_from"]):
+            twin = db.findMaster(name.replace(outline["scan_from"], outline["scan_to"], 1))
+            if twin is None:
+                sys.exit(f"no scan twin for {name}")
+            scan_growth += area_um2(twin) - area_um2(inst.getMaster())
+            flops += 1
+    hold_area = outline["hold_cells"] * area_um2(db.findMaster(outline["hold_cell"]))
+
+    logic_area = args.cell_area if args.cell_area else cell_area + scan_growth + hold_area
+    core_area = (logic_area + sram_area) / outline["utilization"]
+    width = snap(math.sqrt(core_area / outline["aspect"]), SITE_UM * 10)
+    height = snap(width * outline["aspect"], ROW_UM)
+    margin = snap(outline["margin_um"], ROW_UM)
+    core = (margin, margin, margin + width, margin + height)
+    die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+
+    # MACROS BY QUERY
+    placed = {}
+    for entry in plan["macro"]:
+        pattern = re.compile(entry["match"], re.IGNORECASE)
+        found = [inst for inst in macros
+                 if inst.getMaster().getName() == entry["master"] and pattern.search(inst.getName())]
+        if len(found) != 1:
+            names = [inst.getName() for inst in found]
+            sys.exit(f"{entry['table']}: '{entry['match']}' matches {len(found)} {entry['master']} macros {names}")
+        if found[0].getName() in placed:
+            sys.exit(f"{entry['table']}: {found[0].getName()} already taken")
+        placed[found[0].getName()] = entry
+    if len(placed) != len(macros):
+        left = sorted(set(inst.getName() for inst in macros) - set(placed))
+        sys.exit(f"macros without a place in the plan: {left}")
+    by_name = {inst.getName(): inst for inst in macros}
+
+    # COLUMNS
+    columns_plan = plan["columns"]
+    column_width = {}
+    for name, entry in placed.items():
+        master = by_name[name].getMaster()
+        column_width[entry["column"]] = max(column_width.get(entry["column"], 0), master.getWidth() / units)
+    fixed = columns_plan["west_band_um"] + columns_plan["channel_ab_um"] + sum(column_width.values())
+    spare = width - fixed
+    if spare < 20:
+        sys.exit(f"core width {width:.2f} um leaves {spare:.2f} um for channel CD and the east band")
+    channel_cd = snap(spare * columns_plan["cd_share"], SITE_UM)
+    left_edge = {"A": snap_up(core[0] + columns_plan["west_band_um"], SITE_UM)}
+    left_edge["B"] = snap_up(left_edge["A"] + column_width["A"] + columns_plan["channel_ab_um"], SITE_UM)
+    left_edge["C"] = snap_up(left_edge["B"] + column_width["B"], SITE_UM)
+    left_edge["D"] = snap_up(left_edge["C"] + column_width["C"] + channel_cd, SITE_UM)
+    # Columns A and C face east, B and D face west.
+    pins_east = {"A": True, "B": False, "C": True, "D": False}
+
+    lines = []
+    records = []
+    column_top = {}
+    for name, entry in sorted(placed.items(), key=lambda item: (item[1]["column"], item[1]["order"])):
+        master = by_name[name].getMaster()
+        macro_width = master.getWidth() / units
+        macro_height = master.getHeight() / units
+        column = entry["column"]
+        top = column_top.get(column, core[3])
+        x = left_edge[column]
+        if pins_east[column]:
+            x = snap_up(x + column_width[column] - macro_width, SITE_UM)
+        y = snap(top - macro_height, MACRO_GRID_UM)
+        if y + macro_height > core[3] + 1e-6:
+            y -= MACRO_GRID_UM
+        column_top[column] = y
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {entry['orient']} -exact")
+        records.append({"table": entry["table"], "instance": name, "master": master.getName(), "column": column,
+                        "orient": entry["orient"], "x": round(x, 3), "y": round(y, 3),
+                        "width": macro_width, "height": macro_height, "pins_east": pins_east[column]})
+
+    # M7 BAND
+    band_plan = plan["band"]
+    layer = db.getTech().findLayer(band_plan["layer"])
+    pitch = layer.getPitch() / units
+    tracks = math.floor(die[2] / pitch)
+    band_width = math.ceil(tracks * band_plan["share"]) * pitch
+    band_left = min(left_edge[c] for c in band_plan["over"])
+    band_right = max(left_edge[c] + column_width[c] for c in band_plan["over"])
+    band_centre = (band_left + band_right) / 2
+    band = (snap(band_centre - band_width / 2, pitch), die[1], snap(band_centre + band_width / 2, pitch), die[3])
+
+    lines.append("")
+    lines.append("# M7 band for the top level's bus")
+    lines.append("set block [ord::get_db_block]")
+    lines.append(f"set layer [[ord::get_db_tech] findLayer {band_plan['layer']}]")
+    lines.append("odb::dbObstruction_create $block $layer "
+                 + " ".join(str(round(v * units)) for v in band))
+    (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    # PINS
+    ports = [bterm.getName() for bterm in block.getBTerms()]
+    pin_lines = []
+    taken = set()
+    side_names = {"west": "left", "east": "right", "south": "bottom", "north": "top"}
+    pin_records = []
+    for group in plan["pins"]:
+        names = []
+        for pattern in group["names"]:
+            regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+            names += [port for port in ports if regex.match(port) and port not in taken]
+        if not names:
+            sys.exit(f"pin group {group['names']} matches no port")
+        taken.update(names)
+        low, high = group["span"]
+        if group["side"] in ("west", "east"):
+            start, end = core[1] + low * height, core[1] + high * height
+        else:
+            start, end = core[0] + low * width, core[0] + high * width
+        pin_lines.append(f"set_io_pin_constraint -region {side_names[group['side']]}:{start:.3f}-{end:.3f} "
+                         f"-pin_names {{{' '.join(names)}}}")
+        pin_records.append({"side": group["side"], "start": round(start, 3), "end": round(end, 3), "names": names})
+    missing = sorted(set(ports) - taken)
+    if missing:
+        sys.exit(f"ports without a side: {missing}")
+    (out / "pins.tcl").write_text("\n".join(pin_lines) + "\n")
+
+    die_text = " ".join(f"{v:.3f}" for v in die)
+    core_text = " ".join(f"{v:.3f}" for v in core)
+    (out / "outline.mk").write_text(f"export DIE_AREA = {die_text}\nexport CORE_AREA = {core_text}\n")
+
+    settings = {
+        "die": die, "core": core, "utilization": outline["utilization"], "aspect": outline["aspect"],
+        "cell_area_um2": round(cell_area, 1), "scan_growth_um2": round(scan_growth, 1), "flops": flops,
+        "hold_area_um2": round(hold_area, 1), "logic_area_um2": round(logic_area, 1),
+        "sram_area_um2": round(sram_area, 1), "core_area_um2": round(width * height, 1),
+        "band": band, "band_layer": band_plan["layer"], "band_tracks": round((band[2] - band[0]) / pitch),
+        "tracks": tracks, "halo_um": columns_plan["halo_um"], "channel_cd_um": channel_cd,
+        "columns": {c: [left_edge[c], left_edge[c] + column_width[c]] for c in left_edge},
+        "macros": records, "pins": pin_records,
+    }
+    (out / "floorplan.json").write_text(json.dumps(settings, indent=1) + "\n")
+
+    print(f"cells {len(cells)}, cell area {cell_area:.0f} um2, scan {scan_growth:.0f} um2 ({flops} flops), "
+          f"hold {hold_area:.0f} um2, SRAM {sram_area:.0f} um2")
+    print(f"core {width:.2f} x {height:.2f} um, {width * height:.0f} um2, planned utilization "
+          f"{(logic_area + sram_area) / (width * height):.3f}")
+    print(f"band {band[0]:.3f} to {band[2]:.3f} um, {settings['band_tracks']} of {tracks} M7 tracks")
+
+
+main()
