@@ -11,6 +11,7 @@
     "rtl/otx_apb.sv",
     "rtl/otx_request.sv",
     "rtl/otx_reserve.sv",
+    "rtl/otx_carry_tree.sv",
     "rtl/otx_notional.sv",
     "rtl/otx_checks.sv",
     "rtl/otx_lookup.sv",
