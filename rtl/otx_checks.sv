@@ -11,45 +11,6 @@ module otx_checks (
   output logic         pass
 );
 
-  // Kogge-Stone sum of two 64-bit values. Narrower operands are zero-extended
-  // by the caller, and the unused part of the network is trimmed in synthesis.
-  function automatic logic [63:0] add(input logic [63:0] a, input logic [63:0] b);
-    logic [63:0] generate_bits;
-    logic [63:0] propagate_bits;
-    generate_bits  = a & b;
-    propagate_bits = a | b;
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 63; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    return a ^ b ^ {generate_bits[62:0], 1'b0};
-  endfunction
-
-  // a + b >= c for unsigned values, one carry-save level and one carry tree.
-  // The carry-in of the negation enters as a low bit set in both operands.
-  function automatic logic sum_at_least(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic [31:0] sum_bits;
-    logic [31:0] carry_bits;
-    logic [63:0] total;
-    sum_bits   = a ^ b ^ ~c;
-    carry_bits = (a & b) | (a & ~c) | (b & ~c);
-    total      = add({31'b0, sum_bits, 1'b1}, {30'b0, carry_bits, 2'b01});
-    return total[34] | total[33];
-  endfunction
-
-  // Signed position <= 34-bit signed bound, the bound stored with its sign bit
-  // inverted. Every bound lies inside +-2^33, so a position outside the 34-bit
-  // range is decided by its sign alone.
-  function automatic logic position_at_most(input logic [63:0] value, input logic [33:0] bound);
-    logic        in_range;
-    logic [63:0] total;
-    in_range = (&value[63:33]) | ~(|value[63:33]);
-    total    = add({29'b0, bound, 1'b1}, {29'b0, value[33], ~value[32:0], 1'b1});
-    return in_range ? total[35] : value[63];
-  endfunction
-
   // ROW FIELDS
   logic [31:0] quantity_limit;
   logic [39:0] notional_limit;
@@ -70,12 +31,55 @@ module otx_checks (
   // STAGE 1
 
   logic instrument_ok;
+
+  assign instrument_ok = ~(|instrument_high) & tradable;
+
+  // Limit compares, each a + b >= c on unsigned values. One carry-save level
+  // gives s + 2t + 1 = a + b - c + 2^32, which reaches 2^32 exactly when the
+  // compare holds, so only a carry is needed.
+  localparam int COMPARES = 4;
+
+  logic [COMPARES-1:0][31:0] compare_a;
+  logic [COMPARES-1:0][31:0] compare_b;
+  logic [COMPARES-1:0][31:0] compare_c;
+  logic [COMPARES-1:0]       compare_holds;
+
+  assign compare_a = {reference, price, instrument_quantity, quantity_limit};
+  assign compare_b = {band, band, 32'd0, 32'd0};
+  assign compare_c = {price, reference, quantity, quantity};
+
+  for (genvar index = 0; index < COMPARES; index++) begin : g_compare
+    logic [31:0] sum_bits;
+    logic [31:0] carry_bits;            // weight 2^(i+1)
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic        carry_out;
+
+    assign sum_bits   = compare_a[index] ^ compare_b[index] ^ ~compare_c[index];
+    assign carry_bits = (compare_a[index] & compare_b[index]) | ((compare_a[index] | compare_b[index]) & ~compare_c[index]);
+
+    // Carry-in of 1 folded into bit 0, where the carry row is empty
+    assign generate_bits  = {sum_bits[31:1] & carry_bits[30:0], sum_bits[0]};
+    assign propagate_bits = {sum_bits[31:1] | carry_bits[30:0], sum_bits[0]};
+
+    otx_carry_tree #(
+      .WIDTH (32)
+    ) u_carry (
+      .generate_in     (generate_bits),
+      .propagate_in    (propagate_bits),
+      .group_generate  (carry_out),
+      .group_propagate (),
+      .prefix_generate ()
+    );
+
+    assign compare_holds[index] = carry_bits[31] | carry_out;
+  end
+
   logic quantity_ok;
   logic collar_ok;
 
-  assign instrument_ok = ~(|instrument_high) & tradable;
-  assign quantity_ok   = (|quantity) & sum_at_least(quantity_limit, 32'd0, quantity) & sum_at_least(instrument_quantity, 32'd0, quantity);
-  assign collar_ok     = sum_at_least(price, band, reference) & sum_at_least(reference, band, price);
+  assign quantity_ok = (|quantity) & compare_holds[0] & compare_holds[1];
+  assign collar_ok   = compare_holds[2] & compare_holds[3];
 
   // The position change is stored as q or ~q, with the +1 of the negation in
   // round_2, to keep the wide select on side out of stage 2.
@@ -98,37 +102,94 @@ module otx_checks (
     .price    (price),
     .quantity (quantity),
     .limit    (notional_limit),
-    .in_limit   (notional_ok)
+    .in_limit (notional_ok)
   );
 
   // STAGE 2
 
-  // Position bounds. A buy needs position + q in [-L, L], a sell position - q.
-  // The lower bound is kept less one, so that both tests at stage 3 are of the
-  // same form (position <= bound).
-  logic [62:0] change;
-  logic [63:0] upper_sum;
-  logic [63:0] lower_sum;
+  // Position bounds, 34-bit signed. A buy needs position + q in [-L, L], a
+  // sell position - q. The lower bound is kept less one (-L - 1 + change), so
+  // that both tests at stage 3 are of the form position <= bound.
+  logic [1:0][33:0] bound_base;
+  logic [1:0][33:0] bound;
 
-  assign change    = {{31{round_2}}, change_2};
-  assign upper_sum = add({31'b0, position_limit_2, round_2}, {change, round_2});
-  assign lower_sum = add({31'h7fffffff, ~position_limit_2, round_2}, {change, round_2});
+  assign bound_base = {{2'b11, ~position_limit_2}, {2'b00, position_limit_2}};
 
+  for (genvar index = 0; index < 2; index++) begin : g_bound
+    logic [33:0] change;
+    logic [33:0] generate_bits;
+    logic [33:0] propagate_bits;
+    logic [33:0] carries;
+
+    assign change         = {{2{round_2}}, change_2};
+    assign generate_bits  = {bound_base[index][33:1] & change[33:1],
+                             (bound_base[index][0] & change[0]) | ((bound_base[index][0] | change[0]) & round_2)};
+    assign propagate_bits = bound_base[index] | change;
+
+    otx_carry_tree #(
+      .WIDTH  (34),
+      .PREFIX (1'b1)
+    ) u_carry (
+      .generate_in     (generate_bits),
+      .propagate_in    (propagate_bits),
+      .group_generate  (),
+      .group_propagate (),
+      .prefix_generate (carries)
+    );
+
+    assign bound[index] = bound_base[index] ^ change ^ {carries[32:0], round_2};
+  end
+
+  // Bounds are stored with the sign bit inverted, which turns the signed
+  // compare at stage 3 into an unsigned one.
   logic        early_pass_3;
   logic [33:0] upper_3;
   logic [33:0] lower_3;
 
   always_ff @(posedge clock) begin
     early_pass_3 <= early_pass_2;
-    upper_3      <= {~upper_sum[34], upper_sum[33:1]};
-    lower_3      <= {~lower_sum[34], lower_sum[33:1]};
+    upper_3      <= {~bound[0][33], bound[0][32:0]};
+    lower_3      <= {~bound[1][33], bound[1][32:0]};
   end
 
   // STAGE 3
 
+  // Every bound lies inside +-2^33, so a position outside the 34-bit signed
+  // range is decided by its sign alone.
+  logic             in_range;
+  logic [33:0]      position_inverse;
+  logic [1:0][33:0] bound_3;
+  logic [1:0]       at_most;
+
+  assign in_range         = (&position[63:33]) | ~(|position[63:33]);
+  assign position_inverse = {position[33], ~position[32:0]};
+  assign bound_3          = {lower_3, upper_3};
+
+  // position <= bound when bound + ~position + 1 carries out of bit 33
+  for (genvar index = 0; index < 2; index++) begin : g_position
+    logic [33:0] generate_bits;
+    logic [33:0] propagate_bits;
+    logic        carry_out;
+
+    assign generate_bits  = {bound_3[index][33:1] & position_inverse[33:1], bound_3[index][0] | position_inverse[0]};
+    assign propagate_bits = bound_3[index] | position_inverse;
+
+    otx_carry_tree #(
+      .WIDTH (34)
+    ) u_carry (
+      .generate_in     (generate_bits),
+      .propagate_in    (propagate_bits),
+      .group_generate  (carry_out),
+      .group_propagate (),
+      .prefix_generate ()
+    );
+
+    assign at_most[index] = in_range ? carry_out : position[63];
+  end
+
   logic position_ok;
 
-  assign position_ok = position_at_most(position, upper_3) & ~position_at_most(position, lower_3);
+  assign position_ok = at_most[0] & ~at_most[1];
 
   always_ff @(posedge clock) begin
     pass <= early_pass_3 & notional_ok & position_ok;

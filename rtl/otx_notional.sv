@@ -4,14 +4,14 @@ module otx_notional (
   input  logic [31:0] price,      // first cycle
   input  logic [31:0] quantity,   // first cycle
   input  logic [39:0] limit,      // first cycle
-  output logic        in_limit      // third cycle, ahead of the caller's register
+  output logic        in_limit    // third cycle, ahead of the caller's register
 );
 
   localparam int WIDTH  = 65;
   localparam int ROWS   = 33;
   localparam int LEVELS = 8;
   localparam int FIRST  = 5;      // compressor levels before the first register
-  localparam int GROUP  = 4;
+  localparam int GROUP  = 4;      // carry bits merged in the second cycle
   localparam int GROUPS = 64 / GROUP;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
@@ -78,8 +78,6 @@ module otx_notional (
   // SECOND CYCLE
 
   rows_t second_tree;
-  logic [63:0] generate_bits;
-  logic [63:0] propagate_bits;
 
   always_comb begin
     second_tree = '0;
@@ -87,48 +85,52 @@ module otx_notional (
     for (int level = FIRST; level < LEVELS; level++) begin
       second_tree = compress(second_tree, height(level));
     end
-
-    // Carry terms, merged inside groups of four bits
-    generate_bits  = second_tree[0][63:0] & second_tree[1][63:0];
-    propagate_bits = second_tree[0][63:0] | second_tree[1][63:0];
-    for (int span = 1; span < GROUP; span = span * 2) begin
-      for (int i = 63; i >= 0; i--) begin
-        if (i % GROUP >= span) begin
-          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-        end
-      end
-    end
   end
 
+  logic [63:0]       generate_bits;
+  logic [63:0]       propagate_bits;
   logic [GROUPS-1:0] group_generate;
   logic [GROUPS-1:0] group_propagate;
-  logic              overflow;            // a row already holds bit 64
+
+  assign generate_bits  = second_tree[0][63:0] & second_tree[1][63:0];
+  assign propagate_bits = second_tree[0][63:0] | second_tree[1][63:0];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    otx_carry_tree #(
+      .WIDTH (GROUP)
+    ) u_carry (
+      .generate_in     (generate_bits[GROUP*group +: GROUP]),
+      .propagate_in    (propagate_bits[GROUP*group +: GROUP]),
+      .group_generate  (group_generate[group]),
+      .group_propagate (group_propagate[group]),
+      .prefix_generate ()
+    );
+  end
+
+  logic [GROUPS-1:0] group_generate_3;
+  logic [GROUPS-1:0] group_propagate_3;
+  logic              overflow_3;          // a row already holds bit 64
 
   always_ff @(posedge clock) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_generate[group]  <= generate_bits[GROUP*group+GROUP-1];
-      group_propagate[group] <= propagate_bits[GROUP*group+GROUP-1];
-    end
-    overflow <= second_tree[0][64] | second_tree[1][64];
+    group_generate_3  <= group_generate;
+    group_propagate_3 <= group_propagate;
+    overflow_3        <= second_tree[0][64] | second_tree[1][64];
   end
 
   // THIRD CYCLE
 
-  logic [GROUPS-1:0] carry_generate;
-  logic [GROUPS-1:0] carry_propagate;
+  logic carry_out;
 
-  always_comb begin
-    carry_generate  = group_generate;
-    carry_propagate = group_propagate;
-    for (int span = 1; span < GROUPS; span = span * 2) begin
-      for (int i = GROUPS - 1; i >= span; i--) begin
-        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
-      end
-    end
-  end
+  otx_carry_tree #(
+    .WIDTH (GROUPS)
+  ) u_carry (
+    .generate_in     (group_generate_3),
+    .propagate_in    (group_propagate_3),
+    .group_generate  (carry_out),
+    .group_propagate (),
+    .prefix_generate ()
+  );
 
-  assign in_limit = ~(overflow | carry_generate[GROUPS-1]);
+  assign in_limit = ~(overflow_3 | carry_out);
 
 endmodule

@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 verilator --binary --timing -j 2 -Wno-fatal --top-module otx_checks_tb -Mdir "$out/obj" -o otx_checks_sim \
-  rtl/otx_notional.sv rtl/otx_checks.sv tests/checks/otx_checks_tb.sv \
+  rtl/otx_carry_tree.sv rtl/otx_notional.sv rtl/otx_checks.sv tests/checks/otx_checks_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 "$out/obj/otx_checks_sim" "$@" | tee "$out/run.log"
