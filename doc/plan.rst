@@ -302,7 +302,7 @@ arbitration.
    * - 0
      - write-back of port 0's slot
      - APB write or read
-     - fill write
+     - fill or APB write
    * - 1
      - read, port 0's slot
      - read, port 0's slot
@@ -310,7 +310,7 @@ arbitration.
    * - 2
      - write-back of port 1's slot
      - APB write or read
-     - fill read
+     - fill or APB read
    * - 3
      - read, port 1's slot
      - read, port 1's slot
