@@ -103,6 +103,8 @@ module otx_clocks (
   end
 
   // PHASE OUTPUTS
+  // phase_req and phase_fill are equal but kept as separate flops, because each
+  // is placed at its own pin on another edge.
   (* keep *) logic phase_req_flop;
   (* keep *) logic phase_fill_flop;
   (* keep *) logic phase_tx_flop;
