@@ -760,9 +760,11 @@ Resets
        traffic are not touched; a table access that the core has already taken
        completes.
 
-``rst_n`` must be low for at least 16 ``clk_fast`` cycles. Within 4 ``clk_fast``
-cycles of its assertion both readies and ``fill_ready`` are low and no memory is
-accessed. A frame that is being sent is cut: the next word is Error (``txc``
+``rst_n`` must be low for at least 16 ``clk_fast`` cycles. Within 2 ``clk_fast``
+cycles of its assertion no memory is accessed, and within 8 (two host cycles)
+both readies and ``fill_ready`` are low. The readies are ``clk_host`` registers
+behind a two-stage synchroniser, so a request or fill transferred in that window
+is lost with the rest of the core's state. A frame that is being sent is cut: the next word is Error (``txc``
 0xFF, 0xFE in every lane), then Idle. Queued frames are lost. After ``rst_n``
 rises the core leaves reset at one ``clk_host`` edge, within 4 host cycles, and
 ``fill_ready`` rises one host cycle later. The request readies then rise once
