@@ -104,9 +104,8 @@ The resets are asynchronous at the pins and synchronised in the block.
   must never be asserted in operation, because it restarts the phase counter and
   every neighbour would have to align again.
 * ``rst_n`` may be asserted at any time, for at least the width in OTX
-  interface, Resets. The readies fall a few cycles after the assertion (OTX
-  plan, Sequence), so a transfer made in those cycles is taken and then lost
-  with the queues. Software must reload the sequence, token and position rows
+  interface, Resets. A transfer made before the readies fall is lost, as that
+  section says. Software must reload the sequence, token and position rows
   of active sessions afterwards, and write ``PORT_CTRL.enable`` again.
 * ``presetn`` must be low for at least two ``pclk`` edges.
 

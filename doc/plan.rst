@@ -226,10 +226,12 @@ fast reset, and its frame would leave with a stale entry's results (Design
 review, DR-8).
 
 The readies are ``clk_host`` registers, so they fall at the first host edge after
-A + 1. Counted from the ``rst_n`` edge this takes up to six ``clk_fast`` cycles,
-more than the bound given in OTX interface, Resets. Only the memories meet that
-bound, since ``quiet`` blocks them from A + 2 on. The difference is open, and the
-bound or the design must change.
+A + 1. Counted from the ``rst_n`` edge that takes up to six ``clk_fast`` cycles,
+or seven when the first stage resolves late, inside the bound of OTX interface,
+Resets. The last memory access can be at A + 1, which is the second edge after
+the ``rst_n`` edge. When the first stage resolves late it is the third, which is
+past the interface's bound for the memories by up to one cycle. That bound holds
+only when ``rst_n`` meets the setup time of the first stage.
 
 ``div_rst_n`` takes the same path, and also holds the phase counter at 3 while
 its synchroniser output is low. Both divider gates are then open, so the line and
