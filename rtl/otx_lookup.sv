@@ -226,10 +226,12 @@ module otx_lookup #(
   // APB ACCESS TAKEN
   // A request is taken once, and the next one only after the line has been
   // seen low, so a request still high in its done cycle is never run twice.
+  // Nothing is taken while quiet is high, so the bridge ends such an access
+  // itself when the core goes into reset.
   logic apb_slot_issue;
   logic fill_claim;
 
-  assign apb_slot_issue = phase[0] & apb_write_slot;
+  assign apb_slot_issue = phase[0] & apb_write_slot & ~quiet;
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
