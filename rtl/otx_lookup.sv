@@ -697,6 +697,11 @@ module otx_lookup #(
     end else begin
       registered_delay[0] <= {registered_delay[0][6:0], registered[0]};
       registered_delay[1] <= {registered_delay[1][6:0], registered[1]};
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (!reset_fast) begin
       verdict_port0 : assert (!registered_delay[0][5] || verdict[0]);
       verdict_port1 : assert (!registered_delay[1][7] || verdict[1]);
     end

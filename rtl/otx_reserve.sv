@@ -41,6 +41,11 @@ module otx_reserve #(
         count[q] <= '0;
       end else begin
         count[q] <= count[q] + added - COUNT_BITS'(removed);
+      end
+    end
+
+    always_ff @(posedge clk_fast) begin
+      if (!reset_fast) begin
         within_depth : assert (count[q] <= COUNT_BITS'(QUEUE_DEPTH));
       end
     end
