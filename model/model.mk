@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	model/run.sh
