@@ -2,16 +2,13 @@
 module otx_decimal (
   input  logic        clock,
   input  logic [31:0] value,
-  output logic [39:0] digits,            // three cycles after value, first digit in bits 39:36
-  output logic [5:0]  even_sum,          // sum of digits 0, 2, 4, 6, 8 counted from the first
-  output logic [5:0]  odd_sum            // sum of digits 1, 3, 5, 7, 9
+  output logic [39:0] digits             // three cycles after value, first digit in bits 39:36
 );
 
-  // Shift-and-add-3 over the bits from the most significant one. Stage one takes
-  // twelve bits, stage two eleven and stage three nine, to leave room in the
-  // last stage for the digit sums.
-  localparam int FIRST_BITS = 12;
-  localparam int SECOND_BITS = 11;
+  // Shift-and-add-3 over the bits from the most significant one. The first
+  // stage takes the most bits because its early steps have few digits.
+  localparam int FIRST_BITS = 13;
+  localparam int SECOND_BITS = 10;
   localparam int THIRD_BITS = 32 - FIRST_BITS - SECOND_BITS;
 
   function automatic logic [39:0] dabble(logic [39:0] bcd, logic [31:0] bits, int count);
@@ -28,8 +25,8 @@ module otx_decimal (
 
   // STAGE ONE
   logic [15:0] first_next;
-  logic [15:0] first_bcd;                // below 4096, four digits
-  logic [19:0] first_rest;
+  logic [15:0] first_bcd;                // below 2^13, four digits
+  logic [18:0] first_rest;
 
   always_comb begin
     first_next = 16'(dabble(40'd0, 32'(value[31:32-FIRST_BITS]), FIRST_BITS));
@@ -46,7 +43,7 @@ module otx_decimal (
   logic [8:0]  second_rest;
 
   always_comb begin
-    second_next = 28'(dabble(40'(first_bcd), 32'(first_rest[19:20-SECOND_BITS]), SECOND_BITS));
+    second_next = 28'(dabble(40'(first_bcd), 32'(first_rest[18:19-SECOND_BITS]), SECOND_BITS));
   end
 
   always_ff @(posedge clock) begin
@@ -63,10 +60,6 @@ module otx_decimal (
 
   always_ff @(posedge clock) begin
     digits <= third_bcd;
-    even_sum <= 6'(third_bcd[39:36]) + 6'(third_bcd[31:28]) + 6'(third_bcd[23:20])
-              + 6'(third_bcd[15:12]) + 6'(third_bcd[7:4]);
-    odd_sum <= 6'(third_bcd[35:32]) + 6'(third_bcd[27:24]) + 6'(third_bcd[19:16])
-             + 6'(third_bcd[11:8]) + 6'(third_bcd[3:0]);
   end
 
 endmodule

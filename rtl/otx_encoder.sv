@@ -285,176 +285,266 @@ module otx_encoder (
   logic [5:0]  digits_even;
   logic [5:0]  digits_odd;
 
-  always_comb begin
-    case (next_word)
-      5'd1, 5'd19, 5'd20: convert_value = price;
-      5'd2, 5'd17, 5'd18: convert_value = quantity;
-      default:            convert_value = message_sequence;
-    endcase
+  logic select_price;
+  logic select_quantity;
+
+  // The select is registered a cycle ahead, for the next value of next_word.
+  always_ff @(posedge clock) begin
+    select_price <= starting | (sending & (next_word == 5'd18 || next_word == 5'd19));
+    select_quantity <= sending & (next_word == 5'd1 || next_word == 5'd16 || next_word == 5'd17);
   end
 
+  assign convert_value = select_price ? price : (select_quantity ? quantity : message_sequence);
+
   otx_decimal u_decimal (
-    .clock    (clock),
-    .value    (convert_value),
-    .digits   (digits),
-    .even_sum (digits_even),
-    .odd_sum  (digits_odd)
+    .clock  (clock),
+    .value  (convert_value),
+    .digits (digits)
   );
+
+  // Digits 0, 2, 4, 6 and 8 counted from the first, and 1, 3, 5, 7 and 9.
+  always_comb begin
+    digits_even = '0;
+    digits_odd = '0;
+    for (int i = 0; i < 5; i++) begin
+      digits_even += 6'(digits[36-8*i +: 4]);
+      digits_odd += 6'(digits[32-8*i +: 4]);
+    end
+  end
 
   // IPV4 CHECKSUM
   // Built while word 3 is, from the result that must be present by then.
-  logic [15:0] ip_checksum;
-  logic [23:0] ip_sum;
+  localparam logic [15:0] BINARY_IP_WORD = fold(IP_BASE + 24'(BINARY_IP_LENGTH));
+  localparam logic [15:0] FIX_IP_WORD = fold(IP_BASE + 24'(FIX_IP_LENGTH));
 
-  always_comb begin
-    ip_sum = IP_BASE + 24'(format ? FIX_IP_LENGTH : BINARY_IP_LENGTH)
-           + 24'(frame_src_ip[31:16]) + 24'(frame_src_ip[15:0])
-           + 24'(dst_ip[31:16]) + 24'(dst_ip[15:0]);
-  end
+  logic [15:0] ip_checksum;
+  logic [15:0] ip_save;
+  logic [15:0] ip_carry;
+
+  otx_carry_save #(
+    .OPERANDS   (5),
+    .WIDTH      (16),
+    .END_AROUND (1'b1)
+  ) u_ip_sum (
+    .operands ({frame_src_ip, dst_ip, format ? FIX_IP_WORD : BINARY_IP_WORD}),
+    .sum      (ip_save),
+    .carry    (ip_carry)
+  );
+
+  logic [15:0] ip_total;
+
+  otx_ones_adder u_ip_total (
+    .a   (ip_save),
+    .b   (ip_carry),
+    .sum (ip_total)
+  );
 
   always_ff @(posedge clock) begin
-    ip_checksum <= ~fold(ip_sum);
+    ip_checksum <= ~ip_total;
   end
 
   // TCP CHECKSUM
-  // Payload bytes at even offsets are summed in `high`, odd ones in `low`. The
-  // word sum is then 256 * high + low, and the FIX CheckSum is high + low.
-  logic [13:0] binary_high;
-  logic [13:0] binary_low;
-  logic [13:0] fix_high;
-  logic [13:0] fix_low;
-
-  always_comb begin
-    binary_high = 14'(sequence_row[63:56]) + 14'(sequence_row[47:40]) + 14'(session);
-    binary_low = 14'(request[15:8]) + 14'(request[7:0])
-               + 14'(sequence_row[55:48]) + 14'(sequence_row[39:32]);
-    for (int j = 2; j < 32; j++) begin
-      if (j % 2 == 1) begin
-        binary_high += 14'(request[8*j +: 8]);
-      end else begin
-        binary_low += 14'(request[8*j +: 8]);
-      end
-    end
-    for (int j = 0; j < 8; j++) begin
-      if (j % 2 == 0) begin
-        binary_high += 14'(frame_sender[8*(7-j) +: 8]);
-      end else begin
-        binary_low += 14'(frame_sender[8*(7-j) +: 8]);
-      end
-    end
-  end
-
-  always_comb begin
-    fix_high = '0;
-    fix_low = '0;
-    for (int j = 0; j < 8; j++) begin
-      if ((SENDER_AT + j) % 2 == 0) begin
-        fix_high += 14'(frame_sender[8*(7-j) +: 8]);
-      end else begin
-        fix_low += 14'(frame_sender[8*(7-j) +: 8]);
-      end
-      if ((TARGET_AT + j) % 2 == 0) begin
-        fix_high += 14'(frame_target[8*(7-j) +: 8]);
-      end else begin
-        fix_low += 14'(frame_target[8*(7-j) +: 8]);
-      end
-    end
-    for (int k = 0; k < 16; k++) begin
-      if ((CLORDID_AT + k) % 2 == 0) begin
-        fix_high += 14'(hex_delta(clordid[4*(15-k) +: 4]));
-      end else begin
-        fix_low += 14'(hex_delta(clordid[4*(15-k) +: 4]));
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      if ((SECURITY_AT + k) % 2 == 0) begin
-        fix_high += 14'(hex_delta(instrument[4*(3-k) +: 4]));
-      end else begin
-        fix_low += 14'(hex_delta(instrument[4*(3-k) +: 4]));
-      end
-    end
-    if (SIDE_AT % 2 == 0) begin
-      fix_high += 14'(request[9]);
-    end else begin
-      fix_low += 14'(request[9]);
-    end
-    if (ORDTYPE_AT % 2 == 0) begin
-      fix_high += 14'(request[11:10]);
-    end else begin
-      fix_low += 14'(request[11:10]);
-    end
-    if (TIF_AT % 2 == 0) begin
-      fix_high += 14'(request[13:12]);
-    end else begin
-      fix_low += 14'(request[13:12]);
-    end
-  end
-
-  // Digit sums of the converter output, by the parity of each number's offset.
-  function automatic logic [13:0] digit_high(int position, logic [5:0] even, logic [5:0] odd);
-    return 14'((position % 2 == 0) ? even : odd);
+  // Eight words a cycle enter one accumulator, in the cycles where their fields
+  // are present: configuration while next_word is 1, then, once the format is
+  // known, request fields, digit sums and result fields while it is 3 to 6.
+  // FIX payload words also enter a byte sum for the CheckSum.
+  function automatic logic [15:0] at_offset(int position, logic [7:0] value);
+    return (position % 2 == 0) ? {value, 8'h00} : {8'h00, value};
   endfunction
 
-  function automatic logic [13:0] digit_low(int position, logic [5:0] even, logic [5:0] odd);
-    return 14'((position % 2 == 0) ? odd : even);
+  function automatic logic [15:0] digit_word(int position, logic [5:0] even, logic [5:0] odd);
+    return (position % 2 == 0) ? {2'b00, even, 2'b00, odd} : {2'b00, odd, 2'b00, even};
   endfunction
 
-  logic [13:0] high;
-  logic [13:0] low;
+  // ClOrdID and SecurityID start at even offsets, so each word holds two digits.
+  function automatic logic [15:0] hex_word(logic [7:0] pair);
+    return {hex_delta(pair[7:4]), hex_delta(pair[3:0])};
+  endfunction
 
-  always_ff @(posedge clock) begin
+  localparam logic [15:0] BINARY_TCP_WORD = fold(BINARY_TCP_BASE);
+  localparam logic [15:0] FIX_TCP_WORD = fold(FIX_TCP_BASE);
+
+  logic [15:0] word_in [8];
+  logic [7:0]  payload_word;             // port carries a FIX payload word
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      word_in[p] = '0;
+    end
+    payload_word = '0;
     case (next_word)
+      5'd1: begin
+        word_in[0] = frame_sender[63:48];
+        word_in[1] = frame_sender[47:32];
+        word_in[2] = frame_sender[31:16];
+        word_in[3] = frame_sender[15:0];
+        word_in[4] = frame_src_ip[31:16];
+        word_in[5] = frame_src_ip[15:0];
+        payload_word = 8'b0000_1111;
+      end
       5'd3: begin
-        high <= format ? fix_high : binary_high;
-        low <= format ? fix_low : binary_low;
+        if (format) begin
+          word_in[0] = frame_target[63:48];
+          word_in[1] = frame_target[47:32];
+          word_in[2] = frame_target[31:16];
+          word_in[3] = frame_target[15:0];
+          for (int p = 4; p < 8; p++) begin
+            word_in[p] = hex_word(clordid[8*(11-p) +: 8]);
+          end
+          payload_word = 8'b1111_1111;
+        end else begin
+          for (int p = 0; p < 8; p++) begin
+            word_in[p] = request[16*(15-p) +: 16];
+          end
+        end
       end
       5'd4: begin
-        high <= high + (format ? digit_high(PRICE_AT, digits_even, digits_odd) : '0);
-        low <= low + (format ? digit_low(PRICE_AT, digits_even, digits_odd) : '0);
+        if (format) begin
+          for (int p = 0; p < 4; p++) begin
+            word_in[p] = hex_word(clordid[8*(3-p) +: 8]);
+          end
+          word_in[4] = hex_word(instrument[15:8]);
+          word_in[5] = hex_word(instrument[7:0]);
+          word_in[6] = digit_word(PRICE_AT, digits_even, digits_odd);
+          word_in[7] = at_offset(SIDE_AT, 8'(request[9]));
+          payload_word = 8'b1111_1111;
+        end else begin
+          for (int p = 0; p < 7; p++) begin
+            word_in[p] = request[16*(7-p) +: 16];
+          end
+          word_in[7] = {8'h00, request[15:8]};
+        end
       end
       5'd5: begin
-        high <= high + (format ? digit_high(QUANTITY_AT, digits_even, digits_odd) : '0);
-        low <= low + (format ? digit_low(QUANTITY_AT, digits_even, digits_odd) : '0);
+        word_in[0] = dst_ip[31:16];
+        word_in[1] = dst_ip[15:0];
+        word_in[2] = src_port;
+        word_in[3] = dst_port;
+        word_in[4] = tcp_sequence[31:16];
+        if (format) begin
+          word_in[5] = at_offset(ORDTYPE_AT, 8'(request[11:10]));
+          word_in[6] = at_offset(TIF_AT, 8'(request[13:12]));
+          word_in[7] = digit_word(QUANTITY_AT, digits_even, digits_odd);
+          payload_word = 8'b1110_0000;
+        end else begin
+          word_in[5] = tcp_sequence[15:0];
+          word_in[6] = ack_number[31:16];
+          word_in[7] = ack_number[15:0];
+        end
+      end
+      5'd6: begin
+        word_in[0] = window;
+        if (format) begin
+          word_in[1] = tcp_sequence[15:0];
+          word_in[2] = ack_number[31:16];
+          word_in[3] = ack_number[15:0];
+          word_in[4] = digit_word(MSGSEQ_AT, digits_even, digits_odd);
+          word_in[7] = FIX_TCP_WORD;
+        end else begin
+          word_in[1] = message_sequence[31:16];
+          word_in[2] = message_sequence[15:0];
+          word_in[3] = {session, request[7:0]};
+          word_in[7] = BINARY_TCP_WORD;
+        end
       end
       default: begin
-        high <= high;
-        low <= low;
       end
     endcase
   end
 
-  logic [23:0] header_sum;
-  logic [23:0] header_sum_next;
+  // Both sums stay in carry-save form until the end, the word sum modulo
+  // 0xFFFF with end-around carries and the byte sum modulo 256.
+  logic [15:0] word_save;
+  logic [15:0] word_carry;
+  logic [15:0] word_save_next;
+  logic [15:0] word_carry_next;
+  logic [7:0]  byte_save;
+  logic [7:0]  byte_carry;
+  logic [7:0]  byte_save_next;
+  logic [7:0]  byte_carry_next;
+  logic        first_word;
+  logic [16*10-1:0] word_operands;
+  logic [8*18-1:0]  byte_operands;
+
+  assign first_word = (next_word == 5'd1);
 
   always_comb begin
-    header_sum_next = (format ? FIX_TCP_BASE : BINARY_TCP_BASE)
-                    + 24'(frame_src_ip[31:16]) + 24'(frame_src_ip[15:0])
-                    + 24'(dst_ip[31:16]) + 24'(dst_ip[15:0])
-                    + 24'(src_port) + 24'(dst_port)
-                    + 24'(tcp_sequence[31:16]) + 24'(tcp_sequence[15:0])
-                    + 24'(ack_number[31:16]) + 24'(ack_number[15:0])
-                    + 24'(window);
+    word_operands[16*8 +: 16] = first_word ? 16'd0 : word_save;
+    word_operands[16*9 +: 16] = first_word ? 16'd0 : word_carry;
+    byte_operands[8*16 +: 8] = first_word ? 8'd0 : byte_save;
+    byte_operands[8*17 +: 8] = first_word ? 8'd0 : byte_carry;
+    for (int p = 0; p < 8; p++) begin
+      word_operands[16*p +: 16] = word_in[p];
+      byte_operands[16*p +: 16] = payload_word[p] ? word_in[p] : 16'd0;
+    end
   end
+
+  otx_carry_save #(
+    .OPERANDS   (10),
+    .WIDTH      (16),
+    .END_AROUND (1'b1)
+  ) u_word_sum (
+    .operands (word_operands),
+    .sum      (word_save_next),
+    .carry    (word_carry_next)
+  );
+
+  otx_carry_save #(
+    .OPERANDS   (18),
+    .WIDTH      (8),
+    .END_AROUND (1'b0)
+  ) u_byte_sum (
+    .operands (byte_operands),
+    .sum      (byte_save_next),
+    .carry    (byte_carry_next)
+  );
 
   always_ff @(posedge clock) begin
-    header_sum <= header_sum_next;
+    if (next_word == 5'd1 || (next_word >= 5'd3 && next_word <= 5'd6)) begin
+      word_save <= word_save_next;
+      word_carry <= word_carry_next;
+    end
+    if (next_word == 5'd1 || (next_word >= 5'd3 && next_word <= 5'd5)) begin
+      byte_save <= byte_save_next;
+      byte_carry <= byte_carry_next;
+    end
   end
 
-  // While next_word is 6 the converter holds MsgSeqNum: the FIX CheckSum and
-  // the partial TCP sum are both finished in that cycle.
-  logic [23:0] tcp_sum;
-  logic [15:0] tcp_partial;
+  // The converter holds MsgSeqNum while next_word is 6, which finishes the
+  // CheckSum byte. Its digits and the TCP checksum follow while word 7 is built.
   logic [7:0]  checksum_value;
   logic [11:0] checksum_digits;
   logic [11:0] checksum_bcd;
 
+  logic [7:0] checksum_save;
+  logic [7:0] checksum_carry;
+
+  otx_carry_save #(
+    .OPERANDS   (5),
+    .WIDTH      (8),
+    .END_AROUND (1'b0)
+  ) u_checksum_sum (
+    .operands ({FIX_BYTE_BASE, byte_save, byte_carry, 2'b00, digits_even, 2'b00, digits_odd}),
+    .sum      (checksum_save),
+    .carry    (checksum_carry)
+  );
+
+  otx_adder #(
+    .WIDTH (8)
+  ) u_checksum_value (
+    .a        (checksum_save),
+    .b        (checksum_carry),
+    .carry_in (1'b0),
+    .sum      (checksum_value)
+  );
+
+  logic [7:0] checksum_byte;
+
+  always_ff @(posedge clock) begin
+    checksum_byte <= checksum_value;
+  end
+
   always_comb begin
-    tcp_sum = header_sum + 24'({high, 8'h00}) + 24'(low);
-    if (format) begin
-      tcp_sum += 24'({digit_high(MSGSEQ_AT, digits_even, digits_odd), 8'h00})
-               + 24'(digit_low(MSGSEQ_AT, digits_even, digits_odd));
-    end
-    checksum_value = FIX_BYTE_BASE + high[7:0] + low[7:0] + 8'(digits_even) + 8'(digits_odd);
     checksum_bcd = '0;
     for (int b = 7; b >= 0; b--) begin
       for (int d = 0; d < 3; d++) begin
@@ -462,41 +552,53 @@ module otx_encoder (
           checksum_bcd[4*d +: 4] = checksum_bcd[4*d +: 4] + 4'd3;
         end
       end
-      checksum_bcd = {checksum_bcd[10:0], checksum_value[b]};
+      checksum_bcd = {checksum_bcd[10:0], checksum_byte[b]};
     end
   end
 
   always_ff @(posedge clock) begin
-    tcp_partial <= fold(tcp_sum);
-    if (next_word == 5'd6) begin
+    if (next_word == 5'd7) begin
       checksum_digits <= checksum_bcd;
     end
   end
 
   logic [15:0] tcp_checksum;
-  logic [23:0] tcp_final;
   logic [4:0]  checksum_high;
   logic [4:0]  checksum_low;
+  logic [15:0] final_save;
+  logic [15:0] final_carry;
 
   always_comb begin
     checksum_high = '0;
     checksum_low = '0;
     for (int k = 0; k < 3; k++) begin
       if ((CHECKSUM_AT + k) % 2 == 0) begin
-        checksum_high += 5'(checksum_digits[4*(2-k) +: 4]);
+        checksum_high += 5'(checksum_bcd[4*(2-k) +: 4]);
       end else begin
-        checksum_low += 5'(checksum_digits[4*(2-k) +: 4]);
+        checksum_low += 5'(checksum_bcd[4*(2-k) +: 4]);
       end
     end
   end
 
-  always_comb begin
-    tcp_final = 24'(tcp_partial);
-    if (format) begin
-      tcp_final += 24'({checksum_high, 8'h00}) + 24'(checksum_low);
-    end
-    tcp_checksum = ~fold(tcp_final);
-  end
+  otx_carry_save #(
+    .OPERANDS   (3),
+    .WIDTH      (16),
+    .END_AROUND (1'b1)
+  ) u_final_sum (
+    .operands ({word_save, word_carry, format ? {3'd0, checksum_high, 3'd0, checksum_low} : 16'd0}),
+    .sum      (final_save),
+    .carry    (final_carry)
+  );
+
+  logic [15:0] tcp_total;
+
+  otx_ones_adder u_tcp_total (
+    .a   (final_save),
+    .b   (final_carry),
+    .sum (tcp_total)
+  );
+
+  assign tcp_checksum = ~tcp_total;
 
   // FRAME IMAGE
   // Both images are in wire order, first byte in the most significant bits.

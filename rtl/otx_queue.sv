@@ -50,8 +50,9 @@ module otx_queue #(
   // OCCUPANCY
   // Results arrive in request order, so the entries that hold their result are
   // always the oldest ones: `resolved` counts them from the head.
-  index_t head;
-  count_t count;
+  index_t                 head;
+  logic [QUEUE_DEPTH-1:0] head_select;   // one-hot copy of head for the read multiplexers
+  count_t                 count;
   count_t resolved;
 
   logic   head_resolved;
@@ -74,12 +75,14 @@ module otx_queue #(
   always_ff @(posedge clock) begin
     if (reset) begin
       head <= '0;
+      head_select <= QUEUE_DEPTH'(1);
       count <= '0;
       resolved <= '0;
       taken <= 1'b0;
     end else begin
       if (take) begin
         head <= wrap(head, count_t'(1));
+        head_select <= {head_select[QUEUE_DEPTH-2:0], head_select[QUEUE_DEPTH-1]};
       end
       count <= count + count_t'(request_write) - count_t'(take);
       resolved <= resolved + count_t'(result_to_queue) - count_t'(take_resolved);
@@ -130,8 +133,18 @@ module otx_queue #(
   // HEAD AND RESULT LOAD
   // A result that arrives while its entry is taken, or after, goes straight to
   // the encoder, because the entry is free from the Start word on.
-  assign head_request = request_entry[head];
-  assign result_out = take_resolved ? result_entry[head] : result_in;
+  logic [RESULT_WIDTH-1:0] head_result;
+
+  always_comb begin
+    head_request = '0;
+    head_result = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_request |= request_entry[i] & {256{head_select[i]}};
+      head_result |= result_entry[i] & {RESULT_WIDTH{head_select[i]}};
+    end
+  end
+
+  assign result_out = take_resolved ? head_result : result_in;
   assign {load_pass, load_sequence, load_format, load_header, load_session} = result_out;
 
   // CHECKS
