@@ -133,7 +133,16 @@ module otx_lookup #(
 
   // SLOT SCHEDULE
   // Even phases decide the read slot taken at the next edge: phase 0 for
-  // port 0, phase 2 for port 1.
+  // port 0, phase 2 for port 1. The memory selects start from a local copy of
+  // the phase, placed with them, which is the last phase plus one because the
+  // counter only counts up. It differs only while the divider is in reset,
+  // when the core is in reset too.
+  logic [1:0] slot_phase;
+
+  always_ff @(posedge clk_fast) begin
+    slot_phase <= phase + 2'd1;
+  end
+
   logic         slot_open;
   logic         slot_port;
   logic [7:0]   own_session;
@@ -143,6 +152,8 @@ module otx_lookup #(
   logic         own_backup;
   logic         slot_free;
   logic         apb_armed;
+  logic         apb_sequence;            // registered decodes of a waiting access
+  logic         apb_token;
   logic         apb_pipeline;
   logic         apb_write_slot;
   logic         apb_position;
@@ -150,8 +161,8 @@ module otx_lookup #(
   logic         sweep_urgent;
   logic [7:0]   sweep_row;
 
-  assign slot_open   = ~phase[0];
-  assign slot_port   = phase[1];
+  assign slot_open   = ~slot_phase[0];
+  assign slot_port   = slot_phase[1];
   assign own_session    = slot_port ? request_word[1][7:0] : request_word[0][7:0];
   assign own_instrument = slot_port ? request_word[1][25:16] : request_word[0][25:16];
   assign own_copy       = slot_port ? request_word[1][8] : request_word[0][8];
@@ -159,9 +170,7 @@ module otx_lookup #(
   assign own_backup  = slot_port ? backup_due[1] : backup_due[0];
   assign slot_free   = slot_open & ~own_request & ~own_backup & ~quiet;
 
-  assign apb_pipeline   = apb_armed & table_request & ((table_id == 3'd0) | (table_id == 3'd2));
-  assign apb_write_slot = apb_armed & table_request & ((table_id == 3'd1) | (table_id == 3'd3) | (table_id == 3'd5));
-  assign apb_position   = apb_armed & table_request & (table_id == 3'd4);
+  assign apb_pipeline = apb_sequence | apb_token;
 
   logic       issue_request;
   logic       issue_backup;
@@ -173,8 +182,8 @@ module otx_lookup #(
 
   assign issue_request      = slot_open & own_request;
   assign issue_backup       = slot_open & ~own_request & own_backup;
-  assign issue_apb_sequence = slot_free & apb_pipeline & (table_id == 3'd0);
-  assign issue_apb_token    = slot_free & apb_pipeline & (table_id == 3'd2);
+  assign issue_apb_sequence = slot_free & apb_sequence;
+  assign issue_apb_token    = slot_free & apb_token;
   assign issue_sweep        = slot_free & ~apb_pipeline & sweep_due;
   assign issue_bank         = own_instrument[9:8];
 
@@ -227,19 +236,29 @@ module otx_lookup #(
   // A request is taken once, and the next one only after the line has been
   // seen low, so a request still high in its done cycle is never run twice.
   // Nothing is taken while quiet is high, so the bridge ends such an access
-  // itself when the core goes into reset.
+  // itself when the core goes into reset. The table decodes are registered
+  // with the armed flag, which keeps them out of the memory address paths, and
+  // fall together with it when the access is taken.
   logic apb_slot_issue;
   logic fill_claim;
+  logic apb_armed_next;
 
-  assign apb_slot_issue = phase[0] & apb_write_slot & ~quiet;
+  assign apb_slot_issue = slot_phase[0] & apb_write_slot & ~quiet;
+  assign apb_armed_next = ~table_request | (apb_armed & ~(issue_apb_sequence | issue_apb_token | apb_slot_issue | fill_claim));
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
-      apb_armed <= 1'b0;
-    end else if (!table_request) begin
-      apb_armed <= 1'b1;
-    end else if (issue_apb_sequence | issue_apb_token | apb_slot_issue | fill_claim) begin
-      apb_armed <= 1'b0;
+      apb_armed      <= 1'b0;
+      apb_sequence   <= 1'b0;
+      apb_token      <= 1'b0;
+      apb_write_slot <= 1'b0;
+      apb_position   <= 1'b0;
+    end else begin
+      apb_armed      <= apb_armed_next;
+      apb_sequence   <= apb_armed_next & table_request & (table_id == 3'd0);
+      apb_token      <= apb_armed_next & table_request & (table_id == 3'd2);
+      apb_write_slot <= apb_armed_next & table_request & ((table_id == 3'd1) | (table_id == 3'd3) | (table_id == 3'd5));
+      apb_position   <= apb_armed_next & table_request & (table_id == 3'd4);
     end
   end
 
