@@ -243,9 +243,10 @@ module otx_session (
   assign token_older_nonzero = stage2_token_middle ? history0_token_nonzero : history1_token_nonzero;
   assign token_older_memory  = ~stage2_token_middle & ~stage2_token_far;
 
-  // A fill registered at the host edge of a port 0 request is written after
-  // it, and one registered before that port 1 request's edge is still in the
-  // previous entry, so only port 1 looks two fills back.
+  // A port 0 request finds the fill from before its host edge in the latest
+  // entry, and must not see the one registered at that edge. A port 1 request
+  // sees that one in the latest entry and the older one in the previous entry,
+  // because both are written after its read.
   logic        fill_latest_hit;
   logic        fill_previous_hit;
   logic [63:0] position;
@@ -406,7 +407,7 @@ module otx_session (
 
   // Refill: tokens + product, or burst when the product reaches burst - tokens.
   // Only the low half of the refill sum and the sign of the comparison are
-  // used; synthesis trims the rest of both adders.
+  // used.
   logic [24:0] refill_sum_bits;
   logic [24:0] refill_carry_bits;
   // verilator lint_off UNUSEDSIGNAL
