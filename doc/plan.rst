@@ -636,6 +636,80 @@ With 54 bytes of Ethernet, IPv4 and TCP headers and the 4-byte FCS the frame is
 200 bytes, which is 25 data words and, by the same count as above, 28 line
 cycles per frame. Both agree with OTX interface, Frames.
 
+Model checking
+--------------
+
+The read, modify and write of the sequence, token and position rows, and the
+APB crossing, are model-checked in Murphi (``make model``, rumur). Each run is
+cut at five minutes. There are two models.
+
+``otx_pipeline`` follows the table pipeline cycle by cycle, with the phases,
+read and write slots, the write-back history, the fill path, copies, masked APB
+operations, the sweep tick and the core reset, at the smallest size at which
+operations collide: two sessions, one bit of position, sequence words counted
+modulo 2, tokens 0 to 2 with burst 2 and rate 1, a one-bit tick, and queues of
+depth 2. Each table is checked in its own run against a serial reference in which
+every operation takes effect whole in read-slot order. A separate frame run
+checks queue room, the order of result parts and that both readies and the
+bridge come back.
+
+``otx_messages`` follows the APB crossing across ``presetn`` and ``rst_n`` (each
+access runs once, returns its own data, and fails only before it took effect
+or across a core reset),
+and, in a second run, requests, copies, verdicts and fills across ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - checks
+   * - ``pipeline_sequence``, ``pipeline_token``, ``pipeline_position``
+     - rows equal the serial reference whenever the pipeline is idle
+   * - ``pipeline_position_next_write``
+     - the same with the fill written at the next phase 0, as the first plan
+       had it
+   * - ``pipeline_frames``
+     - no result part finds its queue full, both ports and the bridge come
+       back
+   * - ``messages_crossing``, ``messages_traffic``
+     - one access in the core at a time, each at most once, each completes
+   * - five planted faults
+     - oldest write-back not forwarded, port 1 backup request part a host cycle
+       early, fill forwarded only while its write is pending, a request taken
+       that was not seen low after reset, an acknowledge taken without its
+       access number. Each must fail.
+
+The models leave out what cannot change the order: a table run drops the other
+tables and lets the verdict fall either way where they would decide it, the
+frame run carries no table data, and the crossing and the traffic share only the
+resets, so they run apart.
+
+What the models decided:
+
+* A backup request part must land between the own frames of the other port that
+  read before and after it, at fast edge H + 4 for a copy on port 0 and H + 8 for
+  port 1. These are the line edges L2 and L4 of `Start of frame`_.
+* A lookup must take a fill by edges (read before the lookup, written after it),
+  not by whether its write is still pending.
+* After a core reset the tables hold a serial prefix of the operations, because
+  writes that ``quiet`` had not yet blocked have landed. Software reloads from
+  there, as OTX interface, Resets, requires.
+* The bridge's read data register is not reset by ``rst_n``, since the slave
+  may still take the data of a finished access after the reset. A request that
+  was high when the core left reset is answered with an error and never run.
+* The crossing's hold registers keep their value through ``presetn``, since the
+  core may still copy the command a few cycles after it.
+
+The message model guards the acknowledge after ``presetn`` with an access number
+that comes back with the read data. ``otx_apb`` has no access number. It keeps
+the slave in reset until the crossing is idle instead, so a late acknowledge is
+absorbed before the next access can start. The model therefore does not check
+the crossing that the RTL has, and one of the two must follow the other.
+
+The state counts and run times of every run will come from the first recorded
+``make model`` run.
+
 Floorplan
 ---------
 
