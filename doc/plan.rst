@@ -925,7 +925,9 @@ The path from a host input register to the SRAM address pins is the tightest
 crossing. It is launched by ``clk_host`` at H and captured by ``clk_fast`` at
 H + 1, one fast cycle. In ``otx_lookup`` the address passes the select of the
 owning port's word by phase, the slot priority (request, backup, APB, sweep) and
-the select between read and write address.
+the select between read and write address. The phase selects come from a local
+copy of the phase counter placed beside them, so the counter's own fan-out is
+not on the path.
 
 .. list-table::
    :header-rows: 1
@@ -1015,11 +1017,10 @@ enable, pass select) is about five levels and runs beside the decrement. The
 refill is kept out of both halves.
 
 These figures assume that the prefix trees stay log-deep after mapping.
-``otx_carry_tree`` keeps every level of its trees as a kept net, because ABC
-turned free trees into ripple chains that cost up to 0.6 ns on a 34-bit sum.
-``otx_adder``, which makes the sequence add, the token decrement and the fill
-add, has no such guard yet, so its depth must be checked in the first synthesis.
-The slack of both halves comes from that synthesis and the first placement.
+``otx_adder`` and ``otx_carry_tree`` keep every level of their trees as a kept
+net, because ABC turned free trees into ripple chains wherever a path had slack
+before wiring, which cost up to 0.6 ns on a 34-bit sum. The slack of both halves
+comes from the first synthesis and the first placement.
 
 SRAM read path
 ~~~~~~~~~~~~~~
