@@ -28,7 +28,8 @@ by their plusargs.
        fails the same way.
      - Forwarding defined by edges from a write-back history. Failed orders and
        APB reads write back their forwarded input.
-     - pipeline model (``make model``), bench run ``test=forwarding``
+     - model runs ``pipeline_sequence`` and ``pipeline_token`` (``make model``),
+       bench run ``test=forwarding``
      - open
    * - DR-2
      - high
@@ -37,7 +38,8 @@ by their plusargs.
      - The backup connection is another session named by the primary's header.
        Its sequence and header operation uses the copying port's slot of the next
        host cycle. Checks run once, and the backup advances only on a pass.
-     - bench run ``test=copies``, pipeline model
+     - bench run ``test=copies``, model runs ``pipeline_sequence`` and
+       ``pipeline_frames``
      - open
    * - DR-3
      - high
@@ -56,7 +58,8 @@ by their plusargs.
        that read before it overwrites it.
      - APB position operations take a fill slot pair by dropping ``fill_ready``.
        Lookups forward from fills and these writes by position row.
-     - bench run ``test=fills``, pipeline model
+     - bench run ``test=fills``, model runs ``pipeline_position`` and
+       ``pipeline_position_next_write``
      - open
    * - DR-5
      - high
@@ -69,7 +72,8 @@ by their plusargs.
        request it has first seen low. ``apb_pslverr`` if core-ready falls while
        waiting. Read data enters ``pclk`` under the synchronised acknowledge.
      - bench runs ``test=apb_reset`` (``presetn`` mid-access, an access right
-       after it) and ``test=core_reset`` (``rst_n`` during an access)
+       after it) and ``test=core_reset`` (``rst_n`` during an access), model run
+       ``messages_crossing``
      - open
    * - DR-6
      - high
@@ -128,7 +132,8 @@ by their plusargs.
        host cycle leave out of sequence order when each queue takes its own
        orders first.
      - Each queue is written in the order of the operations' read slots.
-     - bench run ``test=copies`` (sequence order on the wire)
+     - bench run ``test=copies`` (sequence order on the wire), model run
+       ``pipeline_frames``
      - open
    * - DR-12
      - medium
