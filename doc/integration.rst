@@ -237,7 +237,8 @@ Hand-off views
    * - routed database
      - the OpenROAD database of the final layout
 
-``make views`` builds every view from a clean checkout through the flow, and
-``make gds`` builds only the layout and its GDS. The views are not committed.
-The Liberty abstracts rest on the SRAMs' typical-only Liberty, so their timing is
-an estimate at SS and FF.
+``make views`` is the target that builds every view from a clean checkout
+through the flow, and ``make gds`` builds only the layout and its GDS. The flow
+runs through placement so far, so neither target exists yet, and no view has
+been handed off. The views are not committed. The Liberty abstracts rest on the
+SRAMs' typical-only Liberty, so their timing is an estimate at SS and FF.
