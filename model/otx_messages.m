@@ -1,10 +1,7 @@
--- Fault 1 lets the core take a request that it has not seen low since its
--- reset, fault 2 lets the APB slave accept an acknowledge without comparing
--- the access number that comes back with the read data.
 -- The APB crossing and the request traffic share only the resets, so they
 -- are checked in separate runs, each with both resets free.
 const
-  FAULT : 0;
+  FAULT : 0;              -- 1 request taken without a low after reset, 2 acknowledge number unchecked
   CROSSING : true;        -- APB master, slave and bridge core side
   TRAFFIC : false;        -- requests, copies, verdicts and fills
   DEPTH : 2;

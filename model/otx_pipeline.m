@@ -3,11 +3,8 @@
 -- a table run with free readies covers every pattern that the frame run
 -- admits. A table run leaves the other tables out and lets the verdict fall
 -- either way where they would decide it.
--- Fault 1 drops forwarding from the oldest write-back entry, fault 2 writes a
--- port 1 backup request part one host cycle early, fault 3 forwards a fill to
--- lookups only while its position write is still pending.
 const
-  FAULT : 0;
+  FAULT : 0;              -- 1 oldest write-back not forwarded, 2 early backup part, 3 short fill window
   TABLE : 1;              -- 0 none, 1 sequence, 2 token, 3 position
   FRAMES : false;         -- queues, encoders and ready reservation
   DATA : TABLE != 0;
