@@ -56,6 +56,7 @@
   "bench": {
     "top": "otx_tb",
     "files": [
+      "tb/otx_tb_pkg.sv",
       "tb/otx_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=copies",
+      "+test=forwarding",
+      "+test=fix",
+      "+test=checks",
+      "+test=fills",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=idle_reset",
+      "+test=tokens"
     ],
     "timescale": "1ns/1ps"
   },

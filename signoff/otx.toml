@@ -32,3 +32,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+
+# QUEUE DEPTHS AT THE ENDS OF THE ACCEPTED RANGE
+[[extra_bench]]
+top = "otx_tb"
+files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
+defines = ["OTX_QUEUE_DEPTH=2"]
+plusargs = ["+test=saturate"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "otx_tb"
+files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
+defines = ["OTX_QUEUE_DEPTH=6"]
+plusargs = ["+test=saturate"]
+timescale = "1ns/1ps"

@@ -1,0 +1,1816 @@
+module otx_tb;
+  import otx_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real          period_ns;
+  logic         clk_fast;
+  logic         pclk;
+  logic         div_rst_n;
+  logic         rst_n;
+  logic         presetn;
+
+  // DUT PORTS
+  logic         req_valid [2];
+  logic         req_ready [2];
+  logic [255:0] req_data [2];
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [127:0] fill_data;
+  logic [63:0]  txd [2];
+  logic [7:0]   txc [2];
+  logic         phase_req;
+  logic         phase_fill;
+  logic         phase_tx;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  otx dut (
+    .clk_fast    (clk_fast),
+    .div_rst_n   (div_rst_n),
+    .rst_n       (rst_n),
+    .req0_valid  (req_valid[0]),
+    .req0_ready  (req_ready[0]),
+    .req0_data   (req_data[0]),
+    .req1_valid  (req_valid[1]),
+    .req1_ready  (req_ready[1]),
+    .req1_data   (req_data[1]),
+    .phase_req   (phase_req),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .phase_fill  (phase_fill),
+    .xlgmii0_txd (txd[0]),
+    .xlgmii0_txc (txc[0]),
+    .xlgmii1_txd (txd[1]),
+    .xlgmii1_txc (txc[1]),
+    .phase_tx    (phase_tx),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  Model         model;
+  string        test_name;
+  int           errors;
+  int           checked_frames;
+  longint       fast_edge;
+  int           phase;
+  bit           phase_locked;
+  bit           armed;                   // outputs are judged
+  realtime      reset_fall_time;
+  realtime      reset_rise_time;
+  bit           core_reset;              // rst_n low, or released and the readies not yet allowed
+  bit           port_allowed [2];        // PORT_CTRL.enable as written
+  int           disable_grace [2];
+  bit           copy_last [2];
+  bit           req_ready_sample [2];
+  bit           fill_ready_sample;
+  int           host_edges;
+  event         host_tick;
+  longint unsigned random_state;
+
+  // request and fill sources
+  logic [255:0] request_queue [2][$];
+  longint       request_edge [2][$];     // fast edge of each registration, in order
+  logic [127:0] fill_queue [$];
+  int           accepted [2];
+  int           fills_accepted;
+
+  // APB position operation waiting for its fill slot
+  bit           position_pending;
+  bit           position_applied;
+  bit           position_write;
+  int           position_row;
+  logic [3:0]   position_mask;
+  logic [127:0] position_data;
+  logic [63:0]  position_seen;
+
+  // configuration write in flight
+  bit           config_open;
+  int           config_port;
+  int           config_index;
+  logic [31:0]  config_value;
+
+  // XLGMII monitors
+  localparam int MONITOR_IDLE = 0;
+  localparam int MONITOR_DATA = 1;
+  localparam int MONITOR_TERMINATED = 2;
+  int           monitor_state [2];
+  Expected      monitor_frame [2];
+  Frame         received [2];
+  int           received_count [2];
+  port_config_t monitor_config [2][2];
+  int           monitor_configs [2];
+  longint       start_edge [2];
+  longint       last_start_edge [2];
+  bit           last_start_fix [2];
+  bit           last_start_valid [2];
+  longint       last_terminate_edge [2];
+  int           frames_seen [2];
+  int           cut_frames;
+
+  // figures
+  bit           measure_rate;
+  int           rate_samples [2];
+  longint       rate_total [2];
+  real          worst_latency;
+  int           latency_samples;
+
+  // scripted cases from the reference model
+  Frame         script_frame [2][$];
+  bit           script_strict;
+
+  // CLOCK GENERATION
+  initial begin
+    clk_fast = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8;
+    forever #(period_ns / 2.0) clk_fast = ~clk_fast;
+  end
+
+  // APB clock runs 10 ns with an offset that is no multiple of the fast period.
+  initial begin
+    pclk = 0;
+    #3.37;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ERRORS
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    if (errors >= 8) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void model_problem();
+    if (model.problem != "") begin
+      fail({"bench model: ", model.problem});
+      model.problem = "";
+    end
+  endfunction
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  // PHASE AND OUTPUT CHECKS
+  // Outputs are sampled in the middle of each fast cycle, so registered values are settled.
+  always @(negedge clk_fast) begin
+    if (!phase_locked && div_rst_n === 1'b1 && phase_req === 1'b1 && fast_edge > 40) begin
+      phase_locked = 1;
+      phase = 0;
+    end
+
+    if (phase_locked && armed) begin
+      if (phase_req !== (phase == 0)) fail($sformatf("phase_req is %b in phase %0d", phase_req, phase));
+      if (phase_fill !== (phase == 0)) fail($sformatf("phase_fill is %b in phase %0d", phase_fill, phase));
+      if (phase_tx !== (phase == 0 || phase == 2)) fail($sformatf("phase_tx is %b in phase %0d", phase_tx, phase));
+      if ($isunknown({req_ready[0], req_ready[1], fill_ready, txd[0], txd[1], txc[0], txc[1], apb_pready,
+                      apb_pslverr, apb_prdata, scan_out})) begin
+        fail("unknown value on an output");
+      end
+    end
+
+    if (phase_locked && phase == 3) begin
+      req_ready_sample[0] = req_ready[0];
+      req_ready_sample[1] = req_ready[1];
+      fill_ready_sample = fill_ready;
+    end
+
+    if (phase_locked && armed && (phase == 0 || phase == 2)) begin
+      monitor_word(0, txc[0], txd[0]);
+      monitor_word(1, txc[1], txd[1]);
+    end
+  end
+
+  // HOST EDGES
+  always @(posedge clk_fast) begin
+    fast_edge++;
+    if (phase_locked) begin
+      phase = (phase + 1) % 4;
+      if (phase == 0) begin
+        host_edge();
+        ->host_tick;
+      end
+    end
+  end
+
+  function automatic bit port_idle(int port);
+    return model.outstanding(port) == 0 && monitor_state[port] == MONITOR_IDLE &&
+           fast_edge - last_terminate_edge[port] >= 4;
+  endfunction
+
+  function automatic void host_edge();
+    bit      transfer [2];
+    bit      fill_transfer;
+    bit      idle [2];
+    realtime since_reset;
+    Expected frame;
+    host_edges++;
+    since_reset = $realtime - reset_fall_time;
+
+    for (int port = 0; port < 2; port++) begin
+      transfer[port] = req_valid[port] && req_ready_sample[port];
+      idle[port] = port_idle(port);
+      if (armed && req_ready_sample[port]) begin
+        if (rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
+          fail($sformatf("req%0d_ready high %0.1f ns into rst_n", port, since_reset));
+        end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
+          fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
+        end
+        if (copy_last[port]) fail($sformatf("req%0d_ready high in the host cycle after a copy", port));
+      end
+      if (disable_grace[port] > 0) disable_grace[port]--;
+    end
+    fill_transfer = fill_valid && fill_ready_sample;
+    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
+      fail($sformatf("fill_ready high %0.1f ns into rst_n", since_reset));
+    end
+
+    // slot of port 0
+    if (model.backup_pending[0]) void'(model.backup(0, fast_edge + 1));
+    if (transfer[0]) register_request(0, idle[0]);
+
+    // fill slot, between the two request slots
+    if (fill_transfer) begin
+      model.fill(fill_data);
+      void'(fill_queue.pop_front());
+      fills_accepted++;
+    end else if (position_pending && !position_applied && !fill_ready_sample && rst_n === 1'b1) begin
+      position_applied = 1;
+      position_seen = model.position_table[position_row];
+      if (position_write) model.write_row(POSITION, position_row, position_data, position_mask);
+    end
+
+    // slot of port 1
+    if (model.backup_pending[1]) void'(model.backup(1, fast_edge + 3));
+    if (transfer[1]) register_request(1, idle[1]);
+
+    for (int port = 0; port < 2; port++) copy_last[port] = transfer[port] && req_data[port][8];
+    model_problem();
+  endfunction
+
+  function automatic void register_request(int port, bit idle);
+    Expected frame;
+    logic [255:0] request;
+    request = request_queue[port].pop_front();
+    if (request !== req_data[port]) fail("bench request queue out of step");
+    request_edge[port].push_back(fast_edge);
+    accepted[port]++;
+    frame = model.primary(port[0], request, fast_edge + (port == 0 ? 1 : 3), fast_edge, idle);
+  endfunction
+
+  // Inputs change shortly after each host edge.
+  always @(host_tick) begin
+    #0.1;
+    for (int port = 0; port < 2; port++) begin
+      if (request_queue[port].size() > 0) begin
+        req_valid[port] = 1;
+        req_data[port] = request_queue[port][0];
+      end else begin
+        req_valid[port] = 0;
+        req_data[port] = {random64(), random64(), random64(), random64()};
+      end
+    end
+    if (fill_queue.size() > 0) begin
+      fill_valid = 1;
+      fill_data = fill_queue[0];
+    end else begin
+      fill_valid = 0;
+      fill_data = {random64(), random64()};
+    end
+  end
+
+  // XLGMII MONITOR
+  function automatic bit word_is(logic [7:0] control, logic [63:0] data, logic [7:0] want_control,
+                                 logic [63:0] want_data);
+    return control === want_control && data === want_data;
+  endfunction
+
+  function automatic void monitor_word(int port, logic [7:0] control, logic [63:0] data);
+    realtime since_reset;
+    since_reset = $realtime - reset_fall_time;
+    case (monitor_state[port])
+      MONITOR_IDLE, MONITOR_TERMINATED: begin
+        if (word_is(control, data, 8'hFF, IDLE_WORD)) begin
+          monitor_state[port] = MONITOR_IDLE;
+        end else if (word_is(control, data, 8'h01, START_WORD)) begin
+          if (monitor_state[port] == MONITOR_TERMINATED) fail($sformatf("port %0d: Start right after Terminate", port));
+          begin_frame(port);
+        end else begin
+          fail($sformatf("port %0d: txc %02h txd %016h between frames", port, control, data));
+          monitor_state[port] = MONITOR_IDLE;
+        end
+      end
+      MONITOR_DATA: begin
+        if (rst_n === 1'b0 && since_reset > 10.0 * period_ns && !word_is(control, data, 8'hFF, ERROR_WORD)) begin
+          fail($sformatf("port %0d: frame not cut %0.1f ns into rst_n", port, since_reset));
+          monitor_state[port] = MONITOR_IDLE;
+        end else if (control === 8'h00) begin
+          if (received_count[port] + 8 > 200) begin
+            fail($sformatf("port %0d: frame longer than 200 bytes", port));
+            monitor_state[port] = MONITOR_IDLE;
+          end else begin
+            for (int lane = 0; lane < 8; lane++) received[port].data[received_count[port] + lane] = data[8*lane +: 8];
+            received_count[port] += 8;
+          end
+        end else if (word_is(control, data, 8'hFF, TERMINATE_WORD)) begin
+          end_frame(port);
+          monitor_state[port] = MONITOR_TERMINATED;
+          last_terminate_edge[port] = fast_edge;
+        end else if (word_is(control, data, 8'hFF, ERROR_WORD)) begin
+          cut_frame(port);
+          monitor_state[port] = MONITOR_IDLE;
+          last_terminate_edge[port] = fast_edge;
+        end else begin
+          fail($sformatf("port %0d: txc %02h txd %016h inside a frame", port, control, data));
+          monitor_state[port] = MONITOR_IDLE;
+        end
+      end
+      default: monitor_state[port] = MONITOR_IDLE;
+    endcase
+  endfunction
+
+  function automatic void begin_frame(int port);
+    Expected frame;
+    longint  interval;
+    int      expected_interval;
+    if (model.expected[port].size() == 0) begin
+      fail($sformatf("port %0d: frame started with none expected", port));
+      monitor_frame[port] = null;
+    end else begin
+      frame = model.expected[port].pop_front();
+      monitor_frame[port] = frame;
+
+      // latency from an idle port
+      if (frame.idle_port && !frame.backup) begin
+        real latency;
+        latency = real'(fast_edge - frame.registered) / 2.0;
+        latency_samples++;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > 3.0) begin
+          fail($sformatf("port %0d: Start %0.1f line cycles after the registration edge on an idle port", port,
+                         latency));
+        end
+      end
+
+      // back-to-back frames
+      if (last_start_valid[port] && frame.queued < last_start_edge[port]) begin
+        interval = fast_edge - last_start_edge[port];
+        expected_interval = last_start_fix[port] ? 56 : 38;
+        if (interval != expected_interval) begin
+          fail($sformatf("port %0d: Start %0.1f line cycles after the previous one with the frame waiting", port,
+                         real'(interval) / 2.0));
+        end
+        if (measure_rate && !last_start_fix[port]) begin
+          rate_samples[port]++;
+          rate_total[port] += interval;
+        end
+      end
+      last_start_valid[port] = 1;
+      last_start_edge[port] = fast_edge;
+      last_start_fix[port] = frame.header[0][121];
+    end
+
+    // The encoder reads its configuration at the Start word.
+    monitor_configs[port] = 1;
+    monitor_config[port][0] = model.port_config(port);
+    if (config_open && config_port == port) begin
+      logic [31:0] registers [PORT_REGISTERS];
+      registers = model.port_registers[port];
+      registers[config_index] = config_value;
+      monitor_config[port][1] = config_from_registers(registers);
+      monitor_configs[port] = 2;
+    end
+    start_edge[port] = fast_edge;
+    received_count[port] = 0;
+    monitor_state[port] = MONITOR_DATA;
+  endfunction
+
+  function automatic int first_difference(Frame expected, Frame seen, int count);
+    for (int index = 0; index < count; index++) begin
+      if (expected.data[index] != seen.data[index]) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic string describe(Expected frame);
+    return $sformatf("frame %0d (%s of session %0d, request session %0d, %s)", frame.number,
+                     frame.backup ? "backup" : "primary", frame.session, frame.request[7:0],
+                     frame.passed ? "passed" : "failed");
+  endfunction
+
+  // Compare a whole or cut frame with every allowed alternative; returns the labels that match.
+  function automatic longint unsigned match_frame(int port, Expected frame, int count, output int difference,
+                                                  output Frame closest);
+    Frame            candidate;
+    longint unsigned matched;
+    int              position;
+    matched = 0;
+    difference = -2;
+    closest = null;
+    for (int alternative = 0; alternative < frame.count; alternative++) begin
+      for (int configuration = 0; configuration < monitor_configs[port]; configuration++) begin
+        candidate = new();
+        candidate.build(monitor_config[port][configuration], frame.header[alternative], frame.sequence_row[alternative],
+                        frame.request, frame.session, frame.passed);
+        position = first_difference(candidate, received[port], count);
+        if (position < 0) matched |= frame.label[alternative];
+        else if (position > difference) begin
+          difference = position;
+          closest = candidate;
+        end
+      end
+    end
+    return matched;
+  endfunction
+
+  function automatic void end_frame(int port);
+    Expected         frame;
+    Frame            closest;
+    Frame            script;
+    longint unsigned matched;
+    int              difference;
+    int              length;
+    frame = monitor_frame[port];
+    frames_seen[port]++;
+    if (frame == null) return;
+    length = payload_length(frame.header[0]) + 58;
+    if (received_count[port] != length) begin
+      fail($sformatf("port %0d: %s has %0d bytes, expected %0d", port, describe(frame), received_count[port], length));
+      release_race(frame, 0);
+      return;
+    end
+    matched = match_frame(port, frame, length, difference, closest);
+    if (matched == 0) begin
+      fail($sformatf("port %0d: %s differs from byte %0d: expected %02h, seen %02h", port, describe(frame),
+                     difference, closest.data[difference], received[port].data[difference]));
+      dump_frame(port, closest);
+    end
+    release_race(frame, matched);
+    checked_frames++;
+
+    // scripted cases carry the reference model's own bytes
+    if (script_frame[port].size() > 0) begin
+      script = script_frame[port].pop_front();
+      difference = first_difference(script, received[port], length);
+      if (script.length != length) fail($sformatf("port %0d: %s is not the scripted frame length", port, describe(frame)));
+      else if (difference >= 0) begin
+        fail($sformatf("port %0d: %s differs from the reference model at byte %0d: expected %02h, seen %02h", port,
+                       describe(frame), difference, script.data[difference], received[port].data[difference]));
+        dump_frame(port, script);
+      end
+    end else if (script_strict) begin
+      fail($sformatf("port %0d: %s has no scripted frame", port, describe(frame)));
+    end
+  endfunction
+
+  function automatic void release_race(Expected frame, longint unsigned matched);
+    if (!frame.race) return;
+    model.race_frames--;
+    if (matched != 0) begin
+      if ((model.race_live & matched) == 0) fail($sformatf("%s: no single place for the APB write fits every frame", describe(frame)));
+      else model.race_live &= matched;
+    end
+    model.race_settle();
+  endfunction
+
+  function automatic void cut_frame(int port);
+    Expected         frame;
+    Frame            closest;
+    longint unsigned matched;
+    int              difference;
+    realtime         since_reset;
+    frame = monitor_frame[port];
+    since_reset = $realtime - reset_fall_time;
+    cut_frames++;
+    if (rst_n !== 1'b0 || since_reset > 10.0 * period_ns) begin
+      fail($sformatf("port %0d: Error word without a core reset", port));
+    end
+    if (frame == null) return;
+    matched = match_frame(port, frame, received_count[port], difference, closest);
+    if (matched == 0) begin
+      fail($sformatf("port %0d: cut %s differs from byte %0d", port, describe(frame), difference));
+    end
+    if (frame.race) model.race_frames--;
+    if (script_frame[port].size() > 0) void'(script_frame[port].pop_front());
+  endfunction
+
+  function automatic void dump_frame(int port, Frame expected);
+    string line;
+    for (int row = 0; row < received_count[port]; row += 16) begin
+      line = $sformatf("  %3d exp", row);
+      for (int index = row; index < row + 16 && index < received_count[port]; index++) line = {line, $sformatf(" %02h", expected.data[index])};
+      $display("%s", line);
+      line = $sformatf("  %3d got", row);
+      for (int index = row; index < row + 16 && index < received_count[port]; index++) line = {line, $sformatf(" %02h", received[port].data[index])};
+      $display("%s", line);
+    end
+  endfunction
+
+  // WAITING
+  task automatic host_cycles(int count);
+    repeat (count) @(host_tick);
+  endtask
+
+  task automatic wait_registered(int port);
+    while (request_queue[port].size() > 0) @(host_tick);
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while ((request_queue[0].size() > 0 || request_queue[1].size() > 0 || fill_queue.size() > 0 ||
+            model.outstanding(0) > 0 || model.outstanding(1) > 0 || monitor_state[0] != MONITOR_IDLE ||
+            monitor_state[1] != MONITOR_IDLE) && cycles < limit) begin
+      @(host_tick);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      fail($sformatf("traffic did not drain: %0d and %0d requests waiting, %0d and %0d frames outstanding",
+                     request_queue[0].size(), request_queue[1].size(), model.outstanding(0), model.outstanding(1)));
+    end
+    host_cycles(2);
+  endtask
+
+  // APB MASTER
+  realtime apb_free_time;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    int          waited;
+    logic [63:0] junk;
+    if ($realtime != apb_free_time) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    junk = random64();
+    apb_pwdata = write ? write_data : junk[31:0];
+    @(posedge pclk);
+    #1;
+    apb_penable = 1;
+    waited = 0;
+    read_data = 0;
+    error = 0;
+    forever begin
+      @(negedge pclk);
+      if (presetn !== 1'b1) begin
+        error = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited == 3000) begin
+        fail($sformatf("APB access to %03h hangs", address));
+        break;
+      end
+    end
+    @(posedge pclk);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    junk = random64();
+    apb_paddr = junk[11:0];
+    apb_free_time = $realtime;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] ignored;
+    bit          error;
+    apb_access(1, address, data, ignored, error);
+    if (error != expect_error) fail($sformatf("APB write of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    apb_access(0, address, 0, data, error);
+    if (error != expect_error) fail($sformatf("APB read of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+    if (error && data !== 0) fail($sformatf("APB read of %03h with pslverr returned %08h", address, data));
+  endtask
+
+  task automatic apb_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("APB read of %03h: %08h, expected %08h", address, data, expected));
+  endtask
+
+  // CONFIGURATION
+  function automatic logic [11:0] port_address(int port, int index);
+    return 12'h100 + 12'(port * 'h40) + 12'(index * 4);
+  endfunction
+
+  task automatic config_write(int port, int index, logic [31:0] value);
+    config_open = 1;
+    config_port = port;
+    config_index = index;
+    config_value = value;
+    if (index == 0 && value[0]) port_allowed[port] = 1;
+    apb_write(port_address(port, index), value);
+    model.port_registers[port][index] = value;
+    config_open = 0;
+    if (index == 0 && !value[0]) begin
+      port_allowed[port] = 0;
+      disable_grace[port] = 3;
+    end
+  endtask
+
+  task automatic configure_port(int port, bit enable);
+    config_write(port, 1, 32'h0000_0200 | 32'(port));
+    config_write(port, 2, 32'h1A2B_3C00 | 32'(port));
+    config_write(port, 3, 32'h0000_0A00 | 32'(port));
+    config_write(port, 4, 32'h0BCD_EF00 | 32'(port));
+    config_write(port, 5, 32'hC0A8_0A00 | 32'(port + 1));
+    config_write(port, 6, {"GW", 8'h41 + 8'(port), "X"});
+    config_write(port, 7, "0917");
+    config_write(port, 8, {"EXC", 8'h30 + 8'(port)});
+    config_write(port, 9, "TRGT");
+    if (enable) config_write(port, 0, 1);
+  endtask
+
+  // TABLE ACCESS
+  logic [31:0] stage_shadow [4];
+  bit          stage_known [4];
+
+  function automatic logic [31:0] table_command(int table_id, int row, bit write, logic [3:0] mask);
+    return {8'd0, mask, 3'd0, write, 1'b0, 3'(table_id), 2'd0, 10'(row)};
+  endfunction
+
+  task automatic stage_write(logic [127:0] value, int words);
+    for (int word = 0; word < words; word++) begin
+      if (!stage_known[word] || stage_shadow[word] !== value[32*word +: 32]) begin
+        apb_write(12'(4 * word), value[32*word +: 32]);
+        stage_shadow[word] = value[32*word +: 32];
+        stage_known[word] = 1;
+      end
+    end
+  endtask
+
+  // A write with no traffic on the row: the model takes it when the access completes.
+  task automatic table_write(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    stage_write(value, table_width(table_id) / 32);
+    if (table_id == POSITION) position_start(1, row, value, mask);
+    apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 1, mask));
+    if (table_id == POSITION) position_finish();
+    else model.write_row(table_id, row, value, mask);
+  endtask
+
+  // A write against traffic: the frames decide where it landed.
+  task automatic table_write_racing(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    stage_write(value, table_width(table_id) / 32);
+    model.race_start(table_id, row, value, mask);
+    apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 1, mask));
+    model.race_close();
+    model_problem();
+  endtask
+
+  task automatic table_read(int table_id, int row, output logic [127:0] value, input bit expect_error = 0);
+    logic [31:0] word;
+    if (table_id == POSITION && !expect_error) position_start(0, row, 0, 0);
+    apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 0, 0), expect_error);
+    if (table_id == POSITION && !expect_error) position_finish();
+    for (int index = 0; index < 4; index++) begin
+      apb_read(12'(4 * index), word);
+      value[32*index +: 32] = word;
+      stage_shadow[index] = word;
+      stage_known[index] = 1;
+    end
+  endtask
+
+  // Compare a row read back; tokens are compared without the stamp.
+  task automatic table_check(int table_id, int row, logic [127:0] compare_mask = '1);
+    logic [127:0] value;
+    logic [127:0] expected;
+    table_read(table_id, row, value);
+    expected = (table_id == POSITION) ? {64'd0, position_seen} : model.read_row(table_id, row);
+    if (table_id == TOKEN) compare_mask = compare_mask & 128'hFFFF;
+    if ((value & compare_mask) !== (expected & compare_mask)) begin
+      fail($sformatf("table %0d row %0d reads %032h, expected %032h", table_id, row, value, expected));
+    end
+    if ((value & ~width_mask(table_id)) !== 0) fail($sformatf("table %0d row %0d reads nonzero bits above its width", table_id, row));
+  endtask
+
+  task automatic position_start(bit write, int row, logic [127:0] value, logic [3:0] mask);
+    position_pending = 1;
+    position_applied = 0;
+    position_write = write;
+    position_row = row;
+    position_data = value;
+    position_mask = mask;
+  endtask
+
+  task automatic position_finish();
+    if (!position_applied) fail($sformatf("APB position access to row %0d completed without fill_ready low", position_row));
+    position_pending = 0;
+  endtask
+
+  // SESSIONS AND REQUESTS
+  function automatic logic [127:0] session_header(int session, bit fix, int backup);
+    return {6'd0, fix, 1'b1, 8'(backup), 16'(16'h2000 + session), 32'h5000_0000 + 32'(session * 977),
+            16'(9000 + session), 16'(40000 + session), 32'hAC10_0000 | 32'(session)};
+  endfunction
+
+  task automatic setup_session(int session, bit fix = 0, int backup = 0, logic [63:0] sequence_row = 0);
+    logic [127:0] limits;
+    if (sequence_row == 0) sequence_row = {32'(1000 * session + 1), 32'h1000_0000 + 32'(session * 32'h0101_0000)};
+    table_write(HEADER, session, session_header(session, fix, backup));
+    limits = {16'hFFFF, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000};
+    table_write(LIMITS, session, limits);
+    table_write(SEQUENCE, session, {64'd0, sequence_row});
+    table_write(TOKEN, session, 128'h0000_FFFF);
+    table_write(POSITION, session, 0);
+  endtask
+
+  task automatic setup_instrument(int instrument, bit tradable = 1);
+    table_write(INSTRUMENT, instrument, {31'd0, tradable, 32'd4000, 32'd500, 32'(10000 + instrument * 10)});
+  endtask
+
+  // An order that passes unless the dice say otherwise.
+  function automatic logic [255:0] make_request(int session, int instrument, bit copy = 0, int fail_percent = 10);
+    logic [255:0] request;
+    int           reference;
+    logic [31:0]  price;
+    logic [31:0]  quantity;
+    reference = 10000 + instrument * 10;
+    price = 32'(reference - 500 + random_below(1001));
+    quantity = 32'(1 + random_below(3000));
+    if (random_below(100) < fail_percent) begin
+      case (random_below(4))
+        0: quantity = 0;
+        1: quantity = 32'd5001 + 32'(random_below(100));
+        2: price = 32'(reference + 501 + random_below(50));
+        default: price = 32'(reference - 501 - random_below(50));
+      endcase
+    end
+    request = {random64(), random64(), random64(), random64()};
+    request[7:0] = 8'(session);
+    request[8] = copy;
+    request[31:16] = 16'(instrument);
+    request[63:32] = price;
+    request[95:64] = quantity;
+    return request;
+  endfunction
+
+  function automatic void send(int port, logic [255:0] request);
+    request_queue[port].push_back(request);
+  endfunction
+
+  function automatic logic [127:0] make_fill(int row, logic [63:0] delta);
+    logic [127:0] fill;
+    fill = {random64(), random64()};
+    fill[71:64] = 8'(row);
+    fill[63:0] = delta;
+    return fill;
+  endfunction
+
+  // POWER-UP AND CORE RESET
+  task automatic power_up();
+    errors = 0;
+    model = new();
+    for (int port = 0; port < 2; port++) begin
+      req_valid[port] = 0;
+      req_data[port] = 0;
+      monitor_state[port] = MONITOR_IDLE;
+      received[port] = new();
+      port_allowed[port] = 0;
+      copy_last[port] = 0;
+      disable_grace[port] = 0;
+      last_start_valid[port] = 0;
+      last_terminate_edge[port] = 0;
+      frames_seen[port] = 0;
+      accepted[port] = 0;
+      rate_samples[port] = 0;
+      rate_total[port] = 0;
+    end
+    for (int word = 0; word < 4; word++) stage_known[word] = 0;
+    fill_valid = 0;
+    fill_data = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    apb_free_time = -1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    div_rst_n = 0;
+    rst_n = 0;
+    presetn = 0;
+    core_reset = 1;
+    armed = 0;
+    phase_locked = 0;
+    phase = 0;
+    fast_edge = 0;
+    host_edges = 0;
+    position_pending = 0;
+    config_open = 0;
+    measure_rate = 0;
+    worst_latency = 0;
+    latency_samples = 0;
+    cut_frames = 0;
+    checked_frames = 0;
+    fills_accepted = 0;
+    script_strict = 0;
+    reset_fall_time = 0;
+    reset_rise_time = 0;
+
+    #(20.3 * period_ns);
+    div_rst_n = 1;
+    wait (phase_locked);
+    @(host_tick);
+    host_cycles(8);
+    armed = 1;
+    host_cycles(4);
+    #(0.3);
+    rst_n = 1;
+    reset_rise_time = $realtime;
+    @(posedge pclk);
+    #2.1;
+    presetn = 1;
+    core_release();
+  endtask
+
+  // After rst_n rises the core leaves reset within 4 host cycles and fill_ready follows.
+  task automatic core_release();
+    int          cycles;
+    logic [31:0] status;
+    cycles = 0;
+    while (fill_ready_sample !== 1'b1 && cycles < 8) begin
+      @(host_tick);
+      cycles++;
+    end
+    if (fill_ready_sample !== 1'b1) fail("fill_ready did not rise within 8 host cycles of rst_n rising");
+    else if (cycles > 6) fail($sformatf("fill_ready rose %0d host cycles after rst_n", cycles));
+    core_reset = 0;
+    cycles = 0;
+    do begin
+      apb_read(STATUS_ADDRESS, status);
+      cycles++;
+    end while (status[0] !== 1'b1 && cycles < 20);
+    if (status[0] !== 1'b1) fail("STATUS does not show the core out of reset");
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 0;
+    reset_fall_time = $realtime;
+    core_reset = 1;
+    for (int port = 0; port < 2; port++) port_allowed[port] = 0;
+    #(10.0 * period_ns);
+    flush_after_reset();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1;
+    reset_rise_time = $realtime;
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < PORT_REGISTERS; index++) model.port_registers[port][index] = 0;
+    end
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles = 24);
+    core_reset_assert();
+    #((low_cycles - 10) * period_ns);
+    core_reset_release();
+  endtask
+
+  // Queued frames are lost; a frame already started is cut by the monitor.
+  function automatic void flush_after_reset();
+    model.flush();
+    for (int port = 0; port < 2; port++) begin
+      request_queue[port].delete();
+      last_start_valid[port] = 0;
+    end
+    fill_queue.delete();
+    position_pending = 0;
+  endfunction
+
+  // SCRIPTED CASES
+  logic [287:0] script [0:8191];
+
+  task automatic run_script(string file);
+    int           index;
+    logic [31:0]  command;
+    logic [255:0] data;
+    int           port;
+    Frame         frame;
+    logic [127:0] value;
+    longint       last_request;
+    bit           last_copy;
+    for (int entry = 0; entry < 8192; entry++) script[entry] = 0;
+    $readmemh(file, script);
+    script_strict = 1;
+    index = 0;
+    last_request = 0;
+    last_copy = 0;
+    forever begin
+      command = script[index][287:256];
+      data = script[index][255:0];
+      index++;
+      case (command[31:24])
+        8'h00: break;
+        8'h01: begin
+          // table writes wait for every earlier frame, so no operation is in flight
+          drain();
+          table_write(int'(command[18:16]), int'(command[9:0]), data[127:0], command[23:20]);
+        end
+        8'h02: begin
+          drain();
+          if (command[11:0] >= 12'h100) begin
+            config_write(int'(command[6]), int'(command[5:2]), data[31:0]);
+          end else begin
+            apb_write(command[11:0], data[31:0]);
+          end
+        end
+        8'h03: begin
+          port = int'(command[0]);
+          while (last_copy && fast_edge - last_request < 4) @(host_tick);
+          send(port, data);
+          wait_registered(port);
+          last_request = request_edge[port][$];
+          last_copy = data[8];
+        end
+        8'h04: begin
+          fill_queue.push_back(data[127:0]);
+          while (fill_queue.size() > 0) @(host_tick);
+        end
+        8'h05: begin
+          frame = new();
+          frame.length = int'(command[15:8]) * 8;
+          for (int chunk = 0; chunk * 32 < frame.length; chunk++) begin
+            data = script[index][255:0];
+            index++;
+            for (int lane = 0; lane < 32; lane++) begin
+              if (chunk * 32 + lane < 200) frame.data[chunk * 32 + lane] = data[8*lane +: 8];
+            end
+          end
+          script_frame[int'(command[0])].push_back(frame);
+        end
+        8'h07: begin
+          drain();
+          table_read(int'(command[18:16]), int'(command[9:0]), value);
+          if (value !== data[127:0]) begin
+            fail($sformatf("scripted read of table %0d row %0d: %032h, expected %032h", command[18:16],
+                           command[9:0], value, data[127:0]));
+          end
+        end
+        8'h08: drain();
+        default: begin
+          fail($sformatf("unknown script command %08h at entry %0d", command, index - 1));
+          break;
+        end
+      endcase
+    end
+    drain();
+    for (int port = 0; port < 2; port++) begin
+      if (script_frame[port].size() != 0) fail($sformatf("port %0d: %0d scripted frames never sent", port, script_frame[port].size()));
+    end
+    script_strict = 0;
+  endtask
+
+  // TEST HELPERS
+  task automatic base_setup(int token_tick = 99);
+    apb_write(TOKEN_TICK_ADDRESS, 32'(token_tick));
+    configure_port(0, 0);
+    configure_port(1, 0);
+  endtask
+
+  task automatic enable_ports();
+    config_write(0, 0, 1);
+    config_write(1, 0, 1);
+  endtask
+
+  // Push two requests some host cycles apart; true when they registered exactly that far apart.
+  task automatic send_pair(int first_port, logic [255:0] first, int cycles, int second_port, logic [255:0] second,
+                           output bit exact);
+    int first_index;
+    int second_index;
+    first_index = accepted[first_port];
+    send(first_port, first);
+    if (cycles > 0) host_cycles(cycles);
+    second_index = accepted[second_port] + ((first_port == second_port) ? 1 : 0);
+    send(second_port, second);
+    wait_registered(first_port);
+    wait_registered(second_port);
+    exact = request_edge[second_port][second_index] - request_edge[first_port][first_index] == 4 * cycles;
+  endtask
+
+  task automatic keep_busy(int port, int count, int sessions [$], int instruments [$], int copy_percent,
+                           int fail_percent);
+    int session;
+    for (int index = 0; index < count; index++) begin
+      while (request_queue[port].size() >= 2) @(host_tick);
+      session = sessions[random_below(sessions.size())];
+      send(port, make_request(session, instruments[random_below(instruments.size())],
+                              random_below(100) < copy_percent, fail_percent));
+    end
+  endtask
+
+  function automatic void print_figures();
+    real rate [2];
+    real worst;
+    for (int port = 0; port < 2; port++) begin
+      rate[port] = rate_samples[port] > 0 ? real'(rate_total[port]) / real'(rate_samples[port]) / 2.0 : 0.0;
+      $display("port %0d: %0d back-to-back binary frames, %0.2f line cycles per frame", port, rate_samples[port],
+               rate[port]);
+      if (rate_samples[port] < 20) fail($sformatf("port %0d: only %0d back-to-back frames measured", port, rate_samples[port]));
+    end
+    worst = rate[0] > rate[1] ? rate[0] : rate[1];
+    if (latency_samples < 4) fail($sformatf("only %0d idle-port latencies measured", latency_samples));
+    $display("FIGURE line_cycles_per_frame %0.2f", worst);
+    $display("FIGURE sof_latency_line_cycles %0.2f", worst_latency);
+  endfunction
+
+  // WORKLOAD
+  // Idle-port latency first, then both ports saturated.
+  task automatic test_workload(bit copies);
+    int sessions [$];
+    int instruments [$];
+    bit exact;
+    int same_edge;
+    base_setup();
+    instruments = '{3, 'h105, 'h207, 'h3FF, 'h010, 'h111, 'h212, 'h313};
+    for (int session = 0; session < 8; session++) begin
+      setup_session(session, 0, (session + 3) % 8);
+      sessions.push_back(session);
+    end
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    enable_ports();
+
+    same_edge = 0;
+    for (int probe = 0; probe < 8; probe++) begin
+      drain();
+      host_cycles(probe % 3);
+      case (probe % 4)
+        0: send(0, make_request(probe, instruments[probe], 0, 0));
+        1: send(1, make_request(probe, instruments[probe], 0, 0));
+        2: begin
+          send_pair(0, make_request(probe, instruments[probe], copies, 0), 0, 1,
+                    make_request(7 - probe, instruments[probe], 0, 0), exact);
+          same_edge += exact;
+        end
+        default: send_pair(1, make_request(probe, instruments[probe], copies, 0), 1, 0,
+                           make_request(probe, instruments[probe], 0, 0), exact);
+      endcase
+    end
+    drain();
+    if (same_edge == 0) fail("no probe registered on both ports at one edge");
+
+    measure_rate = 1;
+    fork
+      keep_busy(0, 90, sessions, instruments, copies ? 30 : 0, 10);
+      keep_busy(1, 90, sessions, instruments, copies ? 30 : 0, 10);
+      begin
+        for (int index = 0; index < 300; index++) begin
+          if (index % 3 == 0) fill_queue.push_back(make_fill(random_below(8), 64'(random_below(21)) - 64'd10));
+          @(host_tick);
+        end
+      end
+    join
+    wait_registered(0);
+    wait_registered(1);
+    measure_rate = 0;
+    drain();
+    print_figures();
+  endtask
+
+  // COPIES
+  task automatic test_copies();
+    int sessions [$];
+    int instruments [$];
+    int primary;
+    int backup;
+    int hits [4];
+    bit exact;
+    base_setup();
+    instruments = '{'h021, 'h122};
+    setup_session(10, 0, 11);
+    setup_session(11, 0, 10);
+    setup_session(12, 1, 13);
+    setup_session(13, 0, 12);
+    setup_session(14, 0, 15);
+    setup_session(15, 1, 14);
+    setup_session(16, 0, 16);
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    enable_ports();
+    for (int index = 0; index < 4; index++) hits[index] = 0;
+
+    for (int round = 0; round < 12; round++) begin
+      primary = 10 + 2 * (round % 3);
+      backup = primary + 1;
+
+      // copy of s and an order of b at one edge, both ways round
+      drain();
+      send_pair(round % 2, make_request(primary, instruments[0], 1, 20), 0, 1 - round % 2,
+                make_request(backup, instruments[1], 0, 20), exact);
+      hits[0] += exact;
+
+      // copy on port 0, then b on port 1 at the next edge
+      drain();
+      send_pair(0, make_request(primary, instruments[1], 1, 20), 1, 1, make_request(backup, instruments[0], 0, 20), exact);
+      hits[1] += exact;
+
+      // copy on port 1, then b on port 0 at the next edge
+      drain();
+      send_pair(1, make_request(primary, instruments[0], 1, 20), 1, 0, make_request(backup, instruments[1], 0, 20), exact);
+      hits[2] += exact;
+
+      // copied and uncopied orders of s interleaved, b used directly on the other port
+      drain();
+      for (int index = 0; index < 4; index++) begin
+        send(0, make_request(primary, instruments[index % 2], index % 2 == 0, 20));
+        send(1, make_request(backup, instruments[index % 2], index == 3, 20));
+      end
+      send(0, make_request(16, instruments[0], 1, 0));
+      wait_registered(0);
+      wait_registered(1);
+      hits[3]++;
+    end
+
+    // random mix on both ports
+    sessions = '{10, 11, 12, 13, 14, 15, 16};
+    fork
+      keep_busy(0, 60, sessions, instruments, 40, 20);
+      keep_busy(1, 60, sessions, instruments, 40, 20);
+    join
+    drain();
+    for (int index = 0; index < 4; index++) begin
+      $display("copy pattern %0d registered as planned %0d times", index, hits[index]);
+      if (hits[index] == 0) fail($sformatf("copy pattern %0d never registered as planned", index));
+    end
+  endtask
+
+  // SAME-SESSION FORWARDING
+  task automatic test_forwarding();
+    int hits [5];
+    bit exact;
+    logic [255:0] order;
+    base_setup();
+    setup_session(20, 0, 21);
+    setup_session(21, 1, 20);
+    setup_instrument('h044);
+    table_write(LIMITS, 20, {16'hFFFF, 8'd0, 32'd96, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(POSITION, 20, 90);
+    enable_ports();
+    for (int index = 0; index < 5; index++) hits[index] = 0;
+
+    // fills of the session's position row every host cycle: +3 and -3
+    for (int index = 0; index < 1600; index++) fill_queue.push_back(make_fill(20, (index % 2) ? -64'd3 : 64'd3));
+
+    for (int round = 0; round < 10; round++) begin
+      if (round == 4) table_write(TOKEN, 20, 128'h0000_0003);
+      if (round == 7) table_write(TOKEN, 20, 128'h0000_FFFF);
+      order = make_request(20, 'h044, 0, 0);
+      order[95:64] = 32'd5;
+      order[9] = round % 3 == 2;
+
+      // both ports at one edge
+      host_cycles(20);
+      send_pair(0, order, 0, 1, order, exact);
+      hits[0] += exact;
+
+      // port 1 at H, port 0 at H+1
+      host_cycles(20);
+      send_pair(1, order, 1, 0, order, exact);
+      hits[1] += exact;
+
+      // one port on consecutive host cycles
+      host_cycles(20);
+      send_pair(round % 2, order, 0, round % 2, order, exact);
+      hits[2] += exact;
+
+      // both ports, two edges running
+      host_cycles(20);
+      send(0, order);
+      send(1, order);
+      send(0, order);
+      send(1, order);
+      wait_registered(0);
+      wait_registered(1);
+      if (request_edge[0][$] - request_edge[0][$ - 1] == 4 && request_edge[1][$] == request_edge[0][$] &&
+          request_edge[1][$ - 1] == request_edge[0][$ - 1]) hits[3]++;
+    end
+
+    // APB write of the sequence row against a stream of orders of the session
+    for (int round = 0; round < 4; round++) begin
+      drain(40000);
+      fill_queue.delete();
+      for (int index = 0; index < 12; index++) send(round % 2, make_request(20, 'h044, index == 5, 0));
+      host_cycles(2 + round);
+      table_write_racing(SEQUENCE, 20, {64'd0, 32'h7000_0000 + 32'(round), 32'hFFFF_FF00 + 32'(round)},
+                         round < 2 ? 4'h3 : 4'h2);
+      hits[4]++;
+      for (int index = 0; index < 6; index++) send(1 - round % 2, make_request(20, 'h044, 0, 0));
+    end
+    drain();
+    table_check(SEQUENCE, 20);
+    table_check(SEQUENCE, 21);
+    for (int index = 0; index < 5; index++) begin
+      $display("forwarding pattern %0d registered as planned %0d times", index, hits[index]);
+      if (hits[index] == 0) fail($sformatf("forwarding pattern %0d never registered as planned", index));
+    end
+  endtask
+
+  // FILLS AND APB POSITION ACCESSES
+  function automatic logic [255:0] small_order(int session);
+    logic [255:0] order;
+    order = make_request(session, 'h155, 0, 0);
+    order[95:64] = 32'(1 + random_below(250));
+    return order;
+  endfunction
+
+  task automatic test_fills();
+    logic [127:0] value;
+    logic [63:0]  delta;
+    base_setup();
+    setup_session(40, 0, 41);
+    setup_session(41, 0, 40);
+    setup_instrument('h155);
+    table_write(LIMITS, 40, {16'hFFFF, 8'd0, 32'd200, 40'h0F_FFFF_FFFF, 32'd5000});
+    enable_ports();
+
+    for (int round = 0; round < 16; round++) begin
+      for (int index = 0; index < 40; index++) begin
+        case (random_below(5))
+          0: delta = 64'(random_below(400)) - 64'd200;
+          1: delta = {random64()};
+          2: delta = 64'd1;
+          default: delta = -64'(random_below(3));
+        endcase
+        fill_queue.push_back(make_fill((index % 7 == 3) ? 41 : 40, delta));
+      end
+      host_cycles(3);
+      case (round % 4)
+        0: table_write(POSITION, 40, {64'd0, 32'(random_below(100)), 32'(random_below(100))}, 4'h3);
+        1: table_write(POSITION, 40, {64'd0, 32'd0, 32'hFFFF_FF80}, 4'h1);
+        2: table_write(POSITION, 40, {64'd0, 32'hFFFF_FFFF, 32'd0}, 4'h2);
+        default: table_write(POSITION, 40, {64'd0, random64()}, 4'h0);
+      endcase
+      table_check(POSITION, 40);
+      send(round % 2, small_order(40));
+      table_check(POSITION, 40);
+      table_check(POSITION, 41);
+      send(1 - round % 2, small_order(40));
+      send(round % 2, small_order(41));
+    end
+    drain();
+
+    // fill and orders of the row at one edge
+    table_write(POSITION, 40, 190);
+    for (int round = 0; round < 8; round++) begin
+      logic [255:0] order;
+      order = make_request(40, 'h155, 0, 0);
+      order[95:64] = 10;
+      order[9] = 0;
+      fill_queue.push_back(make_fill(40, round % 2 ? -64'd5 : 64'd5));
+      send(0, order);
+      send(1, order);
+      wait_registered(0);
+      wait_registered(1);
+      host_cycles(4);
+    end
+    drain();
+    table_check(POSITION, 40);
+  endtask
+
+  // APB AGAINST TRAFFIC AND THE REGISTER MAP
+  task automatic test_apb();
+    logic [31:0]  data;
+    logic [127:0] value;
+    logic [127:0] header;
+    int           sessions [$];
+    int           instruments [$];
+    logic [11:0]  undefined [$];
+
+    // reset values
+    apb_check(TOKEN_TICK_ADDRESS, 0);
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < PORT_REGISTERS; index++) apb_check(port_address(port, index), 0);
+    end
+    for (int index = 0; index < 4; index++) apb_check(12'(4 * index), 0);
+    apb_check(STATUS_ADDRESS, 1, 32'h1);
+
+    // undefined addresses change nothing and read 0
+    undefined = '{12'h01C, 12'h020, 12'h0FC, 12'h128, 12'h13C, 12'h168, 12'h17C, 12'h180, 12'h1C0, 12'hFFC};
+    foreach (undefined[index]) begin
+      apb_write(undefined[index], 32'hFFFF_FFFF, 1);
+      apb_read(undefined[index], data, 1);
+    end
+
+    base_setup();
+    for (int port = 0; port < 2; port++) begin
+      apb_check(port_address(port, 1), model.port_registers[port][1], 32'hFFFF);
+      apb_check(port_address(port, 3), model.port_registers[port][3], 32'hFFFF);
+      for (int index = 2; index < PORT_REGISTERS; index++) begin
+        if (index != 3) apb_check(port_address(port, index), model.port_registers[port][index]);
+      end
+      apb_check(port_address(port, 0), 0, 32'h1);
+    end
+    apb_check(TOKEN_TICK_ADDRESS, 99, 32'hFFFF);
+
+    // staging register and table commands
+    for (int index = 0; index < 4; index++) apb_write(12'(4 * index), 32'hA5A5_0000 + 32'(index));
+    for (int index = 0; index < 4; index++) apb_check(12'(4 * index), 32'hA5A5_0000 + 32'(index));
+    for (int index = 0; index < 4; index++) stage_known[index] = 0;
+    setup_session(30, 0, 31);
+    setup_session(31, 1, 30);
+    setup_session(0, 0, 1);
+    instruments = '{'h0AA, 'h1BB, 'h2CC};
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    table_write(INSTRUMENT, 1023, 128'h1234_5678_9ABC_DEF0_0F1E_2D3C_4B5A_6978);
+    table_check(INSTRUMENT, 1023);
+    apb_check(TABLE_CMD_ADDRESS, table_command(INSTRUMENT, 1023, 0, 0));
+    table_write(INSTRUMENT, 0, 128'h0000_0001_0000_0FA0_0000_01F4_0000_2710);
+    stage_write(128'hDEAD_BEEF_0000_0001_FFFF_FFFF_FFFF_FFFF, 4);
+    apb_write(TABLE_CMD_ADDRESS, table_command(6, 0, 1, 4'hF), 1);
+    apb_write(TABLE_CMD_ADDRESS, table_command(7, 5, 0, 4'hF), 1);
+    apb_write(TABLE_CMD_ADDRESS, table_command(SEQUENCE, 256, 1, 4'hF), 1);
+    apb_write(TABLE_CMD_ADDRESS, table_command(HEADER, 512, 1, 4'hF), 1);
+    apb_write(TABLE_CMD_ADDRESS, table_command(POSITION, 768, 0, 0), 1);
+    table_check(SEQUENCE, 0);
+    table_check(HEADER, 0);
+    table_check(INSTRUMENT, 0);
+
+    // masked writes of the sequence row when idle
+    table_write(SEQUENCE, 30, 128'h1111_1111_2222_2222, 4'h1);
+    table_check(SEQUENCE, 30);
+    table_write(SEQUENCE, 30, 128'h3333_3333_4444_4444, 4'h2);
+    table_check(SEQUENCE, 30);
+    table_write(SEQUENCE, 30, 128'h5555_5555_6666_6666, 4'hC);
+    table_check(SEQUENCE, 30);
+    table_write(TOKEN, 30, 128'hFFFF_FFFF, 4'h0);
+    table_check(TOKEN, 30);
+    table_write(TOKEN, 30, 128'h0000_FFFF, 4'h1);
+    enable_ports();
+
+    // writes of one field while traffic advances the other
+    sessions = '{30, 31};
+    fork
+      keep_busy(0, 100, '{30}, instruments, 0, 10);
+      keep_busy(1, 100, '{31, 30}, instruments, 0, 10);
+      begin
+        host_cycles(30);
+        table_write_racing(SEQUENCE, 30, 128'h0000_0100_0000_0000, 4'h2);
+        host_cycles(60);
+        table_write_racing(SEQUENCE, 31, 128'h0000_0000_FFFF_FFF0, 4'h1);
+        host_cycles(60);
+        header = model.header_table[31];
+        header[111:64] = 48'hFEED_0BAD_F00D;
+        header[31:0] = 32'h0A0B_0C0D;
+        table_write_racing(HEADER, 31, header);
+        host_cycles(60);
+        table_write_racing(SEQUENCE, 30, 128'h0000_0200_0000_0300, 4'h3);
+        host_cycles(40);
+
+        // configuration written while frames are sent
+        config_write(0, 5, 32'h0A0A_0A0A);
+        host_cycles(7);
+        config_write(1, 2, 32'h0102_0304);
+        host_cycles(5);
+        config_write(0, 7, "ZZZZ");
+        config_write(1, 9, "WXYZ");
+
+        // a disabled port accepts nothing
+        host_cycles(20);
+        config_write(1, 0, 0);
+        host_cycles(60);
+        config_write(1, 0, 1);
+      end
+    join
+    drain();
+    table_check(SEQUENCE, 30);
+    table_check(SEQUENCE, 31);
+    table_check(HEADER, 31);
+    table_check(TOKEN, 30);
+  endtask
+
+  // CORE RESET
+  task automatic reload_after_reset(int sessions [$]);
+    base_setup(7);
+    foreach (sessions[index]) begin
+      table_write(SEQUENCE, sessions[index], {64'd0, model.sequence_table[sessions[index]]});
+      table_write(TOKEN, sessions[index], {96'd0, model.token_table[sessions[index]]});
+      table_write(POSITION, sessions[index], {64'd0, model.position_table[sessions[index]]});
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int           sessions [$];
+    int           instruments [$];
+    logic [31:0]  data;
+    logic [127:0] value;
+    bit           error;
+    base_setup();
+    sessions = '{50, 51, 52, 53};
+    instruments = '{'h066, 'h377};
+    setup_session(50, 0, 51);
+    setup_session(51, 1, 50);
+    setup_session(52, 1, 53);
+    setup_session(53, 0, 52);
+    setup_session(54, 0, 55);
+    setup_session(55, 0, 54);
+    table_write(POSITION, 56, 1000);
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    table_write(HEADER, 60, session_header(60, 0, 61));
+    enable_ports();
+
+    for (int round = 0; round < 3; round++) begin
+      // traffic on both ports and fills, then rst_n in the middle of frames and of an APB access
+      fork
+        keep_busy(0, 12, sessions, instruments, 30, 10);
+        keep_busy(1, 12, sessions, instruments, 30, 10);
+        begin
+          for (int index = 0; index < 30; index++) fill_queue.push_back(make_fill(50 + index % 4, 64'd1));
+        end
+      join
+      for (int cycles = 0; cycles < 400; cycles++) begin
+        if (monitor_state[0] == MONITOR_DATA && monitor_state[1] == MONITOR_DATA && received_count[0] >= 8 * (round + 2)) break;
+        @(negedge clk_fast);
+      end
+      if (monitor_state[0] != MONITOR_DATA || monitor_state[1] != MONITOR_DATA) fail("ports not sending together before rst_n");
+      fork
+        begin
+          stage_write(128'hC0FF_EE00, 1);
+          apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
+          $display("table read caught by rst_n completed with pslverr %0d", error);
+        end
+        begin
+          #(round * 3.3 + 1.0);
+          core_reset_assert();
+        end
+      join
+      stage_known[0] = 0;
+
+      // requests, a fill and APB accesses while the core is in reset
+      send(0, make_request(54, instruments[0], 1, 0));
+      send(1, make_request(55, instruments[1], 0, 0));
+      fill_queue.push_back(make_fill(56, 64'd7));
+      apb_check(STATUS_ADDRESS, 0, 32'h1);
+      apb_write(port_address(0, 0), 1, 1);
+      apb_read(TOKEN_TICK_ADDRESS, data, 1);
+      apb_write(TABLE_CMD_ADDRESS, table_command(HEADER, 60, 1, 4'hF), 1);
+      apb_write(STAGE0_ADDRESS, 32'h0000_0001);
+      apb_check(STAGE0_ADDRESS, 32'h0000_0001);
+      stage_known[0] = 0;
+      host_cycles(4);
+      core_reset_release();
+
+      // first cycles after the reset: the fill goes in first, requests once the ports are enabled
+      core_release();
+      reload_after_reset(sessions);
+      apb_check(port_address(0, 0), 0, 32'h1);
+      table_check(HEADER, 60);
+      table_check(POSITION, 56);
+      enable_ports();
+      drain();
+      table_check(SEQUENCE, 54);
+      table_check(SEQUENCE, 55);
+    end
+
+    // rst_n while a request is being looked up on an idle port
+    for (int offset = 0; offset < 4; offset++) begin
+      drain();
+      send(offset % 2, make_request(50 + offset, instruments[0], offset == 3, 0));
+      wait_registered(offset % 2);
+      #(offset * period_ns + 0.2);
+      core_reset_pulse(16);
+      core_release();
+      reload_after_reset(sessions);
+      enable_ports();
+      send(0, make_request(50, instruments[1], 0, 0));
+      send(1, make_request(51, instruments[1], 0, 0));
+    end
+    drain();
+    fork
+      keep_busy(0, 10, sessions, instruments, 30, 10);
+      keep_busy(1, 10, sessions, instruments, 30, 10);
+    join
+    drain();
+    if (cut_frames == 0) fail("no frame was cut by rst_n");
+  endtask
+
+  // APB RESET
+  task automatic test_apb_reset();
+    int           sessions [$];
+    int           instruments [$];
+    logic [31:0]  data;
+    logic [127:0] value;
+    logic [127:0] old_header;
+    logic [127:0] new_header;
+    bit           error;
+    base_setup();
+    sessions = '{60, 61};
+    instruments = '{'h088};
+    setup_session(60, 0, 61);
+    setup_session(61, 1, 60);
+    setup_instrument('h088);
+    for (int table_id = 0; table_id < 6; table_id++) begin
+      value = {random64(), random64()};
+      if (table_id == TOKEN) value = 128'h0000_7777;
+      if (table_id == LIMITS) value[127:104] = 24'hFFFF00;
+      table_write(table_id, 0, value);
+    end
+    old_header = session_header(62, 0, 63);
+    table_write(HEADER, 62, old_header);
+    enable_ports();
+
+    for (int round = 0; round < 3; round++) begin
+      fork
+        keep_busy(0, 40, sessions, instruments, 20, 10);
+        keep_busy(1, 40, sessions, instruments, 20, 10);
+        begin
+          for (int index = 0; index < 60; index++) fill_queue.push_back(make_fill(60 + index % 2, 64'd3));
+        end
+        begin
+          host_cycles(20);
+          new_header = session_header(62, round[0], 64 + round);
+          stage_write(new_header, 4);
+          fork
+            begin
+              apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 62, 1, 4'hF), data, error);
+            end
+            begin
+              #(20.0 + 7.3 * round);
+              presetn = 0;
+              #(25.0);
+              presetn = 1;
+            end
+          join
+          for (int index = 0; index < 4; index++) stage_known[index] = 0;
+
+          // the first access after presetn, staging back at 0, nothing else touched
+          apb_check(STAGE0_ADDRESS, 0);
+          for (int index = 1; index < 4; index++) apb_check(12'(4 * index), 0);
+          table_read(HEADER, 62, value);
+          if (value !== old_header && value !== new_header) fail($sformatf("header row 62 reads %032h after presetn", value));
+          model.header_table[62] = value;
+          old_header = value;
+          for (int port = 0; port < 2; port++) begin
+            for (int index = 0; index < PORT_REGISTERS; index++) begin
+              apb_check(port_address(port, index), model.port_registers[port][index], index == 0 ? 32'h1 : '1);
+            end
+          end
+          apb_check(TOKEN_TICK_ADDRESS, 99, 32'hFFFF);
+          for (int table_id = 0; table_id < 6; table_id++) table_check(table_id, 0);
+        end
+      join
+      drain();
+    end
+
+    // presetn with the bus idle and a write in the first cycle after it
+    drain();
+    presetn = 0;
+    #(13.0);
+    presetn = 1;
+    for (int index = 0; index < 4; index++) stage_known[index] = 0;
+    table_write(SEQUENCE, 61, 128'h0000_0042_0000_4200);
+    table_check(SEQUENCE, 61);
+    send(1, make_request(61, 'h088, 0, 0));
+    drain();
+  endtask
+
+  // IDLE RESET
+  task automatic test_idle_reset();
+    int rows [$];
+    logic [127:0] value;
+    base_setup();
+    rows = '{0, 1, 128, 254, 255};
+    foreach (rows[index]) begin
+      for (int table_id = 0; table_id < 5; table_id++) begin
+        value = {random64(), random64()};
+        if (table_id == LIMITS) value[111:104] = 0;
+        if (table_id == LIMITS) value[127:112] = 16'hFFFF;
+        table_write(table_id, rows[index], value);
+      end
+    end
+    rows = '{0, 255, 256, 511, 512, 767, 768, 1023};
+    foreach (rows[index]) table_write(INSTRUMENT, rows[index], {random64(), random64()});
+
+    for (int round = 0; round < 2; round++) begin
+      host_cycles(50);
+      if (round == 0) core_reset_pulse(16);
+      else begin
+        presetn = 0;
+        #(23.0);
+        presetn = 1;
+        for (int index = 0; index < 4; index++) stage_known[index] = 0;
+      end
+      if (round == 0) begin
+        core_release();
+        host_cycles(300);
+        apb_check(TOKEN_TICK_ADDRESS, 0);
+        apb_check(port_address(0, 0), 0);
+        apb_check(port_address(1, 5), 0);
+      end
+      rows = '{0, 1, 128, 254, 255};
+      foreach (rows[index]) begin
+        for (int table_id = 0; table_id < 5; table_id++) table_check(table_id, rows[index]);
+      end
+      rows = '{0, 255, 256, 511, 512, 767, 768, 1023};
+      foreach (rows[index]) table_check(INSTRUMENT, rows[index]);
+    end
+    if (frames_seen[0] + frames_seen[1] != 0) fail("frames sent with no request");
+  endtask
+
+  // TOKEN BUCKETS
+  task automatic read_tick(output logic [15:0] tick);
+    logic [127:0] value;
+    table_read(TOKEN, 250, value);
+    tick = value[31:16];
+  endtask
+
+  // Write a token row with a stamp some ticks back and check the refill that a read makes.
+  task automatic refill_case(int row, logic [7:0] rate, logic [15:0] burst, logic [15:0] tokens, int stamp_back);
+    logic [15:0]  tick;
+    logic [15:0]  stamp;
+    logic [127:0] value;
+    longint       elapsed;
+    longint       refilled;
+    table_write(LIMITS, row, {burst, rate, 32'd1000, 40'd1000, 32'd1000});
+    read_tick(tick);
+    stamp = tick - 16'(stamp_back);
+    table_write(TOKEN, row, {96'd0, stamp, tokens});
+    table_read(TOKEN, row, value);
+    elapsed = longint'(16'(value[31:16] - stamp));
+    refilled = longint'(tokens) + elapsed * longint'(rate);
+    if (refilled > longint'(burst)) refilled = longint'(burst);
+    if (16'(value[31:16] - tick) > 16'd60) fail($sformatf("token row %0d: stamp %04h read at tick %04h", row, value[31:16], tick));
+    if (value[15:0] != 16'(refilled)) begin
+      fail($sformatf("token row %0d: %0d tokens after %0d ticks at rate %0d from %0d, expected %0d", row, value[15:0],
+                     elapsed, rate, tokens, refilled));
+    end
+    model.token_table[row] = value[31:0];
+  endtask
+
+  // Orders of one session on consecutive host cycles of one port, so each takes the last one's tokens.
+  task automatic token_chain(int session, int count);
+    int first;
+    first = accepted[0];
+    for (int index = 0; index < count; index++) begin
+      logic [255:0] order;
+      order = make_request(session, 'h0C3, 0, 0);
+      send(0, order);
+    end
+    wait_registered(0);
+    if (request_edge[0][$] - request_edge[0][first] != 4 * (count - 1)) fail("token chain not on consecutive host cycles");
+    drain();
+  endtask
+
+  task automatic test_tokens();
+    logic [15:0]  first_tick;
+    logic [15:0]  tick;
+    logic [127:0] value;
+    base_setup(3);
+    setup_instrument('h0C3);
+    table_write(LIMITS, 250, {16'hFFFF, 8'd0, 32'd0, 40'd0, 32'd0});
+    for (int session = 70; session < 74; session++) setup_session(session, 0, session);
+    enable_ports();
+
+    // tick rate
+    read_tick(first_tick);
+    host_cycles(400);
+    read_tick(tick);
+    if (16'(tick - first_tick) < 16'd98 || 16'(tick - first_tick) > 16'd106) begin
+      fail($sformatf("%0d ticks in about 400 host cycles with TOKEN_TICK 3", 16'(tick - first_tick)));
+    end
+
+    // empty bucket, and one token, at rate 0
+    table_write(LIMITS, 70, {16'd5, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 70, 0);
+    host_cycles(20);
+    token_chain(70, 1);
+    table_write(TOKEN, 70, 1);
+    host_cycles(20);
+    token_chain(70, 2);
+
+    // full bucket at rate 0
+    table_write(LIMITS, 71, {16'd3, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 71, 3);
+    host_cycles(20);
+    token_chain(71, 4);
+
+    // empty bucket refilled after idle, then emptied again
+    table_write(LIMITS, 72, {16'd3, 8'd2, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 72, 0);
+    for (int round = 0; round < 3; round++) begin
+      host_cycles(40);
+      model.token_full_next[72] = 1;
+      token_chain(72, round == 2 ? 1 : 4);
+    end
+
+    // more tokens than the burst at rate 0: the refill clips them
+    table_write(LIMITS, 73, {16'd2, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 73, 10);
+    host_cycles(20);
+    token_chain(73, 3);
+
+    // refill arithmetic at the extremes, read back over APB
+    refill_case(74, 1, 16'hFFFF, 0, 100);
+    refill_case(74, 3, 16'd1000, 7, 20);
+    refill_case(74, 255, 16'hFFFF, 16'hFFF0, 1);
+    refill_case(74, 255, 16'hFFFF, 0, 32768);
+    refill_case(74, 0, 16'd5, 9, 3);
+    refill_case(74, 0, 16'd0, 0, 3);
+    refill_case(74, 200, 16'd40000, 0, 200);
+
+    // idle past a wrap of the stamp with a tick every host cycle
+    apb_write(TOKEN_TICK_ADDRESS, 0);
+    table_write(LIMITS, 75, {16'hFFFF, 8'd1, 32'd1000, 40'd1000, 32'd1000});
+    read_tick(tick);
+    table_write(TOKEN, 75, {96'd0, tick, 16'd0});
+    host_cycles(65536 + 600);
+    table_read(TOKEN, 75, value);
+    if (value[15:0] != 16'hFFFF) fail($sformatf("token row 75 holds %0d tokens after idle past a stamp wrap", value[15:0]));
+    model.token_table[75] = value[31:0];
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   test_workload(0);
+      "saturate":   test_workload(1);
+      "copies":     test_copies();
+      "forwarding": test_forwarding();
+      "fix":        begin base_setup(); run_script("tests/cases/fix.hex"); end
+      "checks":     begin base_setup(); run_script("tests/cases/checks.hex"); end
+      "fills":      test_fills();
+      "apb":        test_apb();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "idle_reset": test_idle_reset();
+      "tokens":     test_tokens();
+      default:      fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    int watchdog_us;
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    if ($value$plusargs("seed=%d", watchdog_us)) random_state = random_state ^ longint'(watchdog_us);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    power_up();
+    run_test(test_name);
+    drain();
+    finish_test();
+  end
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 2000;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: %0d us passed", limit_us);
+    $finish;
+  end
+
+  task automatic finish_test();
+    for (int port = 0; port < 2; port++) begin
+      if (model.outstanding(port) != 0) fail($sformatf("port %0d: %0d frames never sent", port, model.outstanding(port)));
+    end
+    if (checked_frames == 0 && test_name != "idle_reset") fail("no frame was checked");
+    $display("frames checked %0d (port 0 %0d, port 1 %0d), cut %0d, requests %0d and %0d, fills %0d",
+             checked_frames, frames_seen[0], frames_seen[1], cut_frames, accepted[0], accepted[1], fills_accepted);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+endmodule
