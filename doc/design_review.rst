@@ -4,8 +4,8 @@ OTX design review
 Before design work the plan was worked through with concrete cases (area and pin
 counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
-below with the case that fails under the first plan. The plan in OTX plan has
-every fix in it. A row stays open until the test or run named in it has passed.
+below with the case that fails under the first plan. OTX plan holds every fix.
+A row stays open until the test or run named in it has passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
