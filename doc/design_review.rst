@@ -47,8 +47,8 @@ by their plusargs.
        an order at one edge, and queue 1 must take two entries into one free
        place. Ready cannot see the copy bit in time.
      - Readies reserved jointly, counting entries in flight.
-     - bench run ``test=saturate`` (both ports saturated with copies), repeated
-       at ``QUEUE_DEPTH`` 2 and 6 in an extra bench, with the ``request_room``
+     - bench run ``test=saturate`` (both ports saturated with copies) in the two
+       extra benches at ``QUEUE_DEPTH`` 2 and 6, with the ``request_room``
        assertion of ``otx_queue``
      - open
    * - DR-4
@@ -123,8 +123,8 @@ by their plusargs.
      - At depth 2 with entries freed after the FCS, a port sends one frame every
        21 to 23 line cycles.
      - The encoder copies the head at the Start word and frees the entry.
-     - ``FIGURE line_cycles_per_frame`` of ``test=workload`` in the extra bench
-       at ``QUEUE_DEPTH`` 2
+     - ``FIGURE line_cycles_per_frame`` of ``test=saturate`` in the extra bench
+       at ``QUEUE_DEPTH`` 2, and of ``test=workload``
      - open
    * - DR-11
      - medium
