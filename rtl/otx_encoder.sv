@@ -347,7 +347,10 @@ module otx_encoder (
   // Eight words a cycle enter one accumulator, in the cycles where their fields
   // are present: configuration while next_word is 1, then, once the format is
   // known, request fields, digit sums and result fields while it is 3 to 6.
-  // FIX payload words also enter a byte sum for the CheckSum.
+  // Ports 0 to 4 also feed the FIX payload words to a byte sum for the
+  // CheckSum, which runs while next_word is 1 to 5 and so can take the
+  // TargetCompID and the single characters while the format is still unknown.
+  // Those words reach the word sum later through ports 5 to 7.
   function automatic logic [15:0] at_offset(int position, logic [7:0] value);
     return (position % 2 == 0) ? {value, 8'h00} : {8'h00, value};
   endfunction
@@ -364,8 +367,12 @@ module otx_encoder (
   localparam logic [15:0] BINARY_TCP_WORD = fold(BINARY_TCP_BASE);
   localparam logic [15:0] FIX_TCP_WORD = fold(FIX_TCP_BASE);
 
+  logic [15:0] characters;               // Side, OrdType and TimeInForce
   logic [15:0] word_in [8];
-  logic [7:0]  payload_word;             // port carries a FIX payload word
+  logic [4:0]  payload_word;             // port carries a FIX payload word
+
+  assign characters = at_offset(SIDE_AT, 8'(request[9])) + at_offset(ORDTYPE_AT, 8'(request[11:10]))
+                    + at_offset(TIF_AT, 8'(request[13:12]));
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -378,20 +385,27 @@ module otx_encoder (
         word_in[1] = frame_sender[47:32];
         word_in[2] = frame_sender[31:16];
         word_in[3] = frame_sender[15:0];
-        word_in[4] = frame_src_ip[31:16];
-        word_in[5] = frame_src_ip[15:0];
-        payload_word = 8'b0000_1111;
+        word_in[5] = frame_src_ip[31:16];
+        word_in[6] = frame_src_ip[15:0];
+        payload_word = 5'b01111;
+      end
+      5'd2: begin
+        word_in[0] = frame_target[63:48];
+        word_in[1] = frame_target[47:32];
+        word_in[2] = frame_target[31:16];
+        word_in[3] = frame_target[15:0];
+        word_in[4] = characters;
+        payload_word = 5'b11111;
       end
       5'd3: begin
         if (format) begin
-          word_in[0] = frame_target[63:48];
-          word_in[1] = frame_target[47:32];
-          word_in[2] = frame_target[31:16];
-          word_in[3] = frame_target[15:0];
-          for (int p = 4; p < 8; p++) begin
-            word_in[p] = hex_word(clordid[8*(11-p) +: 8]);
+          for (int p = 0; p < 5; p++) begin
+            word_in[p] = hex_word(clordid[8*(7-p) +: 8]);
           end
-          payload_word = 8'b1111_1111;
+          word_in[5] = frame_target[63:48];
+          word_in[6] = frame_target[47:32];
+          word_in[7] = frame_target[31:16];
+          payload_word = 5'b11111;
         end else begin
           for (int p = 0; p < 8; p++) begin
             word_in[p] = request[16*(15-p) +: 16];
@@ -400,14 +414,15 @@ module otx_encoder (
       end
       5'd4: begin
         if (format) begin
-          for (int p = 0; p < 4; p++) begin
-            word_in[p] = hex_word(clordid[8*(3-p) +: 8]);
+          for (int p = 0; p < 3; p++) begin
+            word_in[p] = hex_word(clordid[8*(2-p) +: 8]);
           end
+          word_in[3] = digit_word(PRICE_AT, digits_even, digits_odd);
           word_in[4] = hex_word(instrument[15:8]);
-          word_in[5] = hex_word(instrument[7:0]);
-          word_in[6] = digit_word(PRICE_AT, digits_even, digits_odd);
-          word_in[7] = at_offset(SIDE_AT, 8'(request[9]));
-          payload_word = 8'b1111_1111;
+          word_in[5] = frame_target[15:0];
+          word_in[6] = characters;
+          word_in[7] = dst_ip[31:16];
+          payload_word = 5'b11111;
         end else begin
           for (int p = 0; p < 7; p++) begin
             word_in[p] = request[16*(7-p) +: 16];
@@ -416,34 +431,31 @@ module otx_encoder (
         end
       end
       5'd5: begin
-        word_in[0] = dst_ip[31:16];
-        word_in[1] = dst_ip[15:0];
-        word_in[2] = src_port;
-        word_in[3] = dst_port;
-        word_in[4] = tcp_sequence[31:16];
         if (format) begin
-          word_in[5] = at_offset(ORDTYPE_AT, 8'(request[11:10]));
-          word_in[6] = at_offset(TIF_AT, 8'(request[13:12]));
-          word_in[7] = digit_word(QUANTITY_AT, digits_even, digits_odd);
-          payload_word = 8'b1110_0000;
+          word_in[0] = hex_word(instrument[7:0]);
+          word_in[1] = digit_word(QUANTITY_AT, digits_even, digits_odd);
+          payload_word = 5'b00011;
         end else begin
-          word_in[5] = tcp_sequence[15:0];
-          word_in[6] = ack_number[31:16];
-          word_in[7] = ack_number[15:0];
+          word_in[0] = dst_ip[31:16];
+          word_in[1] = ack_number[15:0];
         end
+        word_in[2] = dst_ip[15:0];
+        word_in[3] = src_port;
+        word_in[4] = dst_port;
+        word_in[5] = tcp_sequence[31:16];
+        word_in[6] = tcp_sequence[15:0];
+        word_in[7] = ack_number[31:16];
       end
       5'd6: begin
-        word_in[0] = window;
+        word_in[1] = window;
         if (format) begin
-          word_in[1] = tcp_sequence[15:0];
-          word_in[2] = ack_number[31:16];
-          word_in[3] = ack_number[15:0];
-          word_in[4] = digit_word(MSGSEQ_AT, digits_even, digits_odd);
+          word_in[0] = ack_number[15:0];
+          word_in[2] = digit_word(MSGSEQ_AT, digits_even, digits_odd);
           word_in[7] = FIX_TCP_WORD;
         end else begin
-          word_in[1] = message_sequence[31:16];
-          word_in[2] = message_sequence[15:0];
-          word_in[3] = {session, request[7:0]};
+          word_in[2] = message_sequence[31:16];
+          word_in[3] = message_sequence[15:0];
+          word_in[4] = {session, request[7:0]};
           word_in[7] = BINARY_TCP_WORD;
         end
       end
@@ -464,17 +476,19 @@ module otx_encoder (
   logic [7:0]  byte_carry_next;
   logic        first_word;
   logic [16*10-1:0] word_operands;
-  logic [8*18-1:0]  byte_operands;
+  logic [8*12-1:0]  byte_operands;
 
   assign first_word = (next_word == 5'd1);
 
   always_comb begin
     word_operands[16*8 +: 16] = first_word ? 16'd0 : word_save;
     word_operands[16*9 +: 16] = first_word ? 16'd0 : word_carry;
-    byte_operands[8*16 +: 8] = first_word ? 8'd0 : byte_save;
-    byte_operands[8*17 +: 8] = first_word ? 8'd0 : byte_carry;
+    byte_operands[8*10 +: 8] = first_word ? 8'd0 : byte_save;
+    byte_operands[8*11 +: 8] = first_word ? 8'd0 : byte_carry;
     for (int p = 0; p < 8; p++) begin
       word_operands[16*p +: 16] = word_in[p];
+    end
+    for (int p = 0; p < 5; p++) begin
       byte_operands[16*p +: 16] = payload_word[p] ? word_in[p] : 16'd0;
     end
   end
@@ -490,7 +504,7 @@ module otx_encoder (
   );
 
   otx_carry_save #(
-    .OPERANDS   (18),
+    .OPERANDS   (12),
     .WIDTH      (8),
     .END_AROUND (1'b0)
   ) u_byte_sum (
@@ -504,7 +518,7 @@ module otx_encoder (
       word_save <= word_save_next;
       word_carry <= word_carry_next;
     end
-    if (next_word == 5'd1 || (next_word >= 5'd3 && next_word <= 5'd5)) begin
+    if (next_word >= 5'd1 && next_word <= 5'd5) begin
       byte_save <= byte_save_next;
       byte_carry <= byte_carry_next;
     end
@@ -646,29 +660,41 @@ module otx_encoder (
   end
 
   // WORD SELECT
-  // Words past the binary frame's end carry FIX content only, since a binary
-  // frame never reaches them.
+  // The select is one-hot and registered a cycle ahead: words 1 to 6 are
+  // common, then binary words 7 to 16 and FIX words 7 to 25.
   localparam int BINARY_BYTES = 54 + 70 + 4;
   localparam int FIX_BYTES = 54 + FIX_LENGTH + 4;
+  localparam int SELECTS = 6 + 10 + 19;
 
   logic [8*BINARY_BYTES-1:0] binary_frame;
   logic [8*FIX_BYTES-1:0]    fix_frame;
-  logic [63:0]               frame_words [32];
+  logic [SELECTS-1:0]        word_select;
+  logic [4:0]                word_ahead;
+  logic [63:0]               selected_word;
 
   assign binary_frame = {frame_header, binary_payload, 32'd0};
   assign fix_frame = {frame_header, fix_payload, 32'd0};
+  assign word_ahead = starting ? 5'd1 : next_word + 5'd1;
+
+  always_ff @(posedge clock) begin
+    for (int k = 1; k <= 6; k++) begin
+      word_select[k-1] <= (starting | sending) & (word_ahead == 5'(k));
+    end
+    for (int k = 7; k <= 16; k++) begin
+      word_select[k-1] <= sending & ~format & (word_ahead == 5'(k));
+    end
+    for (int k = 7; k <= 25; k++) begin
+      word_select[k+9] <= sending & format & (word_ahead == 5'(k));
+    end
+  end
 
   always_comb begin
-    for (int k = 0; k < 32; k++) begin
-      frame_words[k] = '0;
+    selected_word = '0;
+    for (int k = 1; k <= 16; k++) begin
+      selected_word |= lanes(binary_frame[8*(BINARY_BYTES-8*(k-1))-1 -: 64]) & {64{word_select[k-1]}};
     end
-    for (int k = 1; k <= 25; k++) begin
-      if (k <= 16) begin
-        frame_words[k] = lanes(format ? fix_frame[8*(FIX_BYTES-8*(k-1))-1 -: 64]
-                                      : binary_frame[8*(BINARY_BYTES-8*(k-1))-1 -: 64]);
-      end else begin
-        frame_words[k] = lanes(fix_frame[8*(FIX_BYTES-8*(k-1))-1 -: 64]);
-      end
+    for (int k = 7; k <= 25; k++) begin
+      selected_word |= lanes(fix_frame[8*(FIX_BYTES-8*(k-1))-1 -: 64]) & {64{word_select[k+9]}};
     end
   end
 
@@ -718,7 +744,7 @@ module otx_encoder (
   logic [63:0] data_word;
 
   always_comb begin
-    data_word = frame_words[next_word];
+    data_word = selected_word;
     if (fcs_word) begin
       data_word[63:32] = fcs;
     end
