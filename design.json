@@ -17,6 +17,8 @@
     "rtl/otx_lookup.sv",
     "rtl/otx_session.sv",
     "rtl/otx_fill.sv",
+    "rtl/otx_carry_save.sv",
+    "rtl/otx_ones_adder.sv",
     "rtl/otx_crc.sv",
     "rtl/otx_decimal.sv",
     "rtl/otx_queue.sv",
