@@ -13,37 +13,63 @@ module otx_carry_save #(
   // 2^WIDTH - 1, which is ones' complement addition. Without it the top carry
   // is dropped and the pair is congruent modulo 2^WIDTH. Either way the words
   // never widen, so every compressor is a full adder.
-  logic [OPERANDS*WIDTH-1:0] terms;
-
-  always_comb begin
-    int               count;
-    int               next;
-    logic [WIDTH-1:0] a;
-    logic [WIDTH-1:0] b;
-    logic [WIDTH-1:0] c;
-    logic [WIDTH-1:0] majority;
-    terms = operands;
+  function automatic int count_at(int level);
+    int count;
     count = OPERANDS;
-    while (count > 2) begin
-      next = 0;
-      for (int k = 0; k + 2 < count; k += 3) begin
-        a = terms[WIDTH*k +: WIDTH];
-        b = terms[WIDTH*(k+1) +: WIDTH];
-        c = terms[WIDTH*(k+2) +: WIDTH];
-        majority = (a & b) | (a & c) | (b & c);
-        terms[WIDTH*next +: WIDTH] = a ^ b ^ c;
-        terms[WIDTH*(next+1) +: WIDTH] = {majority[WIDTH-2:0], END_AROUND & majority[WIDTH-1]};
-        next += 2;
-      end
-      for (int k = count - count % 3; k < count; k++) begin
-        terms[WIDTH*next +: WIDTH] = terms[WIDTH*k +: WIDTH];
-        next += 1;
-      end
-      count = next;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    while (count_at(levels) > 2) begin
+      levels += 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  wire [WIDTH-1:0] terms [(LEVELS+1)*OPERANDS];
+
+  for (genvar i = 0; i < OPERANDS; i++) begin : g_operand
+    assign terms[i] = operands[WIDTH*i +: WIDTH];
+  end
+
+  // LEVELS OF FULL ADDERS
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int COUNT = count_at(level);
+    localparam int GROUPS = COUNT / 3;
+    localparam int BASE = level * OPERANDS;
+    localparam int NEXT = (level + 1) * OPERANDS;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      wire [WIDTH-1:0] a;
+      wire [WIDTH-1:0] b;
+      wire [WIDTH-1:0] c;
+      wire [WIDTH-1:0] majority;
+
+      assign a = terms[BASE + 3*g];
+      assign b = terms[BASE + 3*g + 1];
+      assign c = terms[BASE + 3*g + 2];
+      assign majority = (a & b) | (a & c) | (b & c);
+      assign terms[NEXT + 2*g] = a ^ b ^ c;
+      assign terms[NEXT + 2*g + 1] = {majority[WIDTH-2:0], END_AROUND & majority[WIDTH-1]};
+    end
+
+    for (genvar r = 0; r < COUNT % 3; r++) begin : g_pass
+      assign terms[NEXT + 2*GROUPS + r] = terms[BASE + 3*GROUPS + r];
+    end
+
+    for (genvar u = 2*GROUPS + COUNT % 3; u < OPERANDS; u++) begin : g_unused
+      assign terms[NEXT + u] = '0;
     end
   end
 
-  assign sum = terms[WIDTH-1:0];
-  assign carry = terms[2*WIDTH-1:WIDTH];
+  assign sum = terms[LEVELS*OPERANDS];
+  assign carry = terms[LEVELS*OPERANDS + 1];
 
 endmodule
