@@ -49,18 +49,18 @@ module otx_queue #(
 
   // OCCUPANCY
   // Results arrive in request order, so the entries that hold their result are
-  // always the oldest ones: `resolved` counts them from the head.
+  // always the oldest ones, and resolved counts them from the head.
   index_t                 head;
   logic [QUEUE_DEPTH-1:0] head_select;   // one-hot copy of head for the read multiplexers
   count_t                 count;
-  count_t resolved;
+  count_t                 resolved;
 
-  logic   head_resolved;
-  logic   take_resolved;
-  logic   result_to_flight;
-  logic   result_to_queue;
-  index_t request_index;
-  index_t result_index;
+  logic                   head_resolved;
+  logic                   take_resolved;
+  logic                   result_to_flight;
+  logic                   result_to_queue;
+  index_t                 request_index;
+  index_t                 result_index;
 
   assign head_valid = (count != '0);
   assign head_resolved = (resolved != '0);
