@@ -9,35 +9,35 @@ LOGS := $(WORK)/logs/asap7/otx/$(VARIANT)
 PLAN := $(WORK)/plan/$(VARIANT)
 STAMPS := $(WORK)/stamps/$(VARIANT)
 
-# The stub has few cells, so it is sized as the plan's estimate of the full design.
-FLOORPLAN_CELL_AREA ?= $(if $(filter stub,$(VARIANT)),7700)
-
 # DFFHQx4 has no scan twin, so it is kept out of mapping. The platform sets this list itself, which is
 # why it goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+# SOURCE names the checkout that the RTL and design.json are read from. make snapshot exports the last
+# commit, so that a run is not disturbed by files being edited in the work tree.
+SOURCE ?= $(CURDIR)
 
-.PHONY: synth floorplan place ci-flow early check clean-flow FORCE
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
+
+.PHONY: snapshot synth floorplan place timing picture ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
 # date follows content, never a touch or a checkout.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
-RTL_FILES = $(if $(filter stub,$(VARIANT)),rtl/otx_sync.sv rtl/otx_clock_gate.sv rtl/otx_sram_*.sv build/flow/stub/otx.sv,\
-	$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+RTL_FILES = $(addprefix $(SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))"))
 
 $(STAMPS)/synth.sum: FORCE
-	$(call digest,$(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.mk design.json,$(DONT_USE) $(QUEUE_DEPTH))
+	$(call digest,$(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.mk $(SOURCE)/design.json,$(DONT_USE) $(QUEUE_DEPTH))
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
-	$(call digest,$< flow/floorplan.mk flow/floorplan.py flow/plan.toml flow/pdn.tcl flow/scan_swap.tcl,$(FLOORPLAN_CELL_AREA))
+	$(call digest,$< flow/floorplan.mk flow/floorplan.py flow/plan.toml flow/pdn.tcl flow/scan_swap.tcl)
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
 	$(call digest,$< flow/place.mk flow/scan_stitch.tcl flow/connect_supplies.tcl)
@@ -49,15 +49,30 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 	mkdir -p $(PLAN)
 	openroad -python -exit flow/floorplan.py -- --odb $(RESULTS)/1_synth.odb --plan flow/plan.toml \
-		--out $(PLAN) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA)) 2>&1 | tee $(PLAN)/floorplan.log
+		--out $(PLAN) 2>&1 | tee $(PLAN)/floorplan.log
 	$(ORFS) do-floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+snapshot:
+	rm -rf $(WORK)/source
+	mkdir -p $(WORK)/source
+	git archive HEAD design.json rtl | tar -x -C $(WORK)/source
+	git rev-parse --short HEAD > $(WORK)/source/commit
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl TIMING_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=3_timing
+
+# The Qt offscreen platform lets the GUI render without a display.
+picture: place
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/$(VARIANT)_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@echo $(WORK)/$(VARIANT)_place.png
 
 # CI
 early: place

@@ -7,13 +7,8 @@ export DESIGN_NAME      = otx
 export DESIGN_NICKNAME  = otx
 
 # SOURCES
-# The stub variant stands in for the RTL while floorplan and power grid scripts are developed.
-ifeq ($(FLOW_VARIANT),stub)
-export VERILOG_FILES    = $(addprefix $(PROJECT)/rtl/,otx_sync.sv otx_clock_gate.sv otx_sram_256x128.sv otx_sram_256x64.sv otx_sram_256x32.sv) \
-                          $(PROJECT)/build/flow/stub/otx.sv
-else
-export VERILOG_FILES    = $(addprefix $(PROJECT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT)/design.json'))['files']))"))
-endif
+SOURCE ?= $(PROJECT)
+export VERILOG_FILES    = $(addprefix $(SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))"))
 export SDC_FILE         = $(PROJECT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(or $(QUEUE_DEPTH),4)

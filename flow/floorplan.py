@@ -26,7 +26,6 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--cell-area", type=float)
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else None)
 
     plan = tomllib.loads(Path(args.plan).read_text())
@@ -60,7 +59,7 @@ def main():
             flops += 1
     hold_area = outline["hold_cells"] * area_um2(db.findMaster(outline["hold_cell"]))
 
-    logic_area = args.cell_area if args.cell_area else cell_area + scan_growth + hold_area
+    logic_area = cell_area + scan_growth + hold_area
     core_area = (logic_area + sram_area) / outline["utilization"]
     width = snap(math.sqrt(core_area / outline["aspect"]), SITE_UM * 10)
     height = snap(width * outline["aspect"], ROW_UM)
@@ -112,8 +111,9 @@ def main():
         macro_height = master.getHeight() / units
         column = entry["column"]
         top = column_top.get(column, core[3])
+        # A narrow macro stands against the back of its column, so the spare width opens onto the channel.
         x = left_edge[column]
-        if pins_east[column]:
+        if not pins_east[column]:
             x = snap_up(x + column_width[column] - macro_width, SITE_UM)
         y = snap(top - macro_height, MACRO_GRID_UM)
         if y + macro_height > core[3] + 1e-6:

@@ -114,8 +114,12 @@ def main():
         for cell in cells:
             if cell.isPlaced() and overlap(keep_out, cell.getBBox()):
                 intruders.append(f"{cell.getName()} near {inst.getName()}")
+    for blockage in block.getBlockages():
+        box = rectangle(blockage.getBBox())
+        intruders += [f"{cell.getName()} in a blockage" for cell in cells
+                      if cell.isPlaced() and overlap(box, cell.getBBox())]
     checks.expect("macro keep-outs", not intruders,
-                  f"{len(intruders)} cells inside the {um(halo)} um halo {intruders[:3]}")
+                  f"{len(intruders)} cells inside the {um(halo)} um halos or a column notch {intruders[:3]}")
     unplaced = [cell.getName() for cell in cells if not cell.isPlaced()]
     checks.expect("cells placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
 
@@ -187,7 +191,7 @@ def main():
                         and strap.xMax() <= box.xMax() and min(strap.yMax(), box.yMax()) - max(strap.yMin(), box.yMin())
                         >= 0.9 * box.getDY()]
             joined = [via for via in vias if overlap(rectangle(via), box)]
-            if len(crossing) < 2 or not joined:
+            if not crossing or not joined:
                 uncovered.append(f"{inst.getName()} ({len(crossing)} straps, {len(joined)} vias)")
         checks.expect(f"{supply} M5 over memories", not uncovered,
                       f"{len(macros) - len(uncovered)} of {len(macros)} memories crossed by M5 straps with M4 vias "

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at SS
+with placement parasitics and ideal clocks, hold at FF before the tree, both read
+with the functional constraints as sign-off reads them. Area is the cell area
+with memories, over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - congestion
+     - DRC
+     - area (um2), utilization
+   * - `01 <01-stub-floorplan.rst>`_ stub floorplan
+     - stub
+     - detailed placement
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - 11,746, 35%
+   * - `02 <02-first-placement.rst>`_ first placement
+     - ``66e6a5e``
+     - detailed placement
+     - -102.5
+     - -4,186
+     - -7.6
+     - 1.019
+     - not routed
+     - 19,513, 53.0%
+   * - `03 <03-place-density.rst>`_ density 0.50
+     - ``66e6a5e``
+     - detailed placement
+     - -120.1
+     - -3,613
+     - -5.2
+     - 1.042
+     - not routed
+     - 19,523, 53.1%
+
+The layout after placement in run 02 (memories in green, the M7 band over
+columns A and B is not drawn):
+
+.. image:: place.png
