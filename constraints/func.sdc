@@ -32,11 +32,18 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # TEST CONTROLS
-# Scan shift is off in functional sign-off. The flow leaves both pins free so that hold on the scan
+# test_mode is tied low in functional operation, so its bypass muxes on the resets are cut here in
+# the flow as well as in sign-off.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off in functional sign-off. The flow leaves scan_en free so that hold on the scan
 # paths is repaired with the functional clocks.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is static in functional operation and its shift transitions are timed at 10 ns in shift
+  # mode, so its setup paths to about 6,000 scan enables are not held to the 0.8 ns clock here.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT ELECTRICAL
