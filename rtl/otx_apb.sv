@@ -230,18 +230,31 @@ module otx_apb (
 
   // CORE HANDSHAKE
   // After its reset the core takes no request until it has seen the request line
-  // low, so a request left over from before the reset is never run.
+  // low, so a request left over from before the reset is never run. core_ready
+  // then stays low for 32 more cycles, longer than two pclk periods and the
+  // request synchroniser. Until then the slave can still launch on its old high
+  // sample of core_ready and fail that access on the low sample that follows, so
+  // the core must not take it.
+  logic [4:0] ready_delay;
+
   assign take = core_ready & request_seen & ~busy & ~acknowledge;
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
       core_ready    <= 1'b0;
+      ready_delay   <= 5'd0;
       busy          <= 1'b0;
       acknowledge   <= 1'b0;
       table_request <= 1'b0;
     end else begin
-      if (!request_seen) begin
-        core_ready <= 1'b1;
+      if (!core_ready) begin
+        if (request_seen) begin
+          ready_delay <= 5'd0;
+        end else if (&ready_delay) begin
+          core_ready <= 1'b1;
+        end else begin
+          ready_delay <= ready_delay + 5'd1;
+        end
       end
 
       if (take) begin
