@@ -1,19 +1,30 @@
 -- The APB crossing and the request traffic share only the resets, so they
 -- are checked in separate runs, each with both resets free.
 const
-  FAULT : 0;              -- 1 request taken without a low after reset, 2 acknowledge number unchecked
+  FAULT : 0;              -- 1 core reset ignored while waiting, 2 presetn drops the request
   CROSSING : true;        -- APB master, slave and bridge core side
   TRAFFIC : false;        -- requests, copies, verdicts and fills
   DEPTH : 2;
+  -- Clock counts are scaled down from 12.5 clk_fast cycles per pclk period and
+  -- a 32-cycle ready delay. They keep the orders that matter: the request
+  -- synchroniser and a take within one pclk period, a core reset longer than
+  -- one period, and the ready delay longer than two periods and the request
+  -- synchroniser.
+  PCLK_MIN : 4;           -- clk_fast edges in one pclk period
+  PCLK_MAX : 5;
+  RESET_MIN : 6;          -- clk_fast edges of core reset
+  READY_DELAY : 12;       -- ready_delay end count, above two pclk periods
 
 type
   Port : 0..1;
-  Id : 0..3;              -- APB access number, modulo 4
+  Id : 0..2;              -- launched accesses counted back from the newest, 2 for any older
   Tag : 0..3;             -- request number per port, modulo 4
   Count : 0..2;
 
-  SlaveState : enum { SLAVE_RESET, SLAVE_INIT, SLAVE_IDLE, SLAVE_WAIT, SLAVE_DROP };
-  CoreState : enum { CORE_RESET, CORE_IDLE, CORE_BUSY, CORE_ACKED };
+  Kind : enum { REGISTER_READ, TABLE_WRITE, STAGE_WRITE };
+  MasterState : enum { MASTER_IDLE, MASTER_SETUP, MASTER_ACCESS };
+  TableState : enum { TABLE_IDLE, TABLE_RUNNING, TABLE_PERFORMED, TABLE_DONE };
+  Next : 0..3;            -- kind of the next access, 0 for none
 
   Request : record
     tag : Tag;
@@ -28,42 +39,58 @@ type
 
 var
   calm : boolean;         -- no further resets from here on
-  core_reset : boolean;
-  apb_reset : boolean;
+  reset_fast : boolean;
+  reset_count : 0..RESET_MIN;
+  presetn : boolean;
+  preset_count : Count;   -- pclk edges with presetn low
+  phase_count : 0..PCLK_MAX;
 
   -- APB master
-  master_busy : boolean;
-  master_raised : boolean;
-  master_id : Id;         -- counts accesses that raised a request
-  master_write : boolean;
+  master_state : MasterState;
+  master_kind : Kind;
+  master_id : Id;
+  master_launched : boolean;
   master_saw_core_reset : boolean;
-  live : array[Id] of boolean;
+  live : array[Id] of boolean;       -- may still run
   performed : array[Id] of Count;
 
   -- APB slave, pclk
-  slave_state : SlaveState;
-  slave_request : boolean;
-  slave_ack : boolean;    -- synchronised core_ack
-  slave_alive : boolean;  -- synchronised core_alive
-  slave_id : Id;          -- crossing hold register, not reset by presetn
-  slave_write : boolean;
+  preset_stage : boolean;
+  preset_released : boolean;
+  slave_reset : boolean;
+  waiting : boolean;
+  pready : boolean;
+  pslverr : boolean;
+  prdata : Id;
+  stage : boolean;
+  request : boolean;
+  operation_id : Id;
+  operation_kind : Kind;
+  operation_stage : boolean;         -- staging register at the launch
+  acknowledge_stage : boolean;
+  acknowledge_seen : boolean;
+  ready_stage : boolean;
+  ready_seen : boolean;
 
   -- bridge core side, clk_fast
-  core_state : CoreState;
-  core_request : boolean; -- synchronised slave_request, not reset
-  core_seen_low : boolean;
-  core_dropped : boolean;
-  core_cut : boolean;     -- presetn seen during the table operation
-  core_ack : boolean;
-  core_alive : boolean;
-  core_id : Id;
-  core_data : Id;         -- read data and access number, not reset by rst_n
-  core_error : boolean;
-
-  -- table access interface
+  request_stage : boolean;
+  request_seen : boolean;
+  core_ready : boolean;
+  ready_count : 0..READY_DELAY;
+  busy : boolean;
+  acknowledge : boolean;
   table_request : boolean;
-  table_done : boolean;
-  table_data : Id;
+  table_state : TableState;
+  copy_id : Id;
+  copy_kind : Kind;
+  core_read_data : Id;
+
+  -- crossing levels changed since the last edge of the other clock
+  request_changed : boolean;
+  crossing_changed : boolean;        -- operation or staging register
+  acknowledge_changed : boolean;
+  ready_changed : boolean;
+  data_changed : boolean;
 
   -- request ports and queues
   next_tag : array[Port] of Tag;
@@ -86,44 +113,77 @@ var
   fills_accepted : Count;
   fills_applied : Count;
 
+function is_table(kind : Kind) : boolean;
+begin
+  return kind = TABLE_WRITE;
+end;
+
+function is_read(kind : Kind) : boolean;
+begin
+  return kind = REGISTER_READ;
+end;
+
+function older(id : Id) : Id;
+begin
+  return id = 2 ? 2 : id + 1;
+end;
+
+-- Access numbers count back from the newest launch, so that states that
+-- differ only by the count are one state. Two launches back an access has
+-- ended whatever happened to it.
+procedure new_access();
+begin
+  live[2] := false;
+  performed[2] := 0;
+  live[1] := live[0];
+  performed[1] := performed[0];
+  live[0] := true;
+  performed[0] := 0;
+  if !isundefined(prdata) then
+    prdata := older(prdata);
+  endif;
+  operation_id := older(operation_id);
+  copy_id := older(copy_id);
+  core_read_data := older(core_read_data);
+end;
+
 -- APB MASTER
 
 procedure complete(okay : boolean);
 begin
-  if !master_raised then
+  if master_kind = STAGE_WRITE then
+  elsif !master_launched then
     assert !okay "access completes without a request";
-  elsif okay then
-    assert performed[master_id] = 1 "access completes without its table operation";
-    if !master_write then
-      assert slave_state = SLAVE_WAIT & core_data = master_id "read returns another access's data";
-    endif;
   else
-    assert performed[master_id] = 0 | master_saw_core_reset "error after the access took effect";
-  endif;
-  if master_raised then
+    if okay then
+      assert performed[master_id] = 1 "access completes without its operation";
+      if is_read(master_kind) then
+        assert !isundefined(prdata) & prdata = master_id "read returns another access's data";
+      endif;
+    else
+      assert performed[master_id] = 0 | master_saw_core_reset "error after the access took effect";
+    endif;
     live[master_id] := false;
+    performed[master_id] := 0;
   endif;
-  master_busy := false;
-  master_raised := false;
+  master_state := MASTER_IDLE;
+  undefine master_kind;
+  undefine master_id;
+  master_launched := false;
+  master_saw_core_reset := false;
+end;
+
+procedure perform(id : Id);
+begin
+  assert live[id] "operation for an access that has ended";
+  assert performed[id] = 0 "operation run twice";
+  performed[id] := 1;
 end;
 
 -- CORE RESET
 
--- The slave may still see the acknowledge of a finished access after rst_n
--- and sample the read data then, so the read data hold register is not reset.
-
-procedure reset_core();
+procedure reset_traffic();
 begin
-  core_state := CORE_RESET;
-  core_ack := false;
-  core_alive := false;
-  core_seen_low := false;
-  undefine core_dropped;
-  undefine core_id;
-  table_request := false;
-  table_done := false;
-  undefine table_data;
-
   for p : Port do
     held_valid[p] := false;
     undefine held[p];
@@ -147,248 +207,317 @@ end;
 startstate "idle"
 begin
   calm := false;
-  core_reset := false;
-  apb_reset := false;
+  reset_fast := false;
+  reset_count := 0;
+  presetn := true;
+  preset_count := 0;
+  phase_count := 0;
 
-  master_busy := false;
-  master_raised := false;
-  master_id := 0;
-  undefine master_write;
+  master_state := MASTER_IDLE;
+  undefine master_id;
+  master_launched := false;
   master_saw_core_reset := false;
   for i : Id do
     live[i] := false;
     performed[i] := 0;
   endfor;
 
-  slave_state := SLAVE_IDLE;
-  slave_request := false;
-  slave_ack := false;
-  slave_alive := true;
-  undefine slave_id;
-  undefine slave_write;
+  preset_stage := true;
+  preset_released := true;
+  slave_reset := false;
+  waiting := false;
+  pready := false;
+  pslverr := false;
+  stage := false;
+  request := false;
+  operation_id := 0;
+  operation_kind := REGISTER_READ;
+  operation_stage := false;
+  acknowledge_stage := false;
+  acknowledge_seen := false;
+  ready_stage := true;
+  ready_seen := true;
 
-  core_request := false;
-  core_cut := false;
-  core_data := 0;
-  core_error := false;
+  request_stage := false;
+  request_seen := false;
+  core_ready := true;
+  ready_count := READY_DELAY;
+  busy := false;
+  acknowledge := false;
+  table_request := false;
+  table_state := TABLE_IDLE;
+  copy_id := 0;
+  copy_kind := REGISTER_READ;
+  core_read_data := 0;
+
+  request_changed := false;
+  crossing_changed := false;
+  acknowledge_changed := false;
+  ready_changed := false;
+  data_changed := false;
+
   for p : Port do
     next_tag[p] := 0;
   endfor;
-  reset_core();
-  core_state := CORE_IDLE;
-  core_seen_low := true;
-  core_alive := true;
+  reset_traffic();
 end;
 
-ruleset write : boolean do
-  rule "apb access"
-    CROSSING & !master_busy & !apb_reset
+-- PCLK EDGE
+
+-- A level that changed at the last clk_fast edge may be taken by the first
+-- synchroniser stage as either value.
+ruleset acknowledge_late : boolean; ready_late : boolean; next : Next do
+  rule "pclk edge"
+    CROSSING & phase_count >= PCLK_MIN
+      & (!acknowledge_late | acknowledge_changed) & (!ready_late | ready_changed)
+      & (next = 0 | (presetn & (master_state = MASTER_IDLE | (master_state = MASTER_ACCESS & pready))))
   ==>
+  var
+    access : boolean;
+    pending : boolean;
+    launch : boolean;
+    kind : Kind;
+    old_request : boolean;
+    old_stage : boolean;
   begin
-    master_busy := true;
-    master_raised := false;
-    master_write := write;
-    master_saw_core_reset := core_reset;
+    access := master_state = MASTER_ACCESS & !pready;
+    pending := request | acknowledge_seen;
+    launch := !slave_reset & !waiting & access & !pending & ready_seen & master_kind != STAGE_WRITE;
+    if master_state != MASTER_IDLE then
+      kind := master_kind;
+    endif;
+    old_request := request;
+    old_stage := stage;
+
+    -- master
+    if master_state = MASTER_ACCESS & pready then
+      complete(!pslverr);
+    elsif master_state = MASTER_SETUP then
+      master_state := MASTER_ACCESS;
+    endif;
+    if next != 0 then
+      master_state := MASTER_SETUP;
+      switch next
+        case 1: master_kind := REGISTER_READ;
+        case 2: master_kind := TABLE_WRITE;
+        else master_kind := STAGE_WRITE;
+      endswitch;
+      master_saw_core_reset := reset_fast;
+    endif;
+
+    -- slave
+    undefine prdata;
+    if slave_reset then
+      waiting := false;
+      pready := false;
+      pslverr := false;
+      if !pending then
+        stage := false;
+      endif;
+    else
+      pready := false;
+      pslverr := false;
+      if waiting then
+        if acknowledge_seen then
+          waiting := false;
+          pready := true;
+          if is_read(operation_kind) then
+            assert !data_changed "read data taken as it changes";
+            prdata := core_read_data;
+          endif;
+        elsif !ready_seen & FAULT != 1 then
+          waiting := false;
+          pready := true;
+          pslverr := true;
+        endif;
+      elsif access & !pending then
+        if launch then
+          waiting := true;
+        elsif kind = STAGE_WRITE then
+          pready := true;
+          stage := !stage;
+        else
+          pready := true;
+          pslverr := true;
+        endif;
+      endif;
+    endif;
+
+    if launch then
+      new_access();
+      master_id := 0;
+      master_launched := true;
+      request := true;
+      operation_id := 0;
+      operation_kind := kind;
+      operation_stage := kind = TABLE_WRITE & old_stage;
+    elsif acknowledge_seen | (!ready_seen & FAULT != 1) | (FAULT = 2 & slave_reset) then
+      request := false;
+    endif;
+
+    slave_reset := !preset_released | (slave_reset & pending);
+
+    -- synchronisers
+    preset_released := preset_stage;
+    preset_stage := presetn;
+    acknowledge_seen := acknowledge_stage;
+    acknowledge_stage := acknowledge_late ? !acknowledge : acknowledge;
+    ready_seen := ready_stage;
+    ready_stage := ready_late ? !core_ready : core_ready;
+
+    if !presetn & preset_count < 2 then
+      preset_count := preset_count + 1;
+    endif;
+    request_changed := request != old_request;
+    crossing_changed := launch | stage != old_stage;
+    acknowledge_changed := false;
+    ready_changed := false;
+    data_changed := false;
+    phase_count := 0;
   end;
 end;
 
--- APB SLAVE
+-- CLK_FAST EDGE
 
--- Each level of slave_request lasts at least one pclk cycle and clk_fast
--- samples it many times in that cycle, so the core sees every level. The
--- guard slave_request = core_request stands for that.
-rule "slave starts access"
-  !apb_reset & master_busy & slave_state = SLAVE_IDLE & slave_request = core_request
-==>
-begin
-  if !slave_alive then
-    complete(false);
-  else
-    master_id := (master_id + 1) % 4;
-    master_raised := true;
-    live[master_id] := true;
-    performed[master_id] := 0;
-    slave_request := true;
-    slave_id := master_id;
-    slave_write := master_write;
-    slave_state := SLAVE_WAIT;
-  endif;
+ruleset request_late : boolean; table_step : boolean do
+  rule "clk_fast edge"
+    CROSSING & phase_count < PCLK_MAX & (!request_late | request_changed)
+      & (!table_step | (!reset_fast & (table_state = TABLE_RUNNING | table_state = TABLE_PERFORMED)))
+  ==>
+  var
+    take : boolean;
+    old_acknowledge : boolean;
+    old_ready : boolean;
+    old_data : Id;
+    old_table : TableState;
+  begin
+    take := core_ready & request_seen & !busy & !acknowledge;
+    old_acknowledge := acknowledge;
+    old_ready := core_ready;
+    old_data := core_read_data;
+    old_table := table_state;
+
+    if reset_fast then
+      core_ready := false;
+      ready_count := 0;
+      busy := false;
+      acknowledge := false;
+      table_request := false;
+      table_state := TABLE_IDLE;
+      if reset_count < RESET_MIN then
+        reset_count := reset_count + 1;
+      endif;
+    else
+      -- core ready
+      if !core_ready then
+        if request_seen then
+          ready_count := 0;
+        elsif ready_count = READY_DELAY then
+          core_ready := true;
+        else
+          ready_count := ready_count + 1;
+        endif;
+      endif;
+
+      -- handshake
+      if take then
+        assert !crossing_changed "core copies the operation as it changes";
+        if operation_kind = TABLE_WRITE then
+          assert stage = operation_stage "table write takes other staging data";
+        endif;
+        busy := true;
+        table_request := is_table(operation_kind);
+        copy_id := operation_id;
+        copy_kind := operation_kind;
+        if table_request then
+          table_state := TABLE_RUNNING;
+        endif;
+      elsif busy & !is_table(copy_kind) then
+        perform(copy_id);
+        core_read_data := copy_id;
+        busy := false;
+        acknowledge := true;
+      elsif table_request & table_state = TABLE_DONE then
+        core_read_data := copy_id;
+        busy := false;
+        table_request := false;
+        table_state := TABLE_IDLE;
+        acknowledge := true;
+      elsif acknowledge & !request_seen then
+        acknowledge := false;
+      endif;
+
+      -- table operation
+      if table_step then
+        if old_table = TABLE_RUNNING then
+          perform(copy_id);
+          table_state := TABLE_PERFORMED;
+        else
+          table_state := TABLE_DONE;
+        endif;
+      endif;
+    endif;
+
+    -- synchroniser
+    request_seen := request_stage;
+    request_stage := request_late ? !request : request;
+
+    acknowledge_changed := acknowledge != old_acknowledge;
+    ready_changed := core_ready != old_ready;
+    data_changed := core_read_data != old_data;
+    request_changed := false;
+    crossing_changed := false;
+    phase_count := phase_count + 1;
+  end;
 end;
 
--- After presetn the core may still finish the access that the reset cut,
--- and its acknowledge must not complete the next one. The access number is
--- held with the read data from table done until the next one.
-rule "slave sees acknowledge"
-  !apb_reset & slave_state = SLAVE_WAIT & slave_ack & slave_request = core_request
-    & (FAULT = 2 | core_data = slave_id)
-==>
-begin
-  complete(!core_error);
-  slave_request := false;
-  slave_state := SLAVE_DROP;
-end;
+-- RESETS
 
-rule "slave sees acknowledge low"
-  !apb_reset & slave_state = SLAVE_DROP & !slave_ack
-==>
-begin
-  slave_state := SLAVE_IDLE;
-end;
-
-rule "slave reset delay ends"
-  !apb_reset & slave_state = SLAVE_INIT & !isundefined(slave_ack) & !isundefined(slave_alive)
-==>
-begin
-  slave_state := SLAVE_DROP;
-end;
-
-rule "acknowledge synchroniser"
-  !apb_reset & (isundefined(slave_ack) | slave_ack != core_ack)
-==>
-begin
-  slave_ack := core_ack;
-end;
-
-rule "alive synchroniser"
-  !apb_reset & (isundefined(slave_alive) | slave_alive != core_alive)
-==>
-begin
-  slave_alive := core_alive;
-end;
-
--- The core may still see the request high for a few clk_fast cycles after
--- presetn and copy the command then, so the crossing hold register keeps
--- its value through presetn. A table operation takes less than one pclk
--- cycle, so at most one presetn falls inside it.
+-- The master is reset by presetn at once, while the slave sees it through
+-- its synchroniser. An access left behind by presetn may still run once.
 rule "presetn asserted"
-  !apb_reset & !calm & slave_request = core_request & !(core_state = CORE_BUSY & core_cut)
+  CROSSING & presetn & !calm
 ==>
 begin
-  apb_reset := true;
-  core_cut := core_state = CORE_BUSY;
-  slave_state := SLAVE_RESET;
-  slave_request := false;
-  undefine slave_ack;
-  undefine slave_alive;
-  if master_busy then
-    master_busy := false;
-    master_raised := false;
-  endif;
+  presetn := false;
+  preset_count := 0;
+  master_state := MASTER_IDLE;
+  undefine master_kind;
+  undefine master_id;
+  master_launched := false;
+  master_saw_core_reset := false;
 end;
 
 rule "presetn released"
-  apb_reset
+  !presetn & preset_count = 2
 ==>
 begin
-  apb_reset := false;
-  slave_state := SLAVE_INIT;
-end;
-
--- BRIDGE CORE SIDE
-
-rule "request synchroniser"
-  core_request != slave_request
-==>
-begin
-  core_request := slave_request;
-  if !core_request & core_state != CORE_RESET then
-    core_seen_low := true;
-    if core_state = CORE_BUSY then
-      core_dropped := true;
-    endif;
-  endif;
-end;
-
--- A request that was already high when the core left reset may have run
--- before the reset, so it is answered with an error and never run again.
--- The slave reads core_alive only when it starts an access, because a late
--- sample of it could fail an access that the core has already taken.
-rule "core refuses request"
-  core_state = CORE_IDLE & core_request & !core_seen_low
-==>
-begin
-  core_data := slave_id;
-  core_error := true;
-  core_ack := true;
-  core_state := CORE_ACKED;
-end;
-
-rule "core takes request"
-  core_state = CORE_IDLE & core_request & core_seen_low
-==>
-begin
-  core_state := CORE_BUSY;
-  core_cut := false;
-  core_id := slave_id;
-  core_seen_low := false;
-  core_dropped := false;
-  table_request := true;
-end;
-
-rule "table operation"
-  table_request & !table_done
-==>
-begin
-  assert live[core_id] "table operation for an access no one waits for";
-  assert performed[core_id] = 0 "table operation replayed";
-  performed[core_id] := performed[core_id] + 1;
-  table_data := core_id;
-  table_done := true;
-end;
-
--- A request that fell while the table operation ran was cut by presetn, so
--- no acknowledge is raised for it.
-rule "table done"
-  core_state = CORE_BUSY & table_done
-==>
-begin
-  table_request := false;
-  table_done := false;
-  core_data := table_data;
-  core_error := false;
-  undefine table_data;
-  if core_dropped then
-    core_state := CORE_IDLE;
-  else
-    core_ack := true;
-    core_state := CORE_ACKED;
-  endif;
-  undefine core_dropped;
-end;
-
-rule "core drops acknowledge"
-  core_state = CORE_ACKED & core_seen_low
-==>
-begin
-  core_ack := false;
-  core_state := CORE_IDLE;
+  presetn := true;
+  preset_count := 0;
 end;
 
 rule "rst_n asserted"
-  !core_reset & !calm
+  !reset_fast & !calm
 ==>
 begin
-  core_reset := true;
-  reset_core();
-  if master_busy then
+  reset_fast := true;
+  reset_count := 0;
+  reset_traffic();
+  if master_state != MASTER_IDLE then
     master_saw_core_reset := true;
   endif;
 end;
 
 rule "rst_n released"
-  core_reset
+  reset_fast & (!CROSSING | reset_count = RESET_MIN)
 ==>
 begin
-  core_reset := false;
-  core_state := CORE_IDLE;
-  core_alive := true;
-  if FAULT = 1 then
-    core_seen_low := true;
-  endif;
+  reset_fast := false;
+  reset_count := 0;
 end;
 
 rule "no more resets"
-  !calm & !core_reset & !apb_reset
+  !calm & !reset_fast & presetn
 ==>
 begin
   calm := true;
@@ -407,7 +536,7 @@ end;
 
 ruleset p : Port; copy : boolean do
   rule "request registered"
-    TRAFFIC & !core_reset & !held_valid[p] & !copy_busy[p]
+    TRAFFIC & !reset_fast & !held_valid[p] & !copy_busy[p]
       & reserved[p] < DEPTH & (!copy | reserved[1 - p] < DEPTH)
   ==>
   begin
@@ -504,7 +633,7 @@ end;
 -- FILLS
 
 rule "fill accepted"
-  TRAFFIC & !core_reset & fill_pending < 2 & fills_accepted < 2
+  TRAFFIC & !reset_fast & fill_pending < 2 & fills_accepted < 2
 ==>
 begin
   fill_pending := fill_pending + 1;
@@ -531,11 +660,11 @@ end;
 -- PROPERTIES
 
 invariant "one access in the core at a time"
-  core_state = CORE_BUSY -> table_request;
+  table_request -> busy;
 
 invariant "each access runs at most once"
   forall i : Id do performed[i] <= 1 endforall;
 
 liveness "access completes"
-  calm & !master_busy & slave_state = SLAVE_IDLE & core_state = CORE_IDLE
+  calm & master_state = MASTER_IDLE & !request & !waiting & !acknowledge & core_ready & ready_seen
     & lookup_count[0] = 0 & lookup_count[1] = 0 & verdict_count[0] = 0 & verdict_count[1] = 0;

@@ -72,8 +72,9 @@ check messages_traffic otx_messages pass CROSSING=false TRAFFIC=true
 check pipeline_oldest_not_forwarded otx_pipeline fail TABLE=1 FAULT=1
 check pipeline_backup_part_early otx_pipeline fail TABLE=0 FRAMES=true FAULT=2
 check pipeline_fill_window otx_pipeline fail TABLE=3 FAULT=3
-check messages_no_low_after_reset otx_messages fail FAULT=1
-check messages_ack_unchecked otx_messages fail FAULT=2
+check messages_core_reset_ignored otx_messages fail FAULT=1
+check messages_preset_drops_request otx_messages fail FAULT=2
+check messages_no_ready_delay otx_messages fail READY_DELAY=0
 
 if [ $failures -ne 0 ]; then
   echo "model: $failures run(s) gave an unexpected result" >&2
