@@ -256,11 +256,10 @@ The minimum ``rst_n`` width in OTX interface, Resets, covers three needs:
   APB slave sees every core reset and ends an access that is waiting on the core
   with ``apb_pslverr``.
 
-The third need sets the figure. ``otx_apb`` clears its core-ready flag at A + 3
-and sets it again at P + 1 at the earliest, so the flag is low for about the
-``rst_n`` width. A ``pclk`` synchroniser catches a level that lasts longer than
-one ``pclk`` period, 10 ns, and the minimum width in ``clk_fast`` cycles exceeds
-that.
+``otx_apb`` clears its core-ready flag at A + 3 and raises it again only 32 fast
+cycles after the core has seen the APB request low, so the flag is low for more
+than two ``pclk`` periods whatever the ``rst_n`` width. The first two needs
+therefore set the figure.
 
 The same needs set the minimum ``div_rst_n`` width, and the two ``pclk``
 synchroniser stages set the minimum ``presetn`` width. Both are given in OTX
@@ -676,9 +675,9 @@ and, in a second run, requests, copies, verdicts and fills across ``rst_n``.
      - one access in the core at a time, each at most once, each completes
    * - five planted faults
      - oldest write-back not forwarded, port 1 backup request part a host cycle
-       early, fill forwarded only while its write is pending, a request taken
-       that was not seen low after reset, an acknowledge taken without its
-       access number. Each must fail.
+       early, fill forwarded only while its write is pending, a slave that
+       ignores the loss of core-ready, ``presetn`` clearing the request, and
+       core-ready raised without its delay. Each must fail.
 
 The models leave out what cannot change the order: a table run drops the other
 tables and lets the verdict fall either way where they would decide it, the
@@ -701,11 +700,50 @@ What the models decided:
 * The crossing's hold registers keep their value through ``presetn``, since the
   core may still copy the command a few cycles after it.
 
-The message model guards the acknowledge after ``presetn`` with an access number
-that comes back with the read data. ``otx_apb`` has no access number. It keeps
-the slave in reset until the crossing is idle instead, so a late acknowledge is
-absorbed before the next access can start. The model therefore does not check
-the crossing that the RTL has, and one of the two must follow the other.
+The message model follows ``otx_apb`` as built, with both clocks, two-stage
+synchronisers whose first stage may take a changing level either way, and both
+resets free. ``presetn`` leaves ``request`` alone and holds the slave in reset
+until the crossing is idle, so the acknowledge of an access cut by ``presetn``
+is absorbed before the next access can start. No access number is needed for
+this. For ``rst_n`` the slave launches on a ``core_ready`` sample that is two
+``pclk`` edges old, so an access can be launched just after a core reset and
+failed on the low sample that follows. The core must not take that access. We
+therefore hold ``core_ready`` low for 32 ``clk_fast`` cycles (25.6 ns) after the
+core has seen the request low, which is longer than two ``pclk`` periods and the
+request synchroniser. Without this delay the model and a directed simulation
+both show a table write that lands after its access ended with
+``apb_pslverr``. The model runs with 4 to 5 fast edges per ``pclk``, a core reset
+of at least 6 and a ready delay of 12, which keep the order of the real 12.5, 16
+and 32; the real ratio did not finish inside the time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - message run
+     - expected
+     - states
+     - seconds
+   * - ``messages_crossing``
+     - pass
+     - 4,754,564
+     - 85
+   * - ``messages_traffic``
+     - pass
+     - 314,320
+     - 3
+   * - ``messages_core_reset_ignored``
+     - fail
+     - 664,348
+     - 29
+   * - ``messages_preset_drops_request``
+     - fail
+     - 441,458
+     - 1
+   * - ``messages_no_ready_delay``
+     - fail
+     - 22,805
+     - 0
 
 The state counts and run times of every run will come from the first recorded
 ``make model`` run.
