@@ -1,6 +1,6 @@
 // OTX order-entry transmit engine, two request ports to two XLGMII transmit ports.
 `ifndef OTX_QUEUE_DEPTH
-`define OTX_QUEUE_DEPTH 2
+`define OTX_QUEUE_DEPTH 3
 `endif
 
 module otx #(
