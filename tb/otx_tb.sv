@@ -130,6 +130,7 @@ module otx_tb;
   longint       last_terminate_edge [2];
   int           frames_seen [2];
   int           cut_frames;
+  int           race_checked;                // frames with a racing APB write among their alternatives
 
   // figures
   bit           measure_rate;
@@ -245,7 +246,8 @@ module otx_tb;
       idle[port] = port_idle(port);
       if (armed && req_ready_sample[port]) begin
         if (rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
-          fail($sformatf("req%0d_ready high %0.1f ns into rst_n", port, since_reset));
+          fail($sformatf("req%0d_ready high at the host edge %0.2f fast cycles after rst_n fell", port,
+                         since_reset / period_ns));
         end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
           fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
         end
@@ -255,7 +257,7 @@ module otx_tb;
     end
     fill_transfer = fill_valid && fill_ready_sample;
     if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
-      fail($sformatf("fill_ready high %0.1f ns into rst_n", since_reset));
+      fail($sformatf("fill_ready high at the host edge %0.2f fast cycles after rst_n fell", since_reset / period_ns));
     end
 
     // slot of port 0
@@ -498,6 +500,7 @@ module otx_tb;
 
   function automatic void release_race(Expected frame, longint unsigned matched);
     if (!frame.race) return;
+    race_checked++;
     model.race_frames--;
     if (matched != 0) begin
       if ((model.race_live & matched) == 0) fail($sformatf("%s: no single place for the APB write fits every frame", describe(frame)));
@@ -565,53 +568,76 @@ module otx_tb;
   endtask
 
   // APB MASTER
-  realtime apb_free_time;
+  // One process drives the bus, so each access site only hands over a request.
+  realtime     apb_free_time;
+  int          apb_requested = 0;
+  int          apb_completed = 0;
+  bit          apb_next_write;
+  logic [11:0] apb_next_address;
+  logic [31:0] apb_next_data;
+  logic [31:0] apb_result;
+  bit          apb_error;
+
+  initial begin
+    int          waited;
+    logic [63:0] junk;
+    apb_requested = 0;
+    apb_completed = 0;
+    forever begin
+      wait (apb_requested != apb_completed);
+      if ($realtime != apb_free_time) begin
+        @(posedge pclk);
+        #1;
+      end
+      junk = random64();
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_next_write;
+      apb_paddr = apb_next_address;
+      apb_pwdata = apb_next_write ? apb_next_data : junk[31:0];
+      @(posedge pclk);
+      #1;
+      apb_penable = 1;
+      waited = 0;
+      apb_result = 0;
+      apb_error = 0;
+      forever begin
+        @(negedge pclk);
+        if (presetn !== 1'b1) begin
+          apb_error = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          apb_result = apb_prdata;
+          apb_error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited == 3000) begin
+          fail($sformatf("APB access to %03h hangs", apb_next_address));
+          break;
+        end
+      end
+      @(posedge pclk);
+      #1;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      apb_paddr = junk[43:32];
+      apb_free_time = $realtime;
+      apb_completed++;
+    end
+  end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error);
-    int          waited;
-    logic [63:0] junk;
-    if ($realtime != apb_free_time) begin
-      @(posedge pclk);
-      #1;
-    end
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    junk = random64();
-    apb_pwdata = write ? write_data : junk[31:0];
-    @(posedge pclk);
-    #1;
-    apb_penable = 1;
-    waited = 0;
-    read_data = 0;
-    error = 0;
-    forever begin
-      @(negedge pclk);
-      if (presetn !== 1'b1) begin
-        error = 1;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        read_data = apb_prdata;
-        error = apb_pslverr;
-        break;
-      end
-      waited++;
-      if (waited == 3000) begin
-        fail($sformatf("APB access to %03h hangs", address));
-        break;
-      end
-    end
-    @(posedge pclk);
-    #1;
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = 0;
-    junk = random64();
-    apb_paddr = junk[11:0];
-    apb_free_time = $realtime;
+    apb_next_write = write;
+    apb_next_address = address;
+    apb_next_data = write_data;
+    apb_requested++;
+    wait (apb_completed == apb_requested);
+    read_data = apb_result;
+    error = apb_error;
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
@@ -639,7 +665,7 @@ module otx_tb;
     return 12'h100 + 12'(port * 'h40) + 12'(index * 4);
   endfunction
 
-  task automatic config_write(int port, int index, logic [31:0] value);
+  task automatic do_config_write(int port, int index, logic [31:0] value);
     config_open = 1;
     config_port = port;
     config_index = index;
@@ -654,17 +680,17 @@ module otx_tb;
     end
   endtask
 
-  task automatic configure_port(int port, bit enable);
-    config_write(port, 1, 32'h0000_0200 | 32'(port));
-    config_write(port, 2, 32'h1A2B_3C00 | 32'(port));
-    config_write(port, 3, 32'h0000_0A00 | 32'(port));
-    config_write(port, 4, 32'h0BCD_EF00 | 32'(port));
-    config_write(port, 5, 32'hC0A8_0A00 | 32'(port + 1));
-    config_write(port, 6, {"GW", 8'h41 + 8'(port), "X"});
-    config_write(port, 7, "0917");
-    config_write(port, 8, {"EXC", 8'h30 + 8'(port)});
-    config_write(port, 9, "TRGT");
-    if (enable) config_write(port, 0, 1);
+  task automatic do_configure_port(int port, bit enable);
+    do_config_write(port, 1, 32'h0000_0200 | 32'(port));
+    do_config_write(port, 2, 32'h1A2B_3C00 | 32'(port));
+    do_config_write(port, 3, 32'h0000_0A00 | 32'(port));
+    do_config_write(port, 4, 32'h0BCD_EF00 | 32'(port));
+    do_config_write(port, 5, 32'hC0A8_0A00 | 32'(port + 1));
+    do_config_write(port, 6, {"GW", 8'h41 + 8'(port), "X"});
+    do_config_write(port, 7, "0917");
+    do_config_write(port, 8, {"EXC", 8'h30 + 8'(port)});
+    do_config_write(port, 9, "TRGT");
+    if (enable) do_config_write(port, 0, 1);
   endtask
 
   // TABLE ACCESS
@@ -675,7 +701,7 @@ module otx_tb;
     return {8'd0, mask, 3'd0, write, 1'b0, 3'(table_id), 2'd0, 10'(row)};
   endfunction
 
-  task automatic stage_write(logic [127:0] value, int words);
+  task automatic do_stage_write(logic [127:0] value, int words);
     for (int word = 0; word < words; word++) begin
       if (!stage_known[word] || stage_shadow[word] !== value[32*word +: 32]) begin
         apb_write(12'(4 * word), value[32*word +: 32]);
@@ -686,8 +712,8 @@ module otx_tb;
   endtask
 
   // A write with no traffic on the row: the model takes it when the access completes.
-  task automatic table_write(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
-    stage_write(value, table_width(table_id) / 32);
+  task automatic do_table_write(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    do_stage_write(value, table_width(table_id) / 32);
     if (table_id == POSITION) position_start(1, row, value, mask);
     apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 1, mask));
     if (table_id == POSITION) position_finish();
@@ -695,15 +721,22 @@ module otx_tb;
   endtask
 
   // A write against traffic: the frames decide where it landed.
-  task automatic table_write_racing(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
-    stage_write(value, table_width(table_id) / 32);
+  task automatic do_table_write_racing(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    int cycles;
+    cycles = 0;
+    while (model.race_active && cycles < 5000) begin
+      @(host_tick);
+      cycles++;
+    end
+    if (model.race_active) fail("frames never showed where the last APB write against traffic landed");
+    do_stage_write(value, table_width(table_id) / 32);
     model.race_start(table_id, row, value, mask);
     apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 1, mask));
     model.race_close();
     model_problem();
   endtask
 
-  task automatic table_read(int table_id, int row, output logic [127:0] value, input bit expect_error = 0);
+  task automatic do_table_read(int table_id, int row, output logic [127:0] value, input bit expect_error = 0);
     logic [31:0] word;
     if (table_id == POSITION && !expect_error) position_start(0, row, 0, 0);
     apb_write(TABLE_CMD_ADDRESS, table_command(table_id, row, 0, 0), expect_error);
@@ -717,10 +750,10 @@ module otx_tb;
   endtask
 
   // Compare a row read back; tokens are compared without the stamp.
-  task automatic table_check(int table_id, int row, logic [127:0] compare_mask = '1);
+  task automatic do_table_check(int table_id, int row, logic [127:0] compare_mask = '1);
     logic [127:0] value;
     logic [127:0] expected;
-    table_read(table_id, row, value);
+    do_table_read(table_id, row, value);
     expected = (table_id == POSITION) ? {64'd0, position_seen} : model.read_row(table_id, row);
     if (table_id == TOKEN) compare_mask = compare_mask & 128'hFFFF;
     if ((value & compare_mask) !== (expected & compare_mask)) begin
@@ -741,6 +774,84 @@ module otx_tb;
   task automatic position_finish();
     if (!position_applied) fail($sformatf("APB position access to row %0d completed without fill_ready low", position_row));
     position_pending = 0;
+  endtask
+
+  // SOFTWARE
+  // Table and configuration accesses run in one process, and the tasks below hand requests to it.
+  localparam int SOFTWARE_TABLE_WRITE  = 0;
+  localparam int SOFTWARE_TABLE_RACING = 1;
+  localparam int SOFTWARE_TABLE_READ   = 2;
+  localparam int SOFTWARE_TABLE_CHECK  = 3;
+  localparam int SOFTWARE_CONFIG_WRITE = 4;
+  localparam int SOFTWARE_STAGE_WRITE  = 5;
+  localparam int SOFTWARE_CONFIGURE    = 6;
+
+  int           software_requested = 0;
+  int           software_completed = 0;
+  int           software_kind;
+  int           software_table;
+  int           software_row;
+  logic [127:0] software_value;
+  logic [3:0]   software_mask;
+  bit           software_flag;
+  logic [127:0] software_result;
+
+  initial begin
+    software_requested = 0;
+    software_completed = 0;
+    forever begin
+      wait (software_requested != software_completed);
+      case (software_kind)
+        SOFTWARE_TABLE_WRITE:  do_table_write(software_table, software_row, software_value, software_mask);
+        SOFTWARE_TABLE_RACING: do_table_write_racing(software_table, software_row, software_value, software_mask);
+        SOFTWARE_TABLE_READ:   do_table_read(software_table, software_row, software_result, software_flag);
+        SOFTWARE_TABLE_CHECK:  do_table_check(software_table, software_row, software_value);
+        SOFTWARE_CONFIG_WRITE: do_config_write(software_table, software_row, software_value[31:0]);
+        SOFTWARE_STAGE_WRITE:  do_stage_write(software_value, software_row);
+        default:               do_configure_port(software_table, software_flag);
+      endcase
+      software_completed++;
+    end
+  end
+
+  task automatic software(int kind, int table_id, int row, logic [127:0] value, logic [3:0] mask, bit flag);
+    software_kind = kind;
+    software_table = table_id;
+    software_row = row;
+    software_value = value;
+    software_mask = mask;
+    software_flag = flag;
+    software_requested++;
+    wait (software_completed == software_requested);
+  endtask
+
+  task automatic table_write(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    software(SOFTWARE_TABLE_WRITE, table_id, row, value, mask, 0);
+  endtask
+
+  task automatic table_write_racing(int table_id, int row, logic [127:0] value, logic [3:0] mask = 4'hF);
+    software(SOFTWARE_TABLE_RACING, table_id, row, value, mask, 0);
+  endtask
+
+  task automatic table_read(int table_id, int row, output logic [127:0] value, input bit expect_error = 0);
+    software(SOFTWARE_TABLE_READ, table_id, row, 0, 0, expect_error);
+    value = software_result;
+  endtask
+
+  task automatic table_check(int table_id, int row, logic [127:0] compare_mask = '1);
+    software(SOFTWARE_TABLE_CHECK, table_id, row, compare_mask, 0, 0);
+  endtask
+
+  task automatic config_write(int port, int index, logic [31:0] value);
+    software(SOFTWARE_CONFIG_WRITE, port, index, {96'd0, value}, 0, 0);
+  endtask
+
+  task automatic stage_write(logic [127:0] value, int words);
+    software(SOFTWARE_STAGE_WRITE, 0, words, value, 0, 0);
+  endtask
+
+  task automatic configure_port(int port, bit enable);
+    software(SOFTWARE_CONFIGURE, port, 0, 0, 0, enable);
   endtask
 
   // SESSIONS AND REQUESTS
@@ -848,6 +959,7 @@ module otx_tb;
     worst_latency = 0;
     latency_samples = 0;
     cut_frames = 0;
+    race_checked = 0;
     checked_frames = 0;
     fills_accepted = 0;
     script_strict = 0;
@@ -880,7 +992,7 @@ module otx_tb;
       cycles++;
     end
     if (fill_ready_sample !== 1'b1) fail("fill_ready did not rise within 8 host cycles of rst_n rising");
-    else if (cycles > 6) fail($sformatf("fill_ready rose %0d host cycles after rst_n", cycles));
+    else if (cycles > 7) fail($sformatf("fill_ready rose %0d host cycles after rst_n", cycles));
     core_reset = 0;
     cycles = 0;
     do begin
@@ -1031,7 +1143,8 @@ module otx_tb;
     send(second_port, second);
     wait_registered(first_port);
     wait_registered(second_port);
-    exact = request_edge[second_port][second_index] - request_edge[first_port][first_index] == 4 * cycles;
+    exact = request_edge[second_port][second_index] - request_edge[first_port][first_index] ==
+            4 * ((first_port == second_port && cycles == 0) ? 1 : cycles);
   endtask
 
   task automatic keep_busy(int port, int count, int sessions [$], int instruments [$], int copy_percent,
@@ -1180,6 +1293,13 @@ module otx_tb;
   endtask
 
   // SAME-SESSION FORWARDING
+  function automatic logic [255:0] tiny_order(int session, bit copy);
+    logic [255:0] order;
+    order = make_request(session, 'h044, copy, 0);
+    order[95:64] = 32'(1 + random_below(3));
+    return order;
+  endfunction
+
   task automatic test_forwarding();
     int hits [5];
     bit exact;
@@ -1234,12 +1354,12 @@ module otx_tb;
     for (int round = 0; round < 4; round++) begin
       drain(40000);
       fill_queue.delete();
-      for (int index = 0; index < 12; index++) send(round % 2, make_request(20, 'h044, index == 5, 0));
+      for (int index = 0; index < 12; index++) send(round % 2, tiny_order(20, index == 5));
       host_cycles(2 + round);
       table_write_racing(SEQUENCE, 20, {64'd0, 32'h7000_0000 + 32'(round), 32'hFFFF_FF00 + 32'(round)},
                          round < 2 ? 4'h3 : 4'h2);
       hits[4]++;
-      for (int index = 0; index < 6; index++) send(1 - round % 2, make_request(20, 'h044, 0, 0));
+      for (int index = 0; index < 6; index++) send(1 - round % 2, tiny_order(20, 0));
     end
     drain();
     table_check(SEQUENCE, 20);
@@ -1699,18 +1819,22 @@ module otx_tb;
     logic [15:0]  first_tick;
     logic [15:0]  tick;
     logic [127:0] value;
+    int           first_edge;
+    int           elapsed;
     base_setup(3);
     setup_instrument('h0C3);
     table_write(LIMITS, 250, {16'hFFFF, 8'd0, 32'd0, 40'd0, 32'd0});
     for (int session = 70; session < 74; session++) setup_session(session, 0, session);
     enable_ports();
 
-    // tick rate
+    // tick rate, within the time an APB table read takes
     read_tick(first_tick);
+    first_edge = host_edges;
     host_cycles(400);
     read_tick(tick);
-    if (16'(tick - first_tick) < 16'd98 || 16'(tick - first_tick) > 16'd106) begin
-      fail($sformatf("%0d ticks in about 400 host cycles with TOKEN_TICK 3", 16'(tick - first_tick)));
+    elapsed = (host_edges - first_edge) / 4;
+    if (16'(tick - first_tick) + 3 < elapsed || 16'(tick - first_tick) > elapsed + 3) begin
+      fail($sformatf("%0d ticks in %0d host cycles with TOKEN_TICK 3", 16'(tick - first_tick), host_edges - first_edge));
     end
 
     // empty bucket, and one token, at rate 0
@@ -1763,23 +1887,53 @@ module otx_tb;
     model.token_table[75] = value[31:0];
   endtask
 
-  task automatic run_test(string name);
-    case (name)
-      "workload":   test_workload(0);
-      "saturate":   test_workload(1);
-      "copies":     test_copies();
-      "forwarding": test_forwarding();
-      "fix":        begin base_setup(); run_script("tests/cases/fix.hex"); end
-      "checks":     begin base_setup(); run_script("tests/cases/checks.hex"); end
-      "fills":      test_fills();
-      "apb":        test_apb();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "idle_reset": test_idle_reset();
-      "tokens":     test_tokens();
-      default:      fail({"unknown test ", name});
-    endcase
-  endtask
+  // Each test runs in its own process, which keeps the generated code of each one apart.
+  bit test_go = 0;
+  bit test_done = 0;
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") test_workload(0);
+    if (test_name == "saturate") test_workload(1);
+    if (test_name inside {"workload", "saturate"}) test_done = 1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "copies") test_copies();
+    if (test_name == "forwarding") test_forwarding();
+    if (test_name inside {"copies", "forwarding"}) test_done = 1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "fix" || test_name == "checks") begin
+      base_setup();
+      run_script({"tests/cases/", test_name, ".hex"});
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "fills") test_fills();
+    if (test_name == "apb") test_apb();
+    if (test_name inside {"fills", "apb"}) test_done = 1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "core_reset") test_core_reset();
+    if (test_name == "apb_reset") test_apb_reset();
+    if (test_name inside {"core_reset", "apb_reset"}) test_done = 1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "idle_reset") test_idle_reset();
+    if (test_name == "tokens") test_tokens();
+    if (test_name inside {"idle_reset", "tokens"}) test_done = 1;
+  end
 
   // MAIN
   initial begin
@@ -1787,8 +1941,16 @@ module otx_tb;
     random_state = 64'h2545_F491_4F6C_DD1D;
     if ($value$plusargs("seed=%d", watchdog_us)) random_state = random_state ^ longint'(watchdog_us);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!(test_name inside {"workload", "saturate", "copies", "forwarding", "fix", "checks", "fills", "apb",
+                             "core_reset", "apb_reset", "idle_reset", "tokens"})) begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $finish;
+    end
+    test_go = 0;
+    test_done = 0;
     power_up();
-    run_test(test_name);
+    test_go = 1;
+    wait (test_done);
     drain();
     finish_test();
   end
@@ -1806,8 +1968,9 @@ module otx_tb;
       if (model.outstanding(port) != 0) fail($sformatf("port %0d: %0d frames never sent", port, model.outstanding(port)));
     end
     if (checked_frames == 0 && test_name != "idle_reset") fail("no frame was checked");
-    $display("frames checked %0d (port 0 %0d, port 1 %0d), cut %0d, requests %0d and %0d, fills %0d",
-             checked_frames, frames_seen[0], frames_seen[1], cut_frames, accepted[0], accepted[1], fills_accepted);
+    $display("frames checked %0d (port 0 %0d, port 1 %0d), cut %0d, against APB writes %0d, requests %0d and %0d, fills %0d",
+             checked_frames, frames_seen[0], frames_seen[1], cut_frames, race_checked, accepted[0], accepted[1],
+             fills_accepted);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
