@@ -24,11 +24,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
-# date follows content, never a touch or a checkout.
+# date follows content, never a touch or a checkout. The listing beside it shows what changed.
 define digest
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1); echo 'settings $(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else diff $@ $$new | sed -n 's/^> /$(@F) changed: /p' || true; mv $$new $@; fi
 endef
 
 RTL_FILES = $(addprefix $(SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))"))

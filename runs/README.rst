@@ -45,8 +45,17 @@ with memories, over the core.
      - 1.042
      - not routed
      - 19,523, 53.1%
+   * - `04 <04-depth2-ci-flow.rst>`_ ``QUEUE_DEPTH`` 2, CI flow
+     - ``f106cd3``
+     - detailed placement
+     - -35.5
+     - -722
+     - -6.1
+     - 1.079
+     - not routed
+     - 17,894, 52.2%
 
-The layout after placement in run 02 (memories in green, the M7 band over
+The layout after placement in run 04 (memories in green, the M7 band over
 columns A and B is not drawn):
 
 .. image:: place.png

@@ -71,6 +71,11 @@ def main():
     checks.expect("placed utilization", utilization <= plan["outline"]["utilization"] + 0.03,
                   f"{100 * utilization:.1f}% of the core, cells and macros")
 
+    logic = [cell for cell in cells if not cell.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for cell in logic if cell.getMaster().getName().endswith("_SL"))
+    checks.expect("SLVT share", slvt <= plan["outline"]["slvt_share"] * len(logic),
+                  f"{slvt} of {len(logic)} cells ({100 * slvt / len(logic):.1f}%)")
+
     # MACROS
     halo = round(plan["columns"]["halo_um"] * units)
     grid = tech.getManufacturingGrid()
