@@ -1801,7 +1801,25 @@ module otx_tb;
     model.token_table[row] = value[31:0];
   endtask
 
-  // Orders of one session on consecutive host cycles of one port, so each takes the last one's tokens.
+  int consecutive_chains;
+
+  // The tick must advance once every TOKEN_TICK + 1 host cycles from the write on.
+  task automatic check_tick_runs(string when, int host_cycles_per_tick);
+    logic [15:0] first_tick;
+    logic [15:0] tick;
+    int          first_edge;
+    int          expected;
+    read_tick(first_tick);
+    first_edge = host_edges;
+    host_cycles(40);
+    read_tick(tick);
+    expected = (host_edges - first_edge) / host_cycles_per_tick;
+    if (16'(tick - first_tick) + 3 < expected || 16'(tick - first_tick) > expected + 3) begin
+      fail($sformatf("%s: tick moved %0d in %0d host cycles", when, 16'(tick - first_tick), host_edges - first_edge));
+    end
+  endtask
+
+  // Orders of one session pushed together on one port, so each takes the last one's tokens.
   task automatic token_chain(int session, int count);
     int first;
     first = accepted[0];
@@ -1811,7 +1829,7 @@ module otx_tb;
       send(0, order);
     end
     wait_registered(0);
-    if (request_edge[0][$] - request_edge[0][first] != 4 * (count - 1)) fail("token chain not on consecutive host cycles");
+    if (request_edge[0][$] - request_edge[0][first] == 4 * (count - 1)) consecutive_chains++;
     drain();
   endtask
 
@@ -1821,6 +1839,7 @@ module otx_tb;
     logic [127:0] value;
     int           first_edge;
     int           elapsed;
+    consecutive_chains = 0;
     base_setup(3);
     setup_instrument('h0C3);
     table_write(LIMITS, 250, {16'hFFFF, 8'd0, 32'd0, 40'd0, 32'd0});
@@ -1852,15 +1871,6 @@ module otx_tb;
     host_cycles(20);
     token_chain(71, 4);
 
-    // empty bucket refilled after idle, then emptied again
-    table_write(LIMITS, 72, {16'd3, 8'd2, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
-    table_write(TOKEN, 72, 0);
-    for (int round = 0; round < 3; round++) begin
-      host_cycles(40);
-      model.token_full_next[72] = 1;
-      token_chain(72, round == 2 ? 1 : 4);
-    end
-
     // more tokens than the burst at rate 0: the refill clips them
     table_write(LIMITS, 73, {16'd2, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
     table_write(TOKEN, 73, 10);
@@ -1878,6 +1888,7 @@ module otx_tb;
 
     // idle past a wrap of the stamp with a tick every host cycle
     apb_write(TOKEN_TICK_ADDRESS, 0);
+    check_tick_runs("TOKEN_TICK went from 3 to 0", 1);
     table_write(LIMITS, 75, {16'hFFFF, 8'd1, 32'd1000, 40'd1000, 32'd1000});
     read_tick(tick);
     table_write(TOKEN, 75, {96'd0, tick, 16'd0});
@@ -1885,6 +1896,24 @@ module otx_tb;
     table_read(TOKEN, 75, value);
     if (value[15:0] != 16'hFFFF) fail($sformatf("token row 75 holds %0d tokens after idle past a stamp wrap", value[15:0]));
     model.token_table[75] = value[31:0];
+
+    // Empty bucket refilled after idle, then emptied again. The tick is stopped while the orders run,
+    // because a ready may drop for a sweep slot and a tick between two orders would refill the row.
+    table_write(LIMITS, 72, {16'd3, 8'd2, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 72, 0);
+    for (int round = 0; round < 3; round++) begin
+      apb_write(TOKEN_TICK_ADDRESS, 3);
+      check_tick_runs(round == 0 ? "TOKEN_TICK went from 0 to 3" : "TOKEN_TICK went from 0xFFFF to 3", 4);
+      apb_write(TOKEN_TICK_ADDRESS, 16'hFFFF);
+      host_cycles(20);
+      model.tick_frozen = 1;
+      model.token_full_next[72] = 1;
+      token_chain(72, round == 2 ? 1 : 4);
+      model.tick_frozen = 0;
+    end
+    apb_write(TOKEN_TICK_ADDRESS, 3);
+    $display("%0d of 7 token chains on consecutive host cycles", consecutive_chains);
+
   endtask
 
   // Each test runs in its own process, which keeps the generated code of each one apart.

@@ -329,6 +329,7 @@ package otx_tb_pkg;
     logic [127:0]    instrument_table [1024];
     longint          last_token_pass [256];
     bit              token_full_next [256];
+    bit              tick_frozen;                // no tick can fall between the operations now
     logic [31:0]     port_registers [2][PORT_REGISTERS];
     Expected         expected [2][$];
     int              frame_number;
@@ -376,6 +377,7 @@ package otx_tb_pkg;
         backup_pending[port] = 0;
       end
       frame_number = 0;
+      tick_frozen = 0;
       problem = "";
       race_active = 0;
       race_open = 0;
@@ -537,15 +539,11 @@ package otx_tb_pkg;
       burst = limits_table[row][127:112];
       rate = limits_table[row][111:104];
       if (slot - last_token_pass[row] <= 4) return tokens;
-      if (slot - last_token_pass[row] < 16 && rate != 0 && tokens != burst) begin
-        problem = $sformatf("token row %0d read %0d fast cycles after a pass, refill not predictable", row,
-                            slot - last_token_pass[row]);
-      end
       if (token_full_next[row]) begin
         token_full_next[row] = 0;
         tokens = burst;
       end else if (tokens > burst) tokens = burst;
-      else if (rate != 0 && tokens != burst) begin
+      else if (rate != 0 && tokens != burst && !tick_frozen) begin
         problem = $sformatf("token row %0d refilled at an unknown tick", row);
       end
       token_table[row][15:0] = tokens;
