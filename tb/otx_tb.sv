@@ -227,6 +227,20 @@ module otx_tb;
     end
   end
 
+  // A ready still high more than 4 fast cycles into rst_n fails once per ready; repeats are counted.
+  int      late_count [3];
+  realtime late_worst [3];
+
+  function automatic void late_ready(int which, realtime since_reset);
+    string name;
+    name = (which == 2) ? "fill_ready" : $sformatf("req%0d_ready", which);
+    if (late_count[which] == 0) begin
+      fail($sformatf("%s high at the host edge %0.2f fast cycles after rst_n fell", name, since_reset / period_ns));
+    end
+    late_count[which]++;
+    if (since_reset > late_worst[which]) late_worst[which] = since_reset;
+  endfunction
+
   function automatic bit port_idle(int port);
     return model.outstanding(port) == 0 && monitor_state[port] == MONITOR_IDLE &&
            fast_edge - last_terminate_edge[port] >= 4;
@@ -246,8 +260,7 @@ module otx_tb;
       idle[port] = port_idle(port);
       if (armed && req_ready_sample[port]) begin
         if (rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
-          fail($sformatf("req%0d_ready high at the host edge %0.2f fast cycles after rst_n fell", port,
-                         since_reset / period_ns));
+          late_ready(port, since_reset);
         end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
           fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
         end
@@ -256,9 +269,7 @@ module otx_tb;
       if (disable_grace[port] > 0) disable_grace[port]--;
     end
     fill_transfer = fill_valid && fill_ready_sample;
-    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
-      fail($sformatf("fill_ready high at the host edge %0.2f fast cycles after rst_n fell", since_reset / period_ns));
-    end
+    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 4.0 * period_ns) late_ready(2, since_reset);
 
     // slot of port 0
     if (model.backup_pending[0]) void'(model.backup(0, fast_edge + 1));
@@ -933,6 +944,10 @@ module otx_tb;
       rate_total[port] = 0;
     end
     for (int word = 0; word < 4; word++) stage_known[word] = 0;
+    for (int which = 0; which < 3; which++) begin
+      late_count[which] = 0;
+      late_worst[which] = 0;
+    end
     fill_valid = 0;
     fill_data = 0;
     apb_psel = 0;
@@ -1587,14 +1602,17 @@ module otx_tb;
         @(negedge clk_fast);
       end
       if (monitor_state[0] != MONITOR_DATA || monitor_state[1] != MONITOR_DATA) fail("ports not sending together before rst_n");
+      // The reset falls while the access waits for the core; it must complete, with PSLVERR unless
+      // the core finished it first.
+      stage_write(128'hC0FF_EE00, 1);
       fork
         begin
-          stage_write(128'hC0FF_EE00, 1);
-          apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
-          $display("table read caught by rst_n completed with pslverr %0d", error);
+          if (round == 1) apb_access(1, port_address(1, 5), 32'h0102_0304, data, error);
+          else apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
+          $display("APB access caught by rst_n completed with pslverr %0d", error);
         end
         begin
-          #(round * 3.3 + 1.0);
+          #(12.0 + round * 6.6);
           core_reset_assert();
         end
       join
@@ -1997,6 +2015,13 @@ module otx_tb;
       if (model.outstanding(port) != 0) fail($sformatf("port %0d: %0d frames never sent", port, model.outstanding(port)));
     end
     if (checked_frames == 0 && test_name != "idle_reset") fail("no frame was checked");
+    for (int which = 0; which < 3; which++) begin
+      if (late_count[which] > 1) begin
+        $display("%s high more than 4 fast cycles into rst_n at %0d host edges, worst %0.2f fast cycles",
+                 which == 2 ? "fill_ready" : $sformatf("req%0d_ready", which), late_count[which],
+                 late_worst[which] / period_ns);
+      end
+    end
     $display("frames checked %0d (port 0 %0d, port 1 %0d), cut %0d, against APB writes %0d, requests %0d and %0d, fills %0d",
              checked_frames, frames_seen[0], frames_seen[1], cut_frames, race_checked, accepted[0], accepted[1],
              fills_accepted);
