@@ -358,7 +358,8 @@ order of the session will carry.
 Token refill
 ~~~~~~~~~~~~
 
-A 16-bit tick count advances once every ``TOKEN_TICK + 1`` host cycles. When an
+A 16-bit tick count advances once every ``TOKEN_TICK + 1`` host cycles, and a
+new TOKEN_TICK takes effect within that many host cycles of its write. When an
 operation takes a token row from the memory, it first refills it: tokens become
 min(burst, tokens + elapsed * rate), with elapsed = (tick - stamp) modulo 2^16,
 and the stamp becomes the tick. A row that an earlier operation still in the

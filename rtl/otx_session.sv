@@ -81,28 +81,29 @@ module otx_session (
   logic        history1_token_nonzero;
 
   // TICK AND SWEEP
-  // The prescaler moves only at host edges, so its zero flag is registered
-  // and is settled three cycles before it is used.
+  // The prescaler counts up to TOKEN_TICK, so a new value takes effect within
+  // one of its own periods. It moves only at host edges, so its end flag is
+  // registered and is settled three cycles before it is used.
   logic [15:0] prescale;
-  logic        prescale_zero;
+  logic        prescale_done;
   logic [15:0] tick;
   logic        tick_event;
 
-  assign tick_event = (phase == 2'd3) & prescale_zero;
+  assign tick_event = (phase == 2'd3) & prescale_done;
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
       prescale      <= 16'd0;
-      prescale_zero <= 1'b1;
+      prescale_done <= 1'b1;
       tick          <= 16'd0;
       sweep_due    <= 1'b0;
       sweep_urgent <= 1'b0;
       sweep_row    <= 8'd0;
     end else begin
       if (phase == 2'd3) begin
-        prescale <= tick_event ? token_tick : prescale - 16'd1;
+        prescale <= tick_event ? 16'd0 : prescale + 16'd1;
       end
-      prescale_zero <= prescale == 16'd0;
+      prescale_done <= prescale >= token_tick;
       if (tick_event) begin
         tick <= tick + 16'd1;
       end
