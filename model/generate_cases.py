@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the scripted bench cases in tests/cases from the reference model."""
-
 import os
 import random
 import sys
@@ -263,6 +261,21 @@ def fix_cases():
     script.expect_row(SEQUENCE, 20)
     script.expect_row(SEQUENCE, 21)
 
+    # a copy takes a token from its own session only, and the backup frame carries its verdict
+    session(script, 24, fix=1, backup=26, sequence=sequence_row(0x24000000, 7))
+    session(script, 26, tokens=1)
+    session(script, 28, backup=27)
+    session(script, 27, fix=1, enable=0)
+    script.order(0, order(24, 0x2A5, 500, 10, copy=1), True)
+    script.order(1, order(24, 0x2A5, 501, 11, copy=1), True)
+    script.order(0, order(26, 0x2A5, 502, 12), True)
+    script.order(1, order(26, 0x2A5, 503, 13), False)
+    script.order(1, order(28, 0x2A5, 504, 14, copy=1), True)
+    script.order(0, order(27, 0x2A5, 505, 15), False)
+    script.order(0, order(28, 0x2A5, 506, 0, copy=1), False)
+    for row in (24, 26, 27, 28):
+        script.expect_row(SEQUENCE, row)
+
     # widest fields and the MsgSeqNum wrap
     session(script, 22, fix=1, sequence=sequence_row(0xFFFFFF00, 0xFFFFFFFE),
             limits=limits_row(0xFFFFFFFF, (1 << 40) - 1, 0xFFFFFFFF, 0, 0xFFFF))
@@ -289,7 +302,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (checks_cases, fix_cases):
         script = build()
-        print(f"{script.write_file()}: {script.frames} frames")
+        print(f"{os.path.relpath(script.write_file())}: {script.frames} frames")
 
 
 if __name__ == "__main__":

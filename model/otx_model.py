@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the OTX transmit engine: checks, table updates and frames."""
-
 import struct
 import sys
 import zlib

@@ -86,6 +86,9 @@ module otx_tb;
   int           disable_grace [2];
   bit           copy_last [2];
   bit           req_ready_sample [2];
+  logic [63:0]  line_txd [2];            // output words as sampled in the first fast cycle of the line cycle
+  logic [7:0]   line_txc [2];
+  logic [2:0]   host_readies;
   bit           fill_ready_sample;
   int           host_edges;
   event         host_tick;
@@ -201,6 +204,27 @@ module otx_tb;
                       apb_pslverr, apb_prdata, scan_out})) begin
         fail("unknown value on an output");
       end
+    end
+
+    // Line and host outputs may change only at their own clock edges.
+    if (phase_locked && armed) begin
+      if (phase == 1 || phase == 3) begin
+        for (int port = 0; port < 2; port++) begin
+          if (txd[port] !== line_txd[port] || txc[port] !== line_txc[port]) begin
+            fail($sformatf("xlgmii%0d changed between clk_line edges", port));
+          end
+        end
+      end
+      if (phase != 0 && {req_ready[0], req_ready[1], fill_ready} !== host_readies) begin
+        fail("a ready changed between clk_host edges");
+      end
+    end
+    if (phase_locked) begin
+      if (phase == 0 || phase == 2) begin
+        line_txd = txd;
+        line_txc = txc;
+      end
+      if (phase == 0) host_readies = {req_ready[0], req_ready[1], fill_ready};
     end
 
     if (phase_locked && phase == 3) begin
@@ -1301,6 +1325,10 @@ module otx_tb;
       keep_busy(1, 60, sessions, instruments, 40, 20);
     join
     drain();
+    foreach (sessions[index]) begin
+      table_check(SEQUENCE, sessions[index]);
+      table_check(TOKEN, sessions[index]);
+    end
     for (int index = 0; index < 4; index++) begin
       $display("copy pattern %0d registered as planned %0d times", index, hits[index]);
       if (hits[index] == 0) fail($sformatf("copy pattern %0d never registered as planned", index));
