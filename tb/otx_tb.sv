@@ -1660,6 +1660,10 @@ module otx_tb;
       host_cycles(4);
       core_reset_release();
 
+      // an access as rst_n rises may meet the core still in reset: PSLVERR is allowed, a hang is not
+      apb_access(0, TOKEN_TICK_ADDRESS, 0, data, error);
+      if (data !== 0) fail($sformatf("TOKEN_TICK read as rst_n rose returned %08h", data));
+
       // first cycles after the reset: the fill goes in first, requests once the ports are enabled
       core_release();
       reload_after_reset(sessions);
