@@ -33,6 +33,9 @@ Run time
 Results
 -------
 
+Cell counts and areas are as the floorplan generator reads them from the
+synthesized database, by the LEF sizes (about 2% over Yosys's Liberty areas).
+
 .. list-table::
    :header-rows: 1
 
@@ -40,11 +43,11 @@ Results
      - depth 4, run 02
      - depth 2, this run
    * - cells after synthesis, memories included
-     - 62,252
-     - 56,050
+     - 62,243
+     - 54,584
    * - cell area after synthesis, memories excluded (um2)
-     - 8,069
-     - 7,215
+     - 8,276
+     - 7,114
    * - flip-flops
      - 9,946
      - 8,207
