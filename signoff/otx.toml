@@ -38,12 +38,12 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 top = "otx_tb"
 files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
 defines = ["OTX_QUEUE_DEPTH=2"]
-plusargs = ["+test=saturate"]
+plusargs = ["+test=saturate", "+test=workload"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top = "otx_tb"
 files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
 defines = ["OTX_QUEUE_DEPTH=6"]
-plusargs = ["+test=saturate"]
+plusargs = ["+test=saturate", "+test=workload"]
 timescale = "1ns/1ps"

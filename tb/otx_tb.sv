@@ -139,6 +139,9 @@ module otx_tb;
   bit           measure_rate;
   int           rate_samples [2];
   longint       rate_total [2];
+  int           sustained_count [2];
+  longint       sustained_first [2];
+  longint       sustained_last [2];
   real          worst_latency;
   int           latency_samples;
 
@@ -434,6 +437,12 @@ module otx_tb;
           rate_samples[port]++;
           rate_total[port] += interval;
         end
+      end
+      // sustained rate: every Start while a request is still waiting at the port
+      if (measure_rate && request_queue[port].size() > 0) begin
+        if (sustained_count[port] == 0) sustained_first[port] = fast_edge;
+        sustained_last[port] = fast_edge;
+        sustained_count[port]++;
       end
       last_start_valid[port] = 1;
       last_start_edge[port] = fast_edge;
@@ -966,6 +975,7 @@ module otx_tb;
       accepted[port] = 0;
       rate_samples[port] = 0;
       rate_total[port] = 0;
+      sustained_count[port] = 0;
     end
     for (int word = 0; word < 4; word++) stage_known[word] = 0;
     for (int which = 0; which < 3; which++) begin
@@ -1197,14 +1207,26 @@ module otx_tb;
     end
   endtask
 
-  function automatic void print_figures();
+  // Line cycles per frame from the Starts sent while the port still had a request waiting, so a ready
+  // held low counts against the port as much as a slow encoder. With copies a ready may wait for room
+  // in the other port's queue, so the rate is then reported and not enforced.
+  function automatic void print_figures(bit copies);
     real rate [2];
     real worst;
     for (int port = 0; port < 2; port++) begin
-      rate[port] = rate_samples[port] > 0 ? real'(rate_total[port]) / real'(rate_samples[port]) / 2.0 : 0.0;
-      $display("port %0d: %0d back-to-back binary frames, %0.2f line cycles per frame", port, rate_samples[port],
-               rate[port]);
-      if (rate_samples[port] < 20) fail($sformatf("port %0d: only %0d back-to-back frames measured", port, rate_samples[port]));
+      rate[port] = 0.0;
+      if (sustained_count[port] > 1) begin
+        rate[port] = real'(sustained_last[port] - sustained_first[port]) / real'(sustained_count[port] - 1) / 2.0;
+      end
+      $display("port %0d: %0d frames with requests waiting, %0.2f line cycles per frame, %0d back to back", port,
+               sustained_count[port], rate[port], rate_samples[port]);
+      if (sustained_count[port] < 20) fail($sformatf("port %0d: only %0d frames sent with requests waiting", port,
+                                                     sustained_count[port]));
+      else if (rate[port] > 19.05 && !copies) begin
+        fail($sformatf("port %0d: %0.2f line cycles per binary frame with requests waiting", port, rate[port]));
+      end else if (rate[port] > 19.05) begin
+        $display("port %0d: idle with copied requests waiting, %0.2f line cycles per frame", port, rate[port]);
+      end
     end
     worst = rate[0] > rate[1] ? rate[0] : rate[1];
     if (latency_samples < 4) fail($sformatf("only %0d idle-port latencies measured", latency_samples));
@@ -1262,7 +1284,7 @@ module otx_tb;
     wait_registered(1);
     measure_rate = 0;
     drain();
-    print_figures();
+    print_figures(copies);
   endtask
 
   // COPIES
