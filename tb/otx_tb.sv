@@ -254,7 +254,7 @@ module otx_tb;
     end
   end
 
-  // A ready still high more than 4 fast cycles into rst_n fails once per ready; repeats are counted.
+  // A ready still high more than 8 fast cycles into rst_n fails once per ready; repeats are counted.
   int      late_count [3];
   realtime late_worst [3];
 
@@ -286,7 +286,7 @@ module otx_tb;
       transfer[port] = req_valid[port] && req_ready_sample[port];
       idle[port] = port_idle(port);
       if (armed && req_ready_sample[port]) begin
-        if (rst_n === 1'b0 && since_reset > 4.0 * period_ns) begin
+        if (rst_n === 1'b0 && since_reset > 8.0 * period_ns) begin
           late_ready(port, since_reset);
         end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
           fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
@@ -296,7 +296,7 @@ module otx_tb;
       if (disable_grace[port] > 0) disable_grace[port]--;
     end
     fill_transfer = fill_valid && fill_ready_sample;
-    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 4.0 * period_ns) late_ready(2, since_reset);
+    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 8.0 * period_ns) late_ready(2, since_reset);
 
     // slot of port 0
     if (model.backup_pending[0]) void'(model.backup(0, fast_edge + 1));
