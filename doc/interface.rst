@@ -634,8 +634,10 @@ Latency and rate
   word at the port's XLGMII output register by the third ``clk_line`` edge after
   H.
 * The verdict of a request registered at H is made by fast cycle H+8.
-* Each port sends one binary frame every 19 line cycles while it has requests,
-  whatever the queue depth.
+* Without copies, each port sends one binary frame every 19 line cycles while it
+  has requests, whatever the queue depth. A copy reserves room in both queues, so
+  in traffic with copies a port can wait for room in the other port's queue and
+  send less often.
 * ``reqN_ready`` is low while the port's queue has no room for the worst case of
   the request (own queue and, for a copy, the other port's queue) beyond what the
   other port's ready already reserves, in the host cycle after a copy, in a host
