@@ -164,7 +164,7 @@ module otx_apb (
         end else if (stage_hit) begin
           apb_pready <= 1'b1;
           if (!apb_pwrite) begin
-            apb_prdata <= stage[32*word[1:0] +: 32];
+            apb_prdata <= stage[{word[1:0], 5'd0} +: 32];
           end
         end else if (command_hit && !apb_pwrite) begin
           apb_pready <= 1'b1;
@@ -198,7 +198,7 @@ module otx_apb (
       end
     end else if (access && !pending) begin
       if (stage_hit && apb_pwrite) begin
-        stage[32*word[1:0] +: 32] <= apb_pwdata;
+        stage[{word[1:0], 5'd0} +: 32] <= apb_pwdata;
       end
       if (launch && command_hit) begin
         command_row   <= apb_pwdata[9:0];
