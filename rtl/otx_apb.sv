@@ -164,7 +164,12 @@ module otx_apb (
         end else if (stage_hit) begin
           apb_pready <= 1'b1;
           if (!apb_pwrite) begin
-            apb_prdata <= stage[{word[1:0], 5'd0} +: 32];
+            case (word[1:0])
+              2'd0: apb_prdata <= stage[31:0];
+              2'd1: apb_prdata <= stage[63:32];
+              2'd2: apb_prdata <= stage[95:64];
+              default: apb_prdata <= stage[127:96];
+            endcase
           end
         end else if (command_hit && !apb_pwrite) begin
           apb_pready <= 1'b1;
@@ -197,8 +202,15 @@ module otx_apb (
         stage <= core_read_data;
       end
     end else if (access && !pending) begin
+      // Word writes are spelled out, because Yosys lost the upper words of a
+      // variable part-select here.
       if (stage_hit && apb_pwrite) begin
-        stage[{word[1:0], 5'd0} +: 32] <= apb_pwdata;
+        case (word[1:0])
+          2'd0: stage[31:0] <= apb_pwdata;
+          2'd1: stage[63:32] <= apb_pwdata;
+          2'd2: stage[95:64] <= apb_pwdata;
+          default: stage[127:96] <= apb_pwdata;
+        endcase
       end
       if (launch && command_hit) begin
         command_row   <= apb_pwdata[9:0];
