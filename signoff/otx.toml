@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/otx/synth.v"
-odb = "build/otx/final.odb"
-gds = "build/otx/final.gds"
+synth = "build/flow/results/asap7/otx/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/otx/base/6_final.odb"
+gds = "build/flow/results/asap7/otx/base/6_final.gds"
 
 [[mode]]
 name = "func"
