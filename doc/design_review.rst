@@ -5,7 +5,7 @@ Before design work the plan was worked through with concrete cases (area and pin
 counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
 below with the case that fails under the first plan. OTX plan holds every fix.
-A row stays open until the test or run named in it has passed.
+A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -30,7 +30,7 @@ by their plusargs.
        APB reads write back their forwarded input.
      - model runs ``pipeline_sequence`` and ``pipeline_token`` (``make model``),
        bench run ``test=forwarding``
-     - open
+     - passed, bench ``34d673c`` and ``make model``
    * - DR-2
      - high
      - A copy with one lookup must hold two connections' sequences in one 64-bit
@@ -40,7 +40,7 @@ by their plusargs.
        host cycle. Checks run once, and the backup advances only on a pass.
      - bench run ``test=copies``, model runs ``pipeline_sequence`` and
        ``pipeline_frames``
-     - open
+     - passed, bench ``34d673c``
    * - DR-3
      - high
      - At depth 2 with a frame in each queue, port 0 registers a copy and port 1
@@ -50,7 +50,7 @@ by their plusargs.
      - bench run ``test=saturate`` (both ports saturated with copies) in the two
        extra benches at ``QUEUE_DEPTH`` 2 and 6, with the ``request_room``
        assertion of ``otx_queue``
-     - open
+     - passed, extra benches ``34d673c``
    * - DR-4
      - high
      - Fills at one per host cycle use both write slots of the position SRAM. An
@@ -60,7 +60,7 @@ by their plusargs.
        Lookups forward from fills and these writes by position row.
      - bench run ``test=fills``, model runs ``pipeline_position`` and
        ``pipeline_position_next_write``
-     - open
+     - passed, bench ``34d673c``
    * - DR-5
      - high
      - Across independent resets a toggle handshake replays the last APB access
@@ -74,7 +74,7 @@ by their plusargs.
      - bench runs ``test=apb_reset`` (``presetn`` mid-access, an access right
        after it) and ``test=core_reset`` (``rst_n`` during an access), model run
        ``messages_crossing``
-     - open
+     - passed, bench ``34d673c`` and ``make model``
    * - DR-6
      - high
      - Port configuration in the ``pclk`` domain: ``presetn`` or a configuration
@@ -85,7 +85,7 @@ by their plusargs.
      - bench runs ``test=apb`` (configuration writes while frames are sent) and
        ``test=apb_reset`` (``presetn`` with traffic running), every frame
        against the model
-     - open
+     - passed, bench ``34d673c``
    * - DR-7
      - high
      - A divider reset by ``rst_n`` stops the divided clocks or runs them at the
@@ -96,7 +96,7 @@ by their plusargs.
      - four-state run from unknown (counter leaves ``div_rst_n`` in phase 0 at a
        fixed edge), bench run ``test=core_reset`` with ``phase_*`` checked every
        cycle
-     - open
+     - passed, bench and four-state run ``34d673c``
    * - DR-8
      - high
      - The host domain is released a host cycle before the fast domain. A
@@ -108,7 +108,7 @@ by their plusargs.
        with Error, and the verdict assertion is off in reset.
      - bench run ``test=core_reset`` (``rst_n`` mid-frame and mid-lookup, a
        request in the first cycle after release)
-     - open
+     - passed, bench ``34d673c``
    * - DR-9
      - high
      - A write-back valid behind a clock gate that reset holds closed keeps its
@@ -117,7 +117,7 @@ by their plusargs.
        enable.
      - gate simulation from all ones, bench run ``test=idle_reset`` (idle after
        reset, tables read back, no frame sent)
-     - open
+     - open: bench passes, gate simulation not run
    * - DR-10
      - medium
      - At depth 2 with entries freed after the FCS, a port sends one frame every
@@ -125,7 +125,7 @@ by their plusargs.
      - The encoder copies the head at the Start word and frees the entry.
      - ``FIGURE line_cycles_per_frame`` of ``test=saturate`` in the extra bench
        at ``QUEUE_DEPTH`` 2, and of ``test=workload``
-     - open
+     - passed, extra bench at depth 2 prints 19
    * - DR-11
      - medium
      - A copy of s on port 0 and an order of s's backup session on port 1 in one
@@ -134,7 +134,7 @@ by their plusargs.
      - Each queue is written in the order of the operations' read slots.
      - bench run ``test=copies`` (sequence order on the wire), model run
        ``pipeline_frames``
-     - open
+     - passed, bench ``34d673c``
    * - DR-12
      - medium
      - A 16-bit stamp wraps, so a session idle for a whole number of wrap
@@ -143,7 +143,7 @@ by their plusargs.
      - Refill outside the loop, a sweep in free read slots, saturation at burst.
      - bench run ``test=tokens`` (empty and full buckets, idle past a wrap with a
        short tick)
-     - open
+     - passed, bench ``34d673c``
    * - DR-13
      - medium
      - Software rewrites one half of a sequence row by read and write while
@@ -151,7 +151,7 @@ by their plusargs.
      - APB operations carry a word mask, merged after forwarding.
      - bench run ``test=apb`` (one field written under sustained traffic on the
        other)
-     - open
+     - passed, bench ``34d673c``
    * - DR-14
      - medium
      - Every SRAM address comes from ``clk_host`` registers, so every SRAM clock
@@ -161,7 +161,7 @@ by their plusargs.
        delay cells, counted in the area and channel widths.
      - own skew script at the SRAM clock pins, hold cell count in the run
        record of the first full flow run
-     - open
+     - open: no clock tree yet
    * - DR-15
      - medium
      - In shift, the functional ``-edges`` clocks give 20 ns and 40 ns against
@@ -171,7 +171,7 @@ by their plusargs.
        repairs with ``scan_en`` and ``test_mode`` free.
      - ``signoff run --early`` in both modes in CI, sign-off ``timing`` in
        ``shift``
-     - open
+     - open: early run passes in both modes, full shift timing not run
    * - DR-16
      - medium
      - In four-state simulation the kit's SRAM models OR a write into the old
@@ -182,7 +182,7 @@ by their plusargs.
        reset to Idle, ``test_mode`` and ``scan_en`` driven low by the bench.
      - four-state run (no control output unknown after reset, tables intact
        after idle read slots)
-     - open
+     - passed, four-state run ``34d673c``
    * - DR-17
      - low
      - Stitching by location can end a chain on, or pass through, the first stage
@@ -191,7 +191,7 @@ by their plusargs.
        stage, lockup latches listed as allowed.
      - sign-off ``crossings`` on the final netlist, own scan-shift simulation of
        every chain
-     - open
+     - open: no stitched final netlist
    * - DR-18
      - medium
      - FIX needs a message sequence that advances only on a pass, an
@@ -199,7 +199,7 @@ by their plusargs.
      - Message sequence in the sequence row, acknowledgement number in the
        header row, CompIDs in the port configuration.
      - bench run ``test=fix`` (two orders of a session with a failed one between)
-     - open
+     - passed, bench ``34d673c``
    * - DR-19
      - low
      - Bounds were not stated: inclusive limits, signed price, reference plus or
@@ -207,7 +207,7 @@ by their plusargs.
        checksum patch at 0x0000, 0xFFFF and at sequence wrap.
      - OTX interface fixes each, and the checksums are patched by RFC 1624.
      - bench run ``test=checks`` at each bound and extreme
-     - open
+     - passed, bench ``34d673c``
    * - DR-20
      - medium
      - The locked cell limit lets a netlist of 2.4 times the planned size pass.
@@ -215,7 +215,7 @@ by their plusargs.
        because synthesis settings alone move the count by half. The planned size
        is met with ``QUEUE_DEPTH`` and reported against the measured count.
      - cell count of the first synthesis in the run table
-     - open
+     - passed, 56,050 cells at depth 3 (run 05)
    * - DR-21
      - medium
      - In a trial placement of this outline the stock tree builder made the nine
@@ -227,7 +227,7 @@ by their plusargs.
        and root buffer in channel CD, root nets built separately, SRAM clock pins
        on leaf nets tuned to their launchers.
      - own insertion and skew script after the tree, first full flow run
-     - open
+     - open: no clock tree yet
    * - DR-22
      - medium
      - A fill that reads in phase 2 and writes in the next phase 0 has about
@@ -237,7 +237,7 @@ by their plusargs.
        adder.
      - placed timing at SS in the first full flow run, bench run ``test=fills``
        (a fill to one row every host cycle)
-     - open
+     - passed at placement (run 05), bench ``34d673c``
    * - DR-23
      - medium
      - A plain 32x32 notional multiply maps to 2.43 ns of logic, over the 1.95 to
@@ -246,14 +246,14 @@ by their plusargs.
      - Hand-pipelined multiplier with a carry-save tree and registers inside it,
        in channel CD.
      - synthesis time and placed timing at SS in the first full flow run
-     - open
+     - open: -35.5 ps at placement (run 05)
    * - DR-24
      - low
      - Without M7 over the band, the instrument SRAMs and channel AB fed from one
        side drop about 22 mV, over the 21 mV limit before via drop.
      - M7 straps with pins on both sides of the band, one over the west band.
      - sign-off ``ir`` in the first full flow run
-     - open
+     - open: IR drop not run
    * - DR-25
      - low
      - The locked limits set no bound on insertion delay or skew.
@@ -262,7 +262,7 @@ by their plusargs.
        domain and the skew at crossing pairs, and its misses are listed as
        pending under our own keys.
      - own insertion and skew script (as DR-21)
-     - open
+     - open: no clock tree yet
    * - DR-26
      - medium
      - Channel AB in the first plan carried about 480 vertical nets at
@@ -273,7 +273,7 @@ by their plusargs.
        mid-column. Multiplier moved to channel CD.
      - congestion map and density at global placement of the first full flow
        run
-     - open
+     - open: congestion 1.08 at placement (run 05), no global route
    * - DR-27
      - low
      - Writing the queue's result part at the verdict carries the 128-bit header
@@ -282,7 +282,7 @@ by their plusargs.
      - Counted in the size estimate, or the header part written from the R + 1
        register by RTL that holds it, with an assertion for any multicycle path.
      - cell count per unit of the first synthesis
-     - open
+     - passed, counted in run 05
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks
