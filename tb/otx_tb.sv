@@ -673,6 +673,27 @@ module otx_tb;
     end
   end
 
+  // APB OUTPUT CHECKS
+  // PREADY is high only in an access phase, and PSLVERR and PRDATA stay low while PREADY is low.
+  // A transfer that presetn cuts may still end on the slave side after the master has left it, so
+  // the checks rest until presetn has been high for four pclk cycles.
+  int apb_settled = 0;
+
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1) begin
+      apb_settled = 0;
+    end else if (apb_settled < 4) begin
+      apb_settled++;
+    end else if (armed) begin
+      if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1)) begin
+        fail($sformatf("apb_pready high outside an access phase (psel %b, penable %b)", apb_psel, apb_penable));
+      end
+      if (apb_pready !== 1'b1 && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
+        fail($sformatf("apb_pslverr %b and apb_prdata %08h with apb_pready low", apb_pslverr, apb_prdata));
+      end
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error);
     apb_next_write = write;
@@ -1166,6 +1187,29 @@ module otx_tb;
       if (script_frame[port].size() != 0) fail($sformatf("port %0d: %0d scripted frames never sent", port, script_frame[port].size()));
     end
     script_strict = 0;
+  endtask
+
+  // COLLAR BOUNDS ON WIDE PRICES
+  // Bounds above 2^28 exercise the top carry groups of the limit compares. 0x3C00_0000 fails the
+  // lower bound through bits 28 and 29 alone, a case the prices one off the bounds do not reach.
+  task automatic collar_edges();
+    logic [31:0]  reference;
+    logic [31:0]  band;
+    logic [31:0]  prices [$];
+    logic [255:0] order;
+    reference = 32'h4900_0000;
+    band = 32'h0700_0000;
+    setup_session(200);
+    table_write(INSTRUMENT, 'h300, {31'd0, 1'b1, 32'd4000, band, reference});
+    prices = '{reference - band - 1, reference - band, 32'h3C00_0000, 32'h3C00_0001, reference + band,
+               reference + band + 1};
+    foreach (prices[index]) begin
+      order = make_request(200, 'h300, 0, 0);
+      order[63:32] = prices[index];
+      order[95:64] = 32'(1 + index % 3);
+      send(index % 2, order);
+    end
+    drain();
   endtask
 
   // TEST HELPERS
@@ -2011,6 +2055,7 @@ module otx_tb;
     if (test_name == "fix" || test_name == "checks") begin
       base_setup();
       run_script({"tests/cases/", test_name, ".hex"});
+      if (test_name == "checks") collar_edges();
       test_done = 1;
     end
   end
