@@ -650,7 +650,9 @@ APB3, 32-bit, at byte addresses. An access to an undefined address, a table or
 core register access while the core is in reset, and a table command with an
 undefined table or a row beyond its table complete with ``apb_pslverr`` high and
 change nothing; a read then returns 0. Core registers and table commands hold
-``apb_pready`` low until the core has done the access.
+``apb_pready`` low until the core has done the access. ``apb_pready`` is high only in
+the last cycle of an access phase, and ``apb_pslverr`` and ``apb_prdata`` are 0
+in every other cycle.
 
 .. list-table::
    :header-rows: 1
