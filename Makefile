@@ -20,7 +20,7 @@ SOURCE ?= $(CURDIR)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
 
-.PHONY: snapshot synth floorplan place timing picture ci-flow early check clean-flow FORCE
+.PHONY: snapshot synth floorplan place cts timing cts-timing picture ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
@@ -42,6 +42,9 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
 	$(call digest,$< flow/place.mk flow/scan_stitch.tcl flow/connect_supplies.tcl)
 
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call digest,$< flow/cts.mk flow/clock_prepare.tcl flow/clock_finish.tcl)
+
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -55,6 +58,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
 snapshot:
 	rm -rf $(WORK)/source
 	mkdir -p $(WORK)/source
@@ -64,9 +70,13 @@ snapshot:
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
 
 timing: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl TIMING_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=3_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
+
+cts-timing: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=4_cts RUN_LOG_NAME_STEM=4_timing
 
 # The Qt offscreen platform lets the GUI render without a display.
 picture: place
@@ -87,3 +97,6 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(PLAN) $(STAMPS) $(WORK)/objects/asap7/otx/$(VARIANT) $(WORK)/reports/asap7/otx/$(VARIANT)
+
+include ci.mk
+include model/model.mk

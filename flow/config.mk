@@ -10,6 +10,8 @@ export DESIGN_NICKNAME  = otx
 SOURCE ?= $(PROJECT)
 export VERILOG_FILES    = $(addprefix $(SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))"))
 export SDC_FILE         = $(PROJECT)/constraints/func.sdc
+# ORFS unsets SDC_FILE before the tree, when the constraints must be read again.
+export OTX_SDC          = $(PROJECT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(or $(QUEUE_DEPTH),3)
 
@@ -27,4 +29,4 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The flow's own metric reports cost about half a minute a stage. make timing reports what we read.
 export SKIP_REPORT_METRICS = 1
 
-include $(FLOW_DIR)/synth.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/synth.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/place.mk $(FLOW_DIR)/cts.mk

@@ -1,9 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 
-# Functional constraints as sign-off reads them, with the test pins held.
+# Functional constraints as sign-off reads them, with the test pins held. After the tree the clocks
+# are propagated and port budgets count from the registers' mean arrival.
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TIMING_SDC)
+if {$::env(TIMING_STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
+}
+read_sdc $::env(OTX_SDC)
 estimate_parasitics -placement
 
 # SLACK PER CLOCK
@@ -33,3 +38,10 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 1 -format end
 report_worst_slack -max -corner slow
 report_worst_slack -min -corner fast
+
+# CLOCK TREE
+if {$::env(TIMING_STAGE) ne "3_place"} {
+  report_clock_latency -scenes slow
+  report_clock_skew -setup -scenes slow
+  report_clock_skew -hold -scenes fast
+}

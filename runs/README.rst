@@ -54,6 +54,15 @@ with memories, over the core.
      - 1.079
      - not routed
      - 17,894, 52.2%
+   * - `05 <05-clock-tree-trials.rst>`_ clock tree trials
+     - ``39dfe52``
+     - tree built, repair stopped
+     - -600 after the stock tree
+     - not judged
+     - -706 after the stock tree
+     - not judged
+     - not routed
+     - not judged
 
 The layout after placement in run 04 (memories in green, the M7 band over
 columns A and B is not drawn):
