@@ -54,7 +54,16 @@ with memories, over the core.
      - 1.079
      - not routed
      - 17,894, 52.2%
-   * - `05 <05-clock-tree-trials.rst>`_ clock tree trials
+   * - `05 <05-depth-3.rst>`_ ``QUEUE_DEPTH`` 3
+     - ``7a1533e``
+     - detailed placement
+     - -35.5
+     - -722.5
+     - not judged
+     - 1.079
+     - not routed
+     - 52.2%
+   * - `06 <06-clock-tree-trials.rst>`_ clock tree trials
      - ``39dfe52``
      - tree built, repair stopped
      - -600 after the stock tree
