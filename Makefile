@@ -100,6 +100,3 @@ clean-flow:
 
 include ci.mk
 include model/model.mk
-
-# The project's CI targets, which run ci-flow among others.
-include ci.mk
