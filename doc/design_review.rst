@@ -246,7 +246,7 @@ by their plusargs.
      - Hand-pipelined multiplier with a carry-save tree and registers inside it,
        in channel CD.
      - synthesis time and placed timing at SS in the first full flow run
-     - open: -35.5 ps at placement (run 05)
+     - open: -6.6 ps at placement (run 05)
    * - DR-24
      - low
      - Without M7 over the band, the instrument SRAMs and channel AB fed from one
@@ -273,7 +273,7 @@ by their plusargs.
        mid-column. Multiplier moved to channel CD.
      - congestion map and density at global placement of the first full flow
        run
-     - open: congestion 1.08 at placement (run 05), no global route
+     - passed at placement: global route without overflow (run 05)
    * - DR-27
      - low
      - Writing the queue's result part at the verdict carries the 128-bit header

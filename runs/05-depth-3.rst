@@ -2,9 +2,8 @@ QUEUE_DEPTH 3
 =============
 
 ``QUEUE_DEPTH`` sets the burst absorption of each port's queue and is the main
-area lever. We synthesized the RTL at three depths and ran the testbench at each,
-then placed the chosen depth with ``make ci-flow`` from a clean build area, as CI
-runs it (commit ``7a1533e``, ``NUM_CORES`` 6).
+area lever. We synthesized the RTL at four depths, ran the testbench at the two
+smallest, and placed the chosen depth.
 
 Depth
 -----
@@ -40,37 +39,56 @@ make up most of the difference; we cut no function to reach the count.
 Placement at depth 3
 --------------------
 
-Timing is at SS with placement parasitics and ideal clocks, with ``test_mode`` and
-``scan_en`` held low as sign-off holds them in the functional mode.
+We ran ``make ci`` twice from a clean build area, as CI runs it: on commit
+``7a1533e`` (6 cores) and on commit ``da930da`` (8 cores), which adds the APB
+staging and token tick fixes. Timing is at SS with placement parasitics and ideal
+clocks, with ``test_mode`` and ``scan_en`` held low as sign-off holds them in the
+functional mode. The global route was run on the placed database (signal layers
+M2 to M7, adjustment 0.25, no clock tree).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - ``7a1533e``
+     - ``da930da``
+   * - cells after synthesis
+     - 56,050
+     - 55,951
    * - core
-     - 155.5 x 232.2 um, height over width 1.493
+     - 155.5 x 232.2 um (1.493)
+     - 155.0 x 231.4 um (1.493)
    * - utilization after placement
-     - 52.2% (cells and macros over the core)
+     - 52.2%
+     - 52.3%
    * - SLVT share
      - 10.3% (5,607 of 54,599 cells)
+     - 10.7% (5,736 of 53,541 cells)
    * - ``clk_fast`` WNS / TNS
      - -35.5 ps / -722.5 ps, 51 endpoints
+     - -6.6 ps / -9.8 ps, 2 endpoints
    * - ``clk_line`` worst setup
      - +34.4 ps
+     - +45.1 ps
    * - ``clk_host`` worst setup
      - +56.1 ps
-   * - placer's weighted routing congestion
-     - 1.0785, target not reached
+     - +37.5 ps
+   * - global route overflow
+     - not run
+     - 0 (21.9% of the resources used, M3 the fullest at 38.4%)
    * - ``signoff run --early``, both modes
      - lock, placement (taps), sdc, constrained, exceptions pass
+     - the same
    * - ``scripts/check_floorplan.py``
      - 52 passed, 0 failed
-   * - run time of ``make ci-flow``
-     - 11.5 min on 6 cores
+     - 52 passed, 0 failed
+   * - run time
+     - 11.5 min (flow part)
+     - 15.7 min (all of ``make ci``)
 
 Every failing ``clk_fast`` endpoint is in the first stage of the notional
-multiplier (``u_notional.middle``), as in run 04. The worst path spends 110 ps
-buffering the price operand out to the partial products before nine XNOR levels.
-It is within the trial's bound of -40 ps. Global routing was not run here, so
-the routing overflow at this density is not measured yet.
+multiplier (``u_notional.middle``), as in run 04. The worst path at ``7a1533e``
+spends 110 ps buffering the price operand out to the partial products before
+nine XNOR levels. The second run places that stage a little tighter, so the same
+RTL stage moves by 29 ps between two placements; it is within the trial's bound
+of -40 ps in both.

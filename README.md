@@ -22,21 +22,22 @@ given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_fast` setup at SS, 5% OCV, 3% uncertainty | slack >= 0 (trial: >= -40 ps after placement) | -35.5 ps after placement, ideal clocks, 51 endpoints in the notional multiplier | run 05, commit `7a1533e` |
-| `clk_line`, `clk_host` setup at SS | slack >= 0 | +34.4 ps, +56.1 ps after placement | run 05 |
+| `clk_fast` setup at SS, 5% OCV, 3% uncertainty | slack >= 0 (trial: >= -40 ps after placement) | -6.6 ps after placement, ideal clocks, 2 endpoints in the notional multiplier (-35.5 ps in an earlier placement) | run 05, commit `da930da` |
+| `clk_line`, `clk_host` setup at SS | slack >= 0 | +45.1 ps, +37.5 ps after placement | run 05, commit `da930da` |
 | hold at SS and FF, 10 ps uncertainty | slack >= 0 | not measured (no clock tree) | |
 | binary frame rate per port | 19 line cycles | 19.00 (no copies); 20.40 with 30% copies | bench `test=workload`, `test=saturate`, commit `34d673c` |
 | request to Start word, idle port | 3 line cycles | 3.00 | bench `test=workload`, commit `34d673c` |
 | request to verdict | 8 fast cycles | held by an RTL assertion in every bench run | bench, commit `34d673c` |
-| size | about 50,000 cells, `QUEUE_DEPTH` 2 to 6 | 56,050 at depth 3 (54,179 at 2, 58,241 at 4, 61,086 at 6) | run 05 |
-| outline | 1.5:1, long edges west and east, 53% | 155.5 x 232.2 um (1.493), 52.2% after placement | run 05 |
-| SLVT share | at most 28% of cells | 10.3% after placement | run 05 |
-| M7 band for the top | a third of the M7 tracks | 810 of 2,430 tracks blocked over columns A and B, no straps inside | run 05, floorplan check |
+| size | about 50,000 cells, `QUEUE_DEPTH` 2 to 6 | 55,951 at depth 3 (54,179 at 2, 58,241 at 4, 61,086 at 6) | run 05, commit `da930da` |
+| outline | 1.5:1, long edges west and east, 53% | 155.0 x 231.4 um (1.493), 52.3% after placement | run 05, commit `da930da` |
+| SLVT share | at most 28% of cells | 10.7% after placement | run 05, commit `da930da` |
+| M7 band for the top | a third of the M7 tracks | 807 of 2,421 tracks blocked over columns A and B, no straps inside | run 05, floorplan check |
 | pin sides, macro orientations, scan chains | as the plan | 52 floorplan checks pass, 16 chains, 9,094 scan flops | run 05 |
 | insertion delay | 350 ps `clk_fast`, 420 ps divided | not measured (no clock tree) | |
 | skew in a domain and at crossing pairs | 80 ps | not measured (no clock tree) | |
 | static IR drop | 3% per rail | not measured | |
 | port budgets, both modes | locked budgets | `signoff run --early` passes sdc, constrained, exceptions in func and shift | run 05 |
+| global route overflow at placement | none | 0, 21.9% of resources used | run 05, commit `da930da` |
 | DRC, LVS, routing, antennas | no violation | not routed | |
 
 ## State
@@ -52,8 +53,8 @@ Open, each with its figure in `signoff/pending`:
 
 - clock tree, routing, GDS, hand-off views and every sign-off check that needs
   them (slack, clocks, electrical, parasitics, layout, DRC, LVS, power, IR drop);
-- `clk_fast` is 35.5 ps short after placement, in the first stage of the notional
-  multiplier;
+- `clk_fast` is 6.6 ps short after placement (35.5 ps in another placement of
+  the same stage), in the first stage of the notional multiplier;
 - coverage, gate-level simulation, equivalence, structure and crossings, which
   need the final netlist;
 - the scan shift simulation through the chains, insertion delay and skew per
