@@ -73,7 +73,7 @@ with memories, over the core.
      - not routed
      - not judged
 
-The layout after placement in run 04 (memories in green, the M7 band over
+The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
 
 .. image:: place.png
