@@ -92,3 +92,9 @@ spends 110 ps buffering the price operand out to the partial products before
 nine XNOR levels. The second run places that stage a little tighter, so the same
 RTL stage moves by 29 ps between two placements; it is within the trial's bound
 of -40 ps in both.
+
+The picture of the second placement shows the logic drawn to the middle and south
+of the core, with the east band and the north of channel CD nearly empty, so the
+encoders do not sit at their XLGMII pins as the plan places them. We leave the
+placement density at 0.62 (run 03) until the clock tree and routing give real
+congestion and timing figures.

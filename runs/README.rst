@@ -63,6 +63,15 @@ with memories, over the core.
      - 1.079
      - not routed
      - 52.2%
+   * - `05 <05-depth-3.rst>`_ ``QUEUE_DEPTH`` 3, again
+     - ``da930da``
+     - detailed placement, global route
+     - -6.6
+     - -9.8
+     - not judged
+     - no global-route overflow
+     - not routed
+     - 52.3%
    * - `06 <06-clock-tree-trials.rst>`_ clock tree trials
      - ``39dfe52``
      - tree built, repair stopped
