@@ -745,8 +745,40 @@ and 32; the real ratio did not finish inside the time limit.
      - 22,805
      - 0
 
-The state counts and run times of every run will come from the first recorded
-``make model`` run.
+The pipeline runs, each on 2 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - pipeline run
+     - expected
+     - states
+     - seconds
+   * - ``pipeline_sequence``
+     - pass
+     - 10,106,984
+     - 93
+   * - ``pipeline_token``
+     - pass
+     - 10,725,144
+     - 101
+   * - ``pipeline_position``
+     - pass
+     - 76,504
+     - 0
+   * - ``pipeline_position_next_write``
+     - pass
+     - 89,896
+     - 0
+   * - ``pipeline_frames``
+     - pass
+     - 246,917
+     - 5
+   * - three planted pipeline faults
+     - fail
+     - 994 to 11,553
+     - 0
 
 Floorplan
 ---------
