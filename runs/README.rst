@@ -81,6 +81,15 @@ with memories, over the core.
      - not judged
      - not routed
      - not judged
+   * - 07 ``make ci-flow`` from a clean area, 14.5 min
+     - ``f81dc97``
+     - detailed placement
+     - -6.6
+     - -10
+     - -5.8
+     - 1.056
+     - not routed
+     - 18,321, 52.3%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
