@@ -68,6 +68,12 @@ tree, the gate and a tree of its own. The skew is 375 ps in ``clk_fast`` and
 326 ps in ``clk_line``, over four times the 80 ps target, and the obsolete
 ``-balance_levels`` changed nothing.
 
+A third trial gave the gates of each root net a buffer and a short tree of their
+own at the root, to reach them earlier by about the depth of their branch. The
+skew rose to 478 ps in ``clk_fast`` (143 to 622 ps) and 418 ps in ``clk_line``,
+and the builder reported 34 clock nets where it had found 38, so we kept the
+second trial's script.
+
 Not done
 --------
 
