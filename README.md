@@ -65,6 +65,9 @@ Open, each with its figure in `signoff/pending`:
 - with copies in the traffic a port sends a binary frame every 20.40 line cycles
   at depth 3, and at depth 2 a port cannot register on consecutive host cycles;
 - the design is 12% over the planned 50,000 cells.
+- synthesis maps about two thirds of the cells to RVT although LVT is meant to
+  come first, because ABC maps for area within the delay target with all three
+  threshold voltages offered.
 
 ## Tools
 
