@@ -4,7 +4,7 @@ OTX plan
 OTX takes finished orders on two 256-bit request ports, looks up each order in
 six tables, checks it, and sends it as an Ethernet/IPv4/TCP frame on the XLGMII
 port of the same number. A copied order is sent on both ports. The block is one
-flat level in ASAP7 of about 50,000 standard cells and nine SRAMs, and it is
+flat level in ASAP7 of about 56,000 standard cells and nine SRAMs, and it is
 signed off in two modes (``func`` and ``shift``) at the SS and FF corners. What is
 seen at the ports and registers is specified in OTX interface. This note gives
 the structure behind it, and derives the sizes and margins that the flow and the
@@ -841,6 +841,51 @@ so about 7,700 um2. At 53% utilization
 and with the height 1.5 times the width the core is about 150 um wide and 225 um
 tall, long edges west and east.
 
+Planned size after synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 50,000 cells above were an estimate made before the RTL. The planned size is
+now the synthesized count at ``QUEUE_DEPTH`` 3, the smallest depth at which every
+testbench run passes. The depths were compared in run 05, on the RTL of that
+time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - cells after synthesis
+     - testbench
+   * - 2
+     - 54,179
+     - ``test=forwarding`` fails, because one port never registers on two
+       consecutive host cycles
+   * - 3
+     - 56,050 in run 05, 55,685 at the RTL freeze
+     - every run passes
+   * - 4
+     - 58,241
+     - not the default
+   * - 6
+     - 61,086
+     - not the default
+
+Each step of depth costs 1,400 to 2,200 cells, mostly the request word and
+lookup results of the queue entries (about 460 bits an entry). The two encoders,
+about 7,600 cells each, and the queue entries make up most of the difference
+from the estimate. Nothing is padded or cut to meet a count, and the locked
+ceiling of 100,000 cells stands.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Only SLVT is bounded, at most 28% of the cells. The flow maps from all three
+flavours at the SS corner. Flops, clock gates and clock buffers are LVT, the
+flavour named first. The logic takes the flavour that synthesis and timing repair
+choose for delay and area, which is mostly RVT and keeps leakage low, and repair
+moves a cell to LVT or SLVT only where setup needs it. The layout check counts
+the SLVT share on the routed database. In run 10 the final netlist had 15,470
+LVT, 32,991 RVT and 6,085 SLVT cells (11.2% SLVT).
+
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1223,5 +1268,4 @@ tree. The stages of a synchroniser are kept consecutive on a chain, and no chain
 ends on a first stage.
 Clock gates on queue entries and pipeline stages take ``scan_en`` as test enable,
 and the divider gates take ``test_mode``. The flow repairs shift-mode hold with
-``scan_en`` and ``test_mode`` left free. SLVT cells are at most 28% of the cells,
-and LVT is used first.
+``scan_en`` and ``test_mode`` left free.
