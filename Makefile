@@ -52,7 +52,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	$(call digest,$< flow/eco.tcl constraints/func.sdc)
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
-	$(call digest,$<)
+	$(call digest,$< flow/stream_def.py)
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -79,8 +79,14 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# KLayout's DEF reader drops the end extension before the router's short pin access stubs, so every
+# such stub is written as a path of its own before the DEF is streamed. The DEF is rewritten in place,
+# because the technology file's LEF paths count from the DEF's folder.
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	python3 flow/stream_def.py --tech-lef $(TECH_LEF) $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
