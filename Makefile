@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco.tcl constraints/func.sdc)
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc)
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -77,7 +77,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 # KLayout's DEF reader drops the end extension before the router's short pin access stubs, so every
 # such stub is written as a path of its own before the DEF is streamed. The DEF is rewritten in place,

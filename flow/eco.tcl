@@ -7,8 +7,12 @@ read_sdc $::env(OTX_SDC)
 set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction reorders the wires of the database in memory and drops the router's patches, so it runs in
+# a session of its own (flow/eco_extract.tcl) and this one reads its SPEF. The database written here
+# then keeps every wire that the repair does not touch.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO input: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
@@ -72,12 +76,9 @@ if {$failing > 0 && $failing <= $limit} {
   check_placement
 
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts [format "ECO output: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
-
-# Extraction drops the router's patches from the database in memory, so a database that needed no
-# repair is passed on as it was read.
-if {$failing == 0 || $failing > $limit} {
+} else {
   file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/5_route.odb
 }
