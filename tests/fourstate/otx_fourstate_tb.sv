@@ -169,6 +169,43 @@ module otx_fourstate_tb;
     end
   end
 
+  // RELEASE TRACE
+  // The counter, the divided clock pulses and the phase outputs are recorded for the first 12 edges
+  // from the first edge that samples div_rst_n high. Every later release must repeat the trace of
+  // the power-up release exactly.
+  localparam int TRACE_EDGES = 12;
+
+  int   trace_first_edge = -1;
+  int   trace_count = 0;
+  logic [5:0] trace_reference [TRACE_EDGES];
+  logic [5:0] trace_current [TRACE_EDGES];
+  bit   trace_reference_known = 1'b0;
+  int   trace_compared = 0;
+
+  always @(negedge clk_fast) begin
+    if (trace_first_edge >= 0 && fast_edge >= trace_first_edge && trace_count < TRACE_EDGES) begin
+      trace_current[trace_count] = {dut.phase, host_pulse, line_pulse, phase_req, phase_tx};
+      trace_count++;
+      if (trace_count == TRACE_EDGES) begin
+        if (!trace_reference_known) begin
+          for (int i = 0; i < TRACE_EDGES; i++) trace_reference[i] = trace_current[i];
+          trace_reference_known = 1'b1;
+        end else begin
+          trace_compared++;
+          for (int i = 0; i < TRACE_EDGES; i++) begin
+            if (trace_current[i] !== trace_reference[i]) begin
+              fail($sformatf("release %0d: counter %0d, host %b, line %b, phase_req %b, phase_tx %b at release edge + %0d, first release had counter %0d, host %b, line %b, phase_req %b, phase_tx %b",
+                             trace_compared + 1, trace_current[i][5:4], trace_current[i][3], trace_current[i][2],
+                             trace_current[i][1], trace_current[i][0], i, trace_reference[i][5:4],
+                             trace_reference[i][3], trace_reference[i][2], trace_reference[i][1],
+                             trace_reference[i][0]));
+            end
+          end
+        end
+      end
+    end
+  end
+
   task automatic release_divider(input real offset_ns);
     int first_edge;
     @(posedge clk_fast);
@@ -176,6 +213,8 @@ module otx_fourstate_tb;
     div_rst_n = 1'b1;
     first_edge = fast_edge + 1;
     phase_start = first_edge + 2;
+    trace_first_edge = first_edge;
+    trace_count = 0;
     $display("FOURSTATE div_rst_n released %0.2f ns after edge %0d, phase 0 expected from edge %0d",
              offset_ns, fast_edge, phase_start);
   endtask
@@ -266,6 +305,7 @@ module otx_fourstate_tb;
   // STIMULUS
   real release_offset_ns [3] = '{0.05, 0.45, 0.75};
   int expected_release [3];
+  int second_release = -1;
 
   initial begin
     if ($test$plusargs("skip_divider_reset")) begin
@@ -307,6 +347,22 @@ module otx_fourstate_tb;
     #2000.0;
     check_header_row();
 
+    // second div_rst_n pulse after the idle time
+    // The row is written again afterwards, because nothing is stated for table rows across a
+    // divider reset after power-up.
+    if (div_rst_n === 1'b1 && phase_start >= 0) begin
+      assert_divider();
+      repeat (40) @(posedge clk_fast);
+      release_divider(0.3);
+      second_release = phase_start;
+      repeat (TRACE_EDGES + 2) @(posedge clk_fast);
+      if (trace_compared != 1) fail("release trace of the second div_rst_n pulse not compared");
+      wait_core_ready();
+      expect_read(12'h140, 32'h0);
+      write_header_row();
+      check_header_row();
+    end
+
     // rst_n alone in mid-run
     // Asserted just after a phase-2 edge, so that quiet rises at a host edge and
     // the readies wait a whole host cycle, the latest case.
@@ -319,7 +375,7 @@ module otx_fourstate_tb;
     if (ready_fall_cycles < 0) fail("readies still high in rst_n");
     rst_n = 1'b1;
     repeat (40) @(posedge clk_fast);
-    if (release_edge.size() != 2) fail("no core release after rst_n");
+    if (release_edge.size() != 3) fail("no core release after rst_n");
     wait_core_ready();
     expect_read(12'h140, 32'h0);
     expect_read(12'h018, 32'h0);
@@ -344,18 +400,21 @@ module otx_fourstate_tb;
         repeat (40) @(posedge clk_fast);
       end
     end
-    if (release_edge.size() != 5) begin
-      fail($sformatf("%0d core releases seen, expected 5", release_edge.size()));
+    if (release_edge.size() != 6) begin
+      fail($sformatf("%0d core releases seen, expected 6", release_edge.size()));
     end else begin
+      if (release_edge[1] != second_release) fail($sformatf("core released at edge %0d after the second divider release, expected %0d", release_edge[1], second_release));
       for (int i = 0; i < 3; i++) begin
-        if (release_edge[2 + i] != expected_release[i]) fail($sformatf("core released at edge %0d after divider release, expected %0d", release_edge[2 + i], expected_release[i]));
+        if (release_edge[3 + i] != expected_release[i]) fail($sformatf("core released at edge %0d after divider release, expected %0d", release_edge[3 + i], expected_release[i]));
       end
     end
+    if (trace_compared != 4) fail($sformatf("%0d release traces compared with the first, expected 4", trace_compared));
     wait_core_ready();
 
     #200.0;
     $display("FOURSTATE controls checked from %0.1f ns, %0d phase checks", CHECK_FROM_NS, phase_checks);
     $display("FOURSTATE readies low %0d clk_fast edges after rst_n fell", ready_fall_cycles);
+    $display("FOURSTATE %0d later divider releases compared with the first release's trace of %0d edges", trace_compared, TRACE_EDGES);
     foreach (release_edge[i]) begin
       $display("FOURSTATE core reset released at edge %0d", release_edge[i]);
     end

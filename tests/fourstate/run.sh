@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/infra/fourstate
+out=${FOURSTATE_OUT:-$root/build/infra/fourstate}
 mkdir -p "$out"
 cd "$root"
 
