@@ -602,6 +602,35 @@ operation in the copying port's slot of the next host cycle. Operations take
 effect in the order of their read slots, exactly as if each finished before the
 next began, and each port sends its frames in that order.
 
+An APB access to the sequence or token table and a sweep step read in a slot
+that its port leaves empty, and the APB access goes first when both wait. When
+the ports keep every slot busy, the block empties one by holding one port's
+ready low for a host cycle, so that port's slot two host cycles later carries
+no request. It does this for an APB access that has found no empty slot in a
+whole host cycle and for a sweep step still waiting at the next tick, on the
+two ports in turn and at most once every three host cycles. The emptied slot
+can still carry the backup operation of a copy registered just before the
+ready fell, and the same port's slot in the next host cycle is then empty,
+because the copying port's ready stays low. Only one APB table access can wait
+at a time, and the next one reaches the core more than six host cycles after
+it. Under any request traffic the waits are therefore bounded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - operation
+     - latest read slot, after the first empty slot that it could have taken
+   * - APB access to the sequence or token table
+     - 4.5 host cycles (18 ``clk_fast`` cycles)
+   * - sweep step
+     - ``TOKEN_TICK`` + 7.5 host cycles
+
+The APB access's worst case is a hold decided in the host cycle after it
+arrives, whose slot goes to a backup operation. A sweep step waits up to
+``TOKEN_TICK`` + 1 host cycles before it takes a slot this way, and can lose
+the first emptied slot to an APB access.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
