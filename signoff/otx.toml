@@ -45,7 +45,7 @@ timescale = "1ns/1ps"
 top = "otx_tb"
 files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
 defines = ["OTX_QUEUE_DEPTH=6"]
-plusargs = ["+test=saturate", "+test=workload", "+test=cross_port"]
+plusargs = ["+test=saturate", "+test=workload", "+test=cross_port", "+test=apb_starvation"]
 timescale = "1ns/1ps"
 
 # PLANNED QUEUE DEPTH
@@ -60,7 +60,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "otx_tb"
 files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
-plusargs = ["+test=copy_idle", "+test=slow_refill", "+test=slow_refill_plain", "+test=cross_port", "+test=apb_preset_write"]
+plusargs = ["+test=copy_idle", "+test=slow_refill", "+test=slow_refill_plain", "+test=cross_port", "+test=apb_preset_write", "+test=divider_reset", "+test=apb_starvation"]
 timescale = "1ns/1ps"
 
 # STRUCTURE

@@ -107,6 +107,7 @@ module otx_tb;
   logic [127:0] fill_queue [$];
   int           accepted [2];
   int           fills_accepted;
+  int           fill_edge;               // host edge of the last fill taken
 
   // APB position operation waiting for its fill slot
   bit           position_pending;
@@ -168,6 +169,7 @@ module otx_tb;
   int           room_edge_low [2];
   int           room_open_low [2];       // ready low with room, enabled, no slot taken by APB
   int           room_open_high [2];
+  int           room_held [2];           // ready low with room and enabled, APB access or not
   int           room_own_judged [2];
   int           room_backup_judged [2];
   bit           room_depth_known;        // the design is elaborated at the bench's QUEUE_DEPTH
@@ -182,6 +184,19 @@ module otx_tb;
   bit           verdict_seen [$];
   longint       verdict_edge [$];
   bit           matched_passed;
+
+  // divider reset
+  bit           divider_watch;           // waiting for the first phase_req after a divider release
+  longint       divider_release_edge;    // first fast edge that samples div_rst_n high
+  longint       divider_phase_edge;      // first fast edge with phase_req high after it
+  longint       power_up_phase_offset;
+  bit           divider_held;            // div_rst_n low after start-up, outputs watched raw
+  longint       divider_fall_edge;
+  int           divider_words [2][4];    // data, Error, Terminate and Start words seen while held
+  longint       divider_idle_from [2];   // fast edge from which the line stayed Idle
+  longint       divider_ready_low_from;  // fast edge from which every ready stayed low
+  logic [2:0]   divider_phase_outputs;   // phase outputs ORed over the hold
+  longint       divider_outputs_from;    // fast edge after which phase_req, phase_fill and phase_tx stayed low
 
   // scripted cases from the reference model
   Frame         script_frame [2][$];
@@ -280,6 +295,27 @@ module otx_tb;
     end
   end
 
+  // DIVIDER RELEASE AND HOLD
+  always @(negedge clk_fast) begin
+    if (divider_watch && div_rst_n === 1'b1 && fast_edge >= divider_release_edge && phase_req === 1'b1) begin
+      divider_phase_edge = fast_edge;
+      divider_watch = 0;
+    end
+
+    if (divider_held) begin
+      for (int port = 0; port < 2; port++) begin
+        if (txc[port] === 8'h00) divider_words[port][0]++;
+        else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) divider_words[port][1]++;
+        else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) divider_words[port][2]++;
+        else if (word_is(txc[port], txd[port], 8'h01, START_WORD)) divider_words[port][3]++;
+        if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) divider_idle_from[port] = fast_edge + 1;
+      end
+      if ({req_ready[0], req_ready[1], fill_ready} !== 3'b000) divider_ready_low_from = fast_edge + 1;
+      if ({phase_req, phase_fill, phase_tx} !== 3'b000) divider_outputs_from = fast_edge + 1;
+      divider_phase_outputs |= {phase_req, phase_fill, phase_tx};
+    end
+  end
+
   // HOST EDGES
   always @(posedge clk_fast) begin
     fast_edge++;
@@ -336,12 +372,15 @@ module otx_tb;
             room_low[port]++;
             if (room_edge[port]) room_edge_low[port]++;
           end
-        end else if (open_cycle) begin
-          if (req_ready_sample[port]) room_open_high[port]++;
-          else begin
-            room_open_low[port]++;
-            if (sweep_steps >= 1.0) sweep_steps -= 1.0;
-            else fail($sformatf("req%0d_ready low with room, enabled, no APB access and no sweep step due", port));
+        end else begin
+          if (!req_ready_sample[port]) room_held[port]++;
+          if (open_cycle) begin
+            if (req_ready_sample[port]) room_open_high[port]++;
+            else begin
+              room_open_low[port]++;
+              if (sweep_steps >= 1.0) sweep_steps -= 1.0;
+              else fail($sformatf("req%0d_ready low with room, enabled, no APB access and no sweep step due", port));
+            end
           end
         end
       end
@@ -445,6 +484,7 @@ module otx_tb;
 
     // fill slot, between the two request slots
     if (fill_transfer) begin
+      fill_edge = host_edges;
       model.fill(fill_data);
       void'(fill_queue.pop_front());
       fills_accepted++;
@@ -857,6 +897,20 @@ module otx_tb;
     end
   end
 
+  // The first pclk edge of an access phase, as a host edge count and the phase it falls in.
+  // Back-to-back accesses keep PSEL high, so each access is told apart by its number.
+  int          apb_enable_edge;
+  int          apb_enable_phase;
+  int          apb_enable_access = -1;
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_enable_access != apb_completed) begin
+      apb_enable_access = apb_completed;
+      apb_enable_edge = host_edges;
+      apb_enable_phase = phase;
+    end
+  end
+
   // APB OUTPUT CHECKS
   // PREADY is high only in an access phase, and PSLVERR and PRDATA stay low while PREADY is low.
   // A transfer that presetn cuts may still end on the slave side after the master has left it, so
@@ -1187,6 +1241,7 @@ module otx_tb;
       room_edge_low[port] = 0;
       room_open_low[port] = 0;
       room_open_high[port] = 0;
+      room_held[port] = 0;
     end
     room_clear();
     room_depth_known = `OTX_QUEUE_DEPTH == `OTX_DEFAULT_DEPTH;
@@ -1235,10 +1290,16 @@ module otx_tb;
     script_strict = 0;
     reset_fall_time = 0;
     reset_rise_time = 0;
+    divider_watch = 0;
+    divider_held = 0;
 
     #(20.3 * period_ns);
     div_rst_n = 1;
+    divider_release_edge = fast_edge + 1;
+    divider_watch = 1;
     wait (phase_locked);
+    wait (!divider_watch);
+    power_up_phase_offset = divider_phase_edge - divider_release_edge;
     @(host_tick);
     host_cycles(8);
     armed = 1;
@@ -1454,8 +1515,9 @@ module otx_tb;
   endtask
 
   // Line cycles per frame from the Starts sent while the port still had a request waiting, so a ready
-  // held low counts against the port as much as a slow encoder. With copies a ready may wait for room
-  // in the other port's queue, so the rate is then reported and not enforced.
+  // held low counts against the port as much as a slow encoder. Backup frames count on the line that
+  // sends them. With copies a ready may wait for room in the other port's queue, so the rate is then
+  // reported and not enforced.
   function automatic void print_figures(bit copies);
     real rate [2];
     real worst;
@@ -1477,6 +1539,7 @@ module otx_tb;
     worst = rate[0] > rate[1] ? rate[0] : rate[1];
     if (latency_samples < 4) fail($sformatf("only %0d idle-port latencies measured", latency_samples));
     $display("FIGURE line_cycles_per_frame %0.2f", worst);
+    if (copies) $display("FIGURE copy_line_cycles_per_frame %0.2f", worst);
     $display("FIGURE sof_latency_line_cycles %0.2f", worst_latency);
   endfunction
 
@@ -2684,6 +2747,320 @@ module otx_tb;
     for (int table_id = 0; table_id < 6; table_id++) table_check(table_id, 0);
   endtask
 
+  // DIVIDER RESET IN TRAFFIC
+  // div_rst_n falls with frames on both ports, fills waiting and a table command waiting for the core.
+  // The bench stops following the phase while it is low and watches the outputs raw. Nothing is
+  // stated for table rows across a divider reset after power-up, so every row in use is loaded again,
+  // and the fill taken in the first fill_ready cycle goes to a row that only reports what it held.
+  task automatic divider_assert();
+    divider_fall_edge = fast_edge;
+    div_rst_n = 0;
+    armed = 0;
+    phase_locked = 0;
+    core_reset = 1;
+    for (int port = 0; port < 2; port++) begin
+      port_allowed[port] = 0;
+      if (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) begin
+        Frame            closest;
+        longint unsigned matched;
+        int              difference;
+        cut_frames++;
+        matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
+        if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
+                                         describe(monitor_frame[port]), difference));
+      end
+      monitor_state[port] = MONITOR_IDLE;
+      last_start_valid[port] = 0;
+      for (int kind = 0; kind < 4; kind++) divider_words[port][kind] = 0;
+      divider_idle_from[port] = fast_edge;
+    end
+    for (int port = 0; port < 2; port++) script_frame[port].delete();
+    divider_ready_low_from = fast_edge;
+    divider_outputs_from = fast_edge;
+    divider_phase_outputs = 0;
+    divider_held = 1;
+    sweep_reset();
+    flush_after_reset();
+  endtask
+
+  task automatic divider_release();
+    longint offset;
+    longint held;
+    @(posedge clk_fast);
+    #(0.8 * period_ns);
+    held = fast_edge - divider_fall_edge;
+    divider_held = 0;
+
+    // the hold as seen at the pins
+    for (int port = 0; port < 2; port++) begin
+      $display("port %0d in div_rst_n: %0d data, %0d Error, %0d Terminate and %0d Start words, Idle from fast cycle %0d of %0d",
+               port, divider_words[port][0], divider_words[port][1], divider_words[port][2], divider_words[port][3],
+               divider_idle_from[port] - divider_fall_edge, held);
+      if (divider_idle_from[port] > fast_edge - 8) fail($sformatf("port %0d not Idle in the last 8 fast cycles of div_rst_n", port));
+    end
+    $display("readies low from fast cycle %0d of div_rst_n; phase_req, phase_fill, phase_tx seen %03b, all low from fast cycle %0d",
+             divider_ready_low_from - divider_fall_edge, divider_phase_outputs, divider_outputs_from - divider_fall_edge);
+    if (divider_ready_low_from > fast_edge - 8) fail("a ready high in the last 8 fast cycles of div_rst_n");
+
+    // the counter starts on the same edge after the release as at power-up
+    div_rst_n = 1;
+    divider_release_edge = fast_edge + 1;
+    divider_watch = 1;
+    wait (phase_locked);
+    if (divider_watch) fail("phase_req high before the phase was found again");
+    offset = divider_phase_edge - divider_release_edge;
+    $display("phase 0 at fast edge %0d after the divider release, %0d after the power-up release", offset,
+             power_up_phase_offset);
+    if (offset != power_up_phase_offset) begin
+      fail($sformatf("phase 0 at fast edge %0d after div_rst_n rose, %0d after the power-up release", offset,
+                     power_up_phase_offset));
+    end
+    @(host_tick);
+    armed = 1;
+  endtask
+
+  task automatic test_divider_reset();
+    int           sessions [$];
+    int           instruments [$];
+    logic [31:0]  data;
+    logic [127:0] value;
+    logic [63:0]  fill_row_before;
+    logic [63:0]  first_sequence;
+    bit           error;
+    int           cycles;
+    int           fills_before;
+    int           restart_edge;
+    base_setup();
+    sessions = '{80, 81, 82, 83};
+    instruments = '{'h0A6, 'h2B7};
+    setup_session(80, 0, 81);
+    setup_session(81, 1, 80);
+    setup_session(82, 0, 83);
+    setup_session(83, 0, 82);
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    table_write(HEADER, 60, session_header(60, 0, 61));
+    table_write(POSITION, 90, 1000);
+    fill_row_before = 1000;
+    enable_ports();
+
+    // traffic, then div_rst_n in mid-frame on both ports and in a table command
+    fork
+      keep_busy(0, 12, sessions, instruments, 30, 10);
+      keep_busy(1, 12, sessions, instruments, 30, 10);
+      begin
+        for (int index = 0; index < 30; index++) fill_queue.push_back(make_fill(80 + index % 4, 64'd1));
+      end
+    join
+    for (cycles = 0; cycles < 400; cycles++) begin
+      if (monitor_state[0] == MONITOR_DATA && monitor_state[1] == MONITOR_DATA && received_count[0] >= 24) break;
+      @(negedge clk_fast);
+    end
+    if (monitor_state[0] != MONITOR_DATA || monitor_state[1] != MONITOR_DATA) fail("ports not sending together before div_rst_n");
+    stage_write(128'hC0FF_EE00, 1);
+    fork
+      begin
+        apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
+        $display("APB table command caught by div_rst_n completed with pslverr %0d", error);
+      end
+      begin
+        #(12.0);
+        divider_assert();
+      end
+    join
+    for (int index = 0; index < 4; index++) stage_known[index] = 0;
+
+    // APB while the core is held in reset
+    apb_check(STATUS_ADDRESS, 0, 32'h1);
+    apb_read(TOKEN_TICK_ADDRESS, data, 1);
+    apb_write(port_address(1, 0), 1, 1);
+    apb_write(TABLE_CMD_ADDRESS, table_command(SEQUENCE, 80, 1, 4'h3), 1);
+    first_sequence = {32'h0000_0777, 32'h0077_0000};
+    stage_write({64'd0, first_sequence}, 2);
+    apb_check(STAGE0_ADDRESS + 12'h4, first_sequence[63:32]);
+    #(40.0 * period_ns);
+
+    // a fill and a request wait at their ports from the release on
+    fill_queue.push_back(make_fill(90, 64'd5));
+    send(0, make_request(80, instruments[0], 1, 0));
+    send(1, make_request(82, instruments[1], 0, 0));
+    fills_before = fills_accepted;
+    divider_release();
+    restart_edge = host_edges;
+
+    // the core leaves reset; the next APB access after STATUS is a table command
+    cycles = 0;
+    do begin
+      apb_read(STATUS_ADDRESS, data);
+      cycles++;
+    end while (data[0] !== 1'b1 && cycles < 40);
+    if (data[0] !== 1'b1) fail("STATUS does not show the core out of reset after div_rst_n");
+    core_reset = 0;
+    table_write(SEQUENCE, 80, {64'd0, first_sequence});
+    apb_check(port_address(0, 0), 0);
+    apb_check(port_address(1, 0), 0);
+    apb_check(TOKEN_TICK_ADDRESS, 0);
+
+    // the fill went in at the first fill_ready edge
+    cycles = 0;
+    while (fills_accepted == fills_before && cycles < 100) begin
+      @(host_tick);
+      cycles++;
+    end
+    if (fills_accepted == fills_before) fail("fill not taken after div_rst_n");
+    else $display("fill held valid from the release taken at host edge %0d after the phase restart", fill_edge - restart_edge);
+    table_read(POSITION, 90, value);
+    $display("position row 90 after div_rst_n and a fill of 5: %0d (%0d before div_rst_n)", $signed(value[63:0]),
+             $signed(fill_row_before));
+    model.position_table[90] = value[63:0];
+
+    // rows in use loaded again, then the ports enabled with requests waiting
+    base_setup();
+    table_write(HEADER, 80, session_header(80, 0, 81));
+    table_write(LIMITS, 80, {16'hFFFF, 8'd0, 32'h4000_0000, 40'h0F_FFFF_FFFF, 32'd5000});
+    table_write(TOKEN, 80, 128'h0000_FFFF);
+    table_write(POSITION, 80, 0);
+    for (int session = 81; session < 84; session++) setup_session(session, session == 81, session == 81 ? 80 : (session == 82 ? 83 : 82));
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    table_write(HEADER, 60, session_header(60, 0, 61));
+    enable_ports();
+    wait_registered(0);
+    wait_registered(1);
+
+    // traffic after the release, checked by the model
+    fork
+      keep_busy(0, 12, sessions, instruments, 30, 10);
+      keep_busy(1, 12, sessions, instruments, 30, 10);
+      begin
+        for (int index = 0; index < 20; index++) fill_queue.push_back(make_fill(80 + index % 4, 64'd2));
+        fill_queue.push_back(make_fill(90, 64'd9));
+      end
+    join
+    drain();
+    foreach (sessions[index]) begin
+      table_check(SEQUENCE, sessions[index]);
+      table_check(POSITION, sessions[index]);
+    end
+    table_check(POSITION, 90);
+    table_check(HEADER, 60);
+    if (cut_frames < 2) fail("frames on both ports were not in flight at div_rst_n");
+  endtask
+
+  // SLOT WAIT UNDER SATURATION
+  // With TOKEN_TICK 0 the tick counts host cycles, so the stamp that a token read leaves shows the
+  // host cycle of its read slot, and a sweep step falls due in every host cycle. A read in idle
+  // takes the first slot it can, which gives the crossing time for each phase in which the access
+  // phase starts. Under traffic the wait is the stamp's excess over that, in host cycles.
+  // A read up to two host cycles behind the sweep's step of the probe row takes the row as the sweep
+  // left it, with the sweep's stamp. The idle time is therefore the latest seen, and a read one or
+  // two cycles ahead of it is counted apart. Such a read can also hide up to two cycles of a longer
+  // wait, which the sweep makes unlikely in any one read (one row in 256 each host cycle).
+  localparam int SLOT_WAIT_BOUND = 5;     // 4.5 host cycles, in whole ticks
+  localparam int PROBE_ROW = 250;
+
+  task automatic token_slot(output int key, output int offset);
+    logic [31:0] word;
+    int          enable_edge;
+    apb_write(TABLE_CMD_ADDRESS, table_command(TOKEN, PROBE_ROW, 0, 0));
+    key = apb_enable_phase;
+    enable_edge = apb_enable_edge;
+    apb_read(STAGE0_ADDRESS, word);
+    for (int index = 0; index < 4; index++) stage_known[index] = 0;
+    offset = int'($signed(word[31:16] - 16'(enable_edge)));
+  endtask
+
+  task automatic test_apb_starvation();
+    int sessions [$];
+    int instruments [$];
+    int idle_low [4];
+    int idle_high [4];
+    int idle_count [4];
+    int waits [SLOT_WAIT_BOUND + 2];
+    int measured;
+    int behind_sweep;
+    int key;
+    int offset;
+    int wait_cycles;
+    int worst;
+    int burst;
+    int steals_before [2];
+    base_setup(0);
+    for (int session = 100; session < 108; session++) begin
+      setup_session(session, 0, session ^ 1);
+      sessions.push_back(session);
+    end
+    instruments = '{'h0C1, 'h1C2};
+    foreach (instruments[index]) setup_instrument(instruments[index]);
+    table_write(LIMITS, PROBE_ROW, {16'hFFFF, 8'd0, 32'd0, 40'd0, 32'd0});
+    table_write(TOKEN, PROBE_ROW, 128'h0000_0100);
+    enable_ports();
+
+    // crossing time in idle, by the phase of the access phase's first pclk edge
+    for (int index = 0; index < 4; index++) idle_count[index] = 0;
+    for (int read = 0; read < 64; read++) begin
+      token_slot(key, offset);
+      if (idle_count[key] == 0 || offset < idle_low[key]) idle_low[key] = offset;
+      if (idle_count[key] == 0 || offset > idle_high[key]) idle_high[key] = offset;
+      idle_count[key]++;
+      host_cycles(read % 3);
+    end
+    for (int index = 0; index < 4; index++) begin
+      $display("idle token reads starting in phase %0d: %0d, stamp offset %0d to %0d", index, idle_count[index],
+               idle_low[index], idle_high[index]);
+      if (idle_count[index] == 0) fail($sformatf("no idle token read started in phase %0d", index));
+      else if (idle_high[index] - idle_low[index] > 2) fail($sformatf("idle token reads starting in phase %0d differ by %0d host cycles",
+                                                                   index, idle_high[index] - idle_low[index]));
+    end
+
+    // bursts on both ports with the read landing at every offset into them
+    worst = 0;
+    measured = 0;
+    behind_sweep = 0;
+    foreach (waits[index]) waits[index] = 0;
+    burst = `OTX_QUEUE_DEPTH + 1;
+    for (int index = 0; index < 2; index++) steals_before[index] = room_held[index];
+    for (int round = 0; round < 96; round++) begin
+      drain();
+      // The access needs about seven host cycles to reach the core, so the bursts follow it.
+      fork
+        token_slot(key, offset);
+        begin
+          host_cycles(round % 8);
+          for (int port = 0; port < 2; port++) begin
+            for (int index = 0; index < burst; index++) begin
+              send(port, make_request(sessions[random_below(sessions.size())], instruments[port],
+                                      round >= 48 && index == burst - 1, 0));
+            end
+          end
+        end
+      join
+      if (idle_count[key] == 0) begin
+        fail($sformatf("token read under traffic started in phase %0d, which no idle read did", key));
+        continue;
+      end
+      wait_cycles = offset - idle_high[key];
+      measured++;
+      if (wait_cycles == -1 || wait_cycles == -2) begin
+        behind_sweep++;
+        wait_cycles = 0;
+      end
+      waits[wait_cycles < 0 ? 0 : (wait_cycles > SLOT_WAIT_BOUND ? SLOT_WAIT_BOUND + 1 : wait_cycles)]++;
+      if (wait_cycles > worst) worst = wait_cycles;
+      if (wait_cycles < 0) fail($sformatf("token read under traffic %0d host cycles ahead of the latest read in idle", -wait_cycles));
+    end
+    drain();
+
+    $display("token reads under traffic: %0d, %0d of them early behind a sweep step", measured, behind_sweep);
+    for (int cycles = 0; cycles <= SLOT_WAIT_BOUND + 1; cycles++) begin
+      if (cycles > SLOT_WAIT_BOUND) $display("  waited %0d or more host cycles: %0d", cycles, waits[cycles]);
+      else $display("  waited %0d host cycles: %0d", cycles, waits[cycles]);
+    end
+    $display("host cycles with a ready held low with room, for an APB access or a sweep step: %0d and %0d",
+             room_held[0] - steals_before[0], room_held[1] - steals_before[1]);
+    if (measured < 90) fail($sformatf("only %0d token reads measured under traffic", measured));
+    $display("FIGURE apb_slot_wait_host_cycles %0d", worst);
+    if (worst > SLOT_WAIT_BOUND) fail($sformatf("token read waited %0d host cycles for a read slot, bound %0d", worst, SLOT_WAIT_BOUND));
+  endtask
+
   // Each test runs in its own process, which keeps the generated code of each one apart.
   bit test_go = 0;
   bit test_done = 0;
@@ -2748,6 +3125,13 @@ module otx_tb;
     if (test_name inside {"cross_port", "apb_preset_write"}) test_done = 1;
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "divider_reset") test_divider_reset();
+    if (test_name == "apb_starvation") test_apb_starvation();
+    if (test_name inside {"divider_reset", "apb_starvation"}) test_done = 1;
+  end
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -2756,7 +3140,8 @@ module otx_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "saturate", "copies", "forwarding", "fix", "checks", "fills", "apb",
                              "core_reset", "apb_reset", "idle_reset", "tokens", "copy_idle", "slow_refill",
-                             "slow_refill_plain", "cross_port", "apb_preset_write"})) begin
+                             "slow_refill_plain", "cross_port", "apb_preset_write", "divider_reset",
+                             "apb_starvation"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
