@@ -20,7 +20,7 @@ SOURCE ?= $(CURDIR)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
 
-.PHONY: snapshot synth floorplan place cts route eco finish views scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing picture picture-routed ci-flow early check clean-flow FORCE
+.PHONY: snapshot synth floorplan place cts route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing picture picture-routed ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
@@ -84,18 +84,27 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
-VIEWS := $(WORK)/views/$(VARIANT)
+# Each Liberty view is written in a session of its own, one mode and one corner, and the slow session of
+# each mode also writes that mode's SDC. The SDC views are then read back in plain OpenSTA.
+OTX_VIEWS_DIR ?= $(WORK)/views/$(VARIANT)
+VIEWS := $(abspath $(OTX_VIEWS_DIR))
+VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl OTX_VIEWS_DIR=$(VIEWS) LOG_DIR=$(VIEWS)/logs
 
 views: $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow OTX_VIEWS_DIR=$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast OTX_VIEWS_DIR=$(VIEWS)
+	rm -rf $(VIEWS)/otx* $(VIEWS)/logs $(VIEWS)/readback
+	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/otx.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/otx.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/otx.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=func_slow OTX_MODE=func CORNERS=slow
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=func_fast OTX_MODE=func CORNERS=fast
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=shift_slow OTX_MODE=shift CORNERS=slow
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=shift_fast OTX_MODE=shift CORNERS=fast
+	tests/views/run.sh $(VIEWS)
 	ls -l $(VIEWS)
+
+views-self-test:
+	tests/views/run.sh --self-test $(VIEWS)
 
 # OWN CHECKS ON THE FINAL LAYOUT
 scan-sim: finish
