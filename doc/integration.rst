@@ -2,47 +2,273 @@ OTX integration
 ===============
 
 OTX is one flat ASAP7 block, placed four times on the chip, once per pair of
-order-entry ports. It needs ``clk_fast`` from the chip PLL, three resets and an
+order-entry ports. It takes ``clk_fast`` from the chip PLL, three resets and an
 APB bus, and it gives its neighbours the phase of the two clocks that it divides
-on the block. These notes say what the top level and the neighbours must do for
-the block to work as OTX interface specifies. The block's own structure and
-derivations are in OTX plan.
+on the block. These notes give what the top level and the neighbours must do for
+the block to work as OTX interface specifies, and where the hand-off views are.
+The block's own structure and derivations are in OTX plan.
 
-Neighbours
-----------
+The figures below come from the views that ``make views`` writes from run 10's
+layout, the first routed layout, and from run 11, the second whole sign-off run
+on that same layout. That layout still has the early clock tree without hold
+repair, so every timing figure here will change with the layout of the balanced
+tree.
+
+Pins
+----
+
+Every output is driven by a register, and every clocked input is sampled on the
+rising edge. Each neighbour sits on the edge that carries its signals, since the
+port budgets leave no room for a bus that wraps around the block. The pin counts
+are those of the LEF view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 60
+   :widths: 9 43 28 8 12
 
    * - edge
+     - pins
      - neighbour
-     - signals
+     - layer
+     - count
    * - west
+     - ``req0_*`` on the north half, ``req1_*`` on the south half,
+       ``phase_req``
      - strategy logic
-     - ``req0_*`` (north half), ``req1_*`` (south half), ``phase_req``
+     - M4
+     - 517
    * - east
-     - the two 40GbE MAC/PCS, abutting
-     - ``xlgmii0_*`` (north), ``xlgmii1_*`` (south), and at mid-height
-       ``clk_fast``, ``rst_n``, ``div_rst_n``, ``phase_tx``
+     - ``xlgmii0_*`` north, ``xlgmii1_*`` south, and at mid-height by the clock
+       root ``clk_fast``, ``rst_n``, ``div_rst_n``, ``phase_tx``
+     - two 40GbE MAC/PCS, abutting, the PLL and reset control
+     - M4
+     - 148
    * - south
-     - receive engine, across the die, and the APB bus
      - ``fill_*``, ``phase_fill``, ``apb_*``, ``pclk``, ``presetn``
+     - receive engine, across the die, and the APB bus
+     - M5
+     - 214
    * - north
-     - test controller
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - test controller
+     - M5
+     - 34
 
-Pin counts and layers are given in OTX plan, Pins. Each neighbour should sit on
-the edge that carries its signals, since the port budgets below leave no room for
-a bus that wraps around the block.
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the outside share of the period in ``func``, counted from the
+mean clock arrival at the registers on both sides. The neighbour must meet it
+for setup with its own wire and its clock-to-output or setup time. Every
+minimum delay is zero, so the neighbour must meet hold with no help from the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - ports
+     - clock
+     - outside (ns)
+     - neighbour's part
+   * - ``reqN_valid``, ``reqN_data``
+     - ``clk_host``
+     - 1.45
+     - launch and wire to the west pins
+   * - ``reqN_ready``
+     - ``clk_host``
+     - 1.45
+     - wire and setup
+   * - ``fill_valid``, ``fill_data``
+     - ``clk_host``
+     - 1.75
+     - launch and the route across the die
+   * - ``fill_ready``
+     - ``clk_host``
+     - 1.75
+     - route and setup
+   * - ``xlgmiiN_txd``, ``xlgmiiN_txc``
+     - ``clk_line``
+     - 0.72
+     - the abutting MAC/PCS input register
+   * - ``apb_*``
+     - ``pclk``
+     - 4.5
+     - in and out
+   * - ``phase_*``
+     - ``clk_fast``
+     - 0.4
+     - a register at the neighbour's pin
+   * - ``rst_n``, ``div_rst_n``
+     - ``clk_fast``
+     - 0.4
+     - reset control, bounded only, since the pins are asynchronous
+   * - ``presetn``
+     - ``pclk``
+     - 0.4
+     - as the other resets
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk_fast``, ``pclk`` for chain 15
+     - 0.4
+     - test controller, 5.0 ns in ``shift`` (see Scan)
+
+The two request budgets leave the neighbour no time for logic between ready and
+valid (OTX plan, Ports). ``reqN_valid`` must come from a register and never from
+``reqN_ready`` in the same cycle.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk_fast`` enters on the east edge at mid-height, next to the block's clock
+root. ``pclk`` enters on the south edge. The block makes ``clk_line`` and
+``clk_host`` itself by gating ``clk_fast``, so the top supplies neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - requirement on the top
+   * - ``clk_fast``
+     - 0.8 ns (1.25 GHz)
+     - 24 / 10 ps
+     - The setup uncertainty must cover the PLL's jitter and the top's own
+       distribution. The duty cycle is taken as 50%, and any distortion
+       reaches all three core domains, because the divided clocks are high for
+       the ``clk_fast`` high phase.
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 300 / 10 ps
+     - Any phase or frequency relation to ``clk_fast`` is allowed.
+
+The top must balance its tree so that the neighbours' registers see their clock
+at the mean arrival of the block's registers, because every port budget counts
+from that mean. The insertion delay below is measured from an ideal edge at the
+block's clock pin, with no driver in front of it. The top adds the delay of its
+own driver. The mean is taken over the clock pins of the domain's registers,
+memories left out, as the sign-off takes it. The range is the Liberty view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` over rise and fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - clock
+     - mode
+     - mean, SS (ps)
+     - range, SS (ps)
+     - mean, FF (ps)
+     - range, FF (ps)
+   * - ``clk_fast``
+     - ``func``
+     - 381.6
+     - 112.5 to 732.1
+     - 282.1
+     - 69.7 to 621.6
+   * - ``clk_line``
+     - ``func``
+     - 338.5
+     - within ``clk_fast``
+     - 200.3
+     - within ``clk_fast``
+   * - ``clk_host``
+     - ``func``
+     - 290.4
+     - within ``clk_fast``
+     - 175.4
+     - within ``clk_fast``
+   * - ``pclk``
+     - ``func``
+     - 135.3
+     - 122.4 to 186.4
+     - 88.5
+     - 80.1 to 128.2
+   * - ``clk_fast``
+     - ``shift``
+     - 367.8
+     - 112.5 to 732.1
+     - 292.0
+     - 69.7 to 621.6
+   * - ``pclk``
+     - ``shift``
+     - 135.3
+     - 122.4 to 186.4
+     - 88.5
+     - 80.1 to 128.2
+
+These come from the views of run 10's layout. The means are printed in the
+logs of the view sessions, under ``logs`` in the views folder. The sign-off, which drives every
+input from a ``BUFx2_ASAP7_75t_R``, reports a mean ``clk_fast`` arrival of
+0.390 ns at SS for the same layout (run 11). The wide range is that layout's
+early tree, with a skew of 542 ps in the sign-off. OTX plan, Clock tree, sets
+350 ps for ``clk_fast`` and 420 ps through the dividers, with 80 ps of skew,
+and the balanced tree is built to those figures.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+The three resets are asynchronous at the pins and synchronised in the block,
+``rst_n`` and ``div_rst_n`` on ``clk_fast`` and ``presetn`` on ``pclk``. At
+power-up the top should run this sequence:
+
+#. Hold ``div_rst_n`` low from power-up until the PLL has locked. It holds the
+   phase counter and the whole core in reset.
+#. Once the PLL has locked, keep ``clk_fast`` running for at least 16 cycles,
+   the minimum ``rst_n`` width, and release ``div_rst_n``. The phase counter
+   starts in phase 0 two ``clk_fast`` edges after the first synchroniser stage
+   takes the pin high. This is the only release of ``div_rst_n``.
+#. ``rst_n`` may be released before, with or after ``div_rst_n``. The core
+   leaves reset at the first phase-0 edge at least two edges after both
+   synchronisers have taken their pins high. ``fill_ready`` rises 8 fast cycles
+   later, and the request readies rise once software writes
+   ``PORT_CTRL.enable``.
+#. Release ``presetn`` with ``pclk`` running, after at least two ``pclk`` edges
+   low. An APB access to a core register or table before the core has left
+   reset ends with ``apb_pslverr``.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+A reset of one domain alone acts as follows (OTX interface, Resets, and OTX plan,
+One reset alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - what it does alone
+   * - ``div_rst_n``
+     - resets everything and restarts the phase counter, so every neighbour must
+       take the phase again. It must never be asserted in operation.
+   * - ``rst_n``
+     - resets the fast, line and host domains and the configuration registers
+       while the counter and ``phase_*`` run on. It must be low for at least 16
+       ``clk_fast`` cycles. The readies and ``fill_ready`` are low within 8
+       cycles, and a request or fill transferred in that window is lost. A frame
+       being sent is cut with an Error word, and queued frames are lost. Table
+       rows are kept, but software must reload the sequence, token and position
+       rows of active sessions and write ``PORT_CTRL.enable`` again.
+   * - ``presetn``
+     - resets the APB slave, the staging register and TABLE_CMD. Tables, core
+       registers and traffic are not touched. A table or core register access in
+       progress is carried out whole or not at all, and its answer is lost. The
+       next access waits with ``apb_pready`` low until the core has finished it.
+
+In scan mode (``test_mode`` high) the domain resets follow the pins and the
+synchronisers are bypassed.
 
 Phase outputs
 -------------
 
 The request and fill ports run on ``clk_host`` and the XLGMII ports on
-``clk_line``, both made inside the block by gating ``clk_fast``. A neighbour does
-not receive these clocks. It makes its own from ``clk_fast`` and takes their
-phase from the phase output on its edge.
+``clk_line``. A neighbour does not receive these clocks. It makes its own from
+``clk_fast`` and takes their phase from the phase output on its edge.
 
 .. list-table::
    :header-rows: 1
@@ -76,169 +302,135 @@ Each is a ``clk_fast`` register placed at its pin, so a neighbour samples it wit
   of the faster clock, with no multicycle exception.
 
 While ``div_rst_n`` is low the block's counter rests in phase 3. All three phase
-outputs are then low and the divider gates are open, so the block's divided
+outputs are then low and both divider gates are open, so the block's divided
 domains run at the ``clk_fast`` rate. The phase outputs are valid from the first
 phase 0 after release and stay valid through ``rst_n``.
 
-Clocks and resets
+M7 band and power
 -----------------
 
-``clk_fast`` enters on the east edge at mid-height, next to the block's clock
-root. The top must meet these conditions:
+The top runs its market-data bus over the block on M7. The block leaves it a
+vertical band over its full height, from x = 10.560 um to x = 62.208 um in run
+10's layout, which is one third of the M7 tracks (OTX plan, M7 band and power
+grid). Inside the band the block has an M7 routing blockage and no M7 wire of
+its own, signal or supply, and the LEF view has no M7 obstruction there. The
+block still routes on M6 and below under the band, so the top must not drop vias
+below M7 inside it. The block uses no layer above M7.
 
-* The setup uncertainty in the block's SDC must cover the PLL's jitter and the
-  top's own distribution. The hold uncertainty covers only the hold margin.
-* The divided clocks are high for the ``clk_fast`` high phase, so any duty-cycle
-  distortion of ``clk_fast`` reaches all three domains. The SDC assumes 50%.
-* The block's insertion delay, from the ``clk_fast`` pin to its registers, is
-  given in its Liberty view. The top must balance its tree so that the
-  neighbours' registers and the block's see their mean clock arrival at the same
-  time, because every port budget counts from that mean.
-* ``pclk`` runs at 100 MHz and may have any phase or frequency relation to
-  ``clk_fast``.
+The supply pins are the block's M7 straps, VDD and VSS in pairs, 0.544 um wide
+on a 10.8 um pitch, running from y = 1.071 um to y = 230.319 um. One pair stands
+west of the band (VSS at x = 4.732 um, VDD at x = 5.820 um) and nine pairs east
+of it, from VSS at x = 62.936 um to VDD at x = 150.424 um. The top must connect
+its grid to every strap on both sides of the band, because the memories and
+logic under the band are fed from both sides through M6. The straps are made by
+the grid script ``flow/pdn.tcl`` on either side of the band that
+``flow/plan.toml`` places.
 
-The resets are asynchronous at the pins and synchronised in the block.
+The chip's static IR-drop budget is 3% of the 0.7 V supply, 21 mV per rail. The
+block's static drop from its M7 pins is 1.80% (12.6 mV) in run 11.
+Drops of the levels add, so the top's grid must deliver the supply at the
+block's pins within the remaining 1.20% (8.4 mV), shared by every level above.
 
-* ``div_rst_n`` is low from power-up until the PLL has locked, with ``clk_fast``
-  running for at least the minimum ``rst_n`` width, and is then released once. It
-  must never be asserted in operation, because it restarts the phase counter and
-  every neighbour would have to align again.
-* ``rst_n`` may be asserted at any time, for at least the width in OTX
-  interface, Resets. A transfer made before the readies fall is lost, as that
-  section says. Software must reload the sequence, token and position rows
-  of active sessions afterwards, and write ``PORT_CTRL.enable`` again.
-* ``presetn`` must be low for at least two ``pclk`` edges.
-
-In scan mode ``test_mode`` is high, both divider gates are open, and the resets
-follow the pins without the synchronisers.
-
-M7 band
--------
-
-The top runs its market-data bus over the block on M7. The block leaves it the
-vertical band of OTX plan, M7 band and power grid, over the full height of the
-block. The exact edges are in the LEF view.
-
-Inside the band the block has an M7 routing blockage and no M7 wire of its own,
-signal or supply. It still routes on M6 and below under the band (the request
-buses cross there), so the top must not drop vias below M7 inside the band. The
-block uses no layer above M7.
-
-Port budgets
-------------
-
-Each budget below is the outside share of the period, counted from the mean clock
-arrival at the registers on both sides. The neighbour must meet it for setup with
-its own wire, and its clock-to-output or setup time. Every minimum delay is
-zero, so the neighbour must meet its hold with no help from the block.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 16 42
-
-   * - ports
-     - clock
-     - outside (ns)
-     - neighbour's part
-   * - ``reqN_valid``, ``reqN_data``
-     - host
-     - 1.45
-     - launch and wire to the west pins
-   * - ``reqN_ready``
-     - host
-     - 1.45
-     - wire and setup, with no logic between ready and the next valid
-   * - ``fill_valid``, ``fill_data``
-     - host
-     - 1.75
-     - launch and the route across the die
-   * - ``fill_ready``
-     - host
-     - 1.75
-     - route and setup
-   * - ``xlgmiiN_txd``, ``xlgmiiN_txc``
-     - line
-     - 0.72
-     - abutting MAC/PCS input register
-   * - ``apb_*``
-     - ``pclk``
-     - 4.5
-     - in and out
-   * - ``phase_*``
-     - fast
-     - 0.4
-     - a register at the neighbour's pin
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - fast
-     - 0.4
-     - test controller
-
-The two request budgets leave the neighbour no time for logic between them
-(OTX plan, Ports), so ``reqN_valid`` must come from a register and never from
-``reqN_ready`` in the same cycle.
+The block draws 59.8 mW in the sustained workload (run 11), about 85 mA per
+rail. Of that, 52.2 mW is the memories' stated power rather than a figure from a
+power model, so the total is an estimate.
 
 Scan
 ----
 
-Each scan chain of OTX plan, Scan, runs from ``scan_in[i]`` to ``scan_out[i]``
-on the north edge. Shift runs at 100 MHz on
-``clk_fast`` and ``pclk`` with ``test_mode`` and ``scan_en`` high. In functional
-operation both must be held low. The chain lengths come from the scan insertion
-of the first full flow run.
+The block has full scan with 16 chains (OTX plan, Scan). Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]`` on the north edge. Chains 0 to 14 shift on the
+core clocks, which ``test_mode`` turns into ``clk_fast`` by opening both divider
+gates, and chain 15 shifts on ``pclk``. The scan trace of run 10's final netlist
+finds 9,101 scan flops, 590 to 593 on each of chains 0 to 14 and 230 on chain 15.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 12 26 62
 
    * - mode
      - pins
-     - clocks
+     - clocks and ports
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0
      - ``clk_fast`` 0.8 ns with ``clk_line`` and ``clk_host`` divided, ``pclk``
-       10 ns
+       10 ns. The scan ports are budgeted at 0.4 ns.
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1
-     - ``clk_fast`` and ``pclk`` 10 ns, divided clocks equal to ``clk_fast``
+     - ``clk_fast`` and ``pclk`` 10 ns, with 300 ps setup uncertainty. The
+       divided clocks are generated on the open gates, equal to ``clk_fast``.
+       Every port is budgeted at 5.0 ns against ``clk_fast``, or against
+       ``pclk`` for the APB ports, ``presetn``, ``scan_in[15]`` and
+       ``scan_out[15]``. The reset pins are timed as ordinary inputs.
 
-Power
------
-
-The block's share of the static IR drop is the limit of OTX plan, IR drop,
-measured from its M7 supply pins, which stand on both sides of the band. The
-drops of the levels add, so the top's grid must deliver the supply at those pins
-within the chip's budget less the block's share. The block's total power, and so the
-current that the top must carry to its pins, will come from the power check of
-the first full flow run.
+The test controller must hold both pins low in functional operation. Between
+``pclk`` and ``clk_fast`` only the APB handshakes cross, bounded to 0.8 ns in
+both modes.
 
 Hand-off views
 --------------
 
+``make views`` writes every view of a variant into
+``build/flow/views/VARIANT`` (``OTX_VIEWS_DIR`` names another folder). It
+depends on ``make finish``, and every view is written from the final routed
+database or from the files that the finish stage writes beside it. No view is
+committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 17 26 57
 
    * - view
+     - file
      - contents
+   * - routed database
+     - ``build/flow/results/asap7/otx/VARIANT/6_final.odb``
+     - the OpenROAD database of the final layout. ``make route`` leaves
+       ``5_3_fillcell.odb``, ``make eco`` repairs it into ``5_route.odb``, and
+       ``make finish`` writes ``6_final.odb``, from which the views come.
    * - GDS
+     - ``otx.gds``
      - the routed layout, merged with the kit's cell and SRAM layouts
    * - LEF
-     - outline, pins, the M7 band as a blockage, obstructions on M1 to M7
+     - ``otx.lef``
+     - outline, signal pins, M7 supply pins, and obstructions over the whole
+       block on M1 to M6 and on M7 outside the band
    * - Liberty
-     - a timing abstract for each corner (SS, TT, FF), with the clock insertion
-       delay as the latency of ``clk_fast``
+     - ``otx_func_slow.lib``, ``otx_func_fast.lib``, ``otx_shift_slow.lib``,
+       ``otx_shift_fast.lib``
+     - a timing abstract for each mode at SS and FF, each written in a session
+       of its own. The insertion delay is the ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` of each clock pin. The library comment names any
+       port whose arcs rest on the SRAMs' typical-only models.
    * - netlist
-     - the final netlist with scan chains
+     - ``otx.v``
+     - the final netlist with scan chains, without physical-only cells
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``otx.spef``
+     - parasitics of the routed layout, extracted by the finish stage with the
+       kit's RCX rules. For run 10's layout it is identical, apart from its date
+       line, to the extraction of sign-off run 11.
    * - SDC
-     - one file per mode (``func``, ``shift``), the same files that the block is
-       signed off with
-   * - routed database
-     - the OpenROAD database of the final layout
+     - ``otx_func.sdc``, ``otx_shift.sdc``
+     - plain constraints for each mode, as described below
 
-``make views`` is the target that builds every view from a clean checkout
-through the flow, and ``make gds`` builds only the layout and its GDS. The flow
-runs through placement so far, so neither target exists yet, and no view has
-been handed off. The views are not committed. The Liberty abstracts rest on the
-SRAMs' typical-only Liberty, so their timing is an estimate at SS and FF.
+The SDC views are written by the timer, one mode a session, from the sign-off
+constraints read against the routed tree. They source no file, branch on no
+variable and define no procedure, and the case analysis of the mode is fixed in
+them. Each port delay carries a ``-reference_pin``, the register nearest the
+mean clock arrival at SS, because the budgets count from that mean. The
+constraints have no driving cell, so that the top counts its own drivers, and
+they use the units of the ASAP7 libraries (ps and fF). Each SDC view is read back
+in OpenSTA with the netlist and SPEF by ``tests/views/run.sh``, which fails on
+any warning while the design and constraints are read, on a missing file and on
+a run that does not finish, and it refuses an SDC with a ``source``, ``proc``
+or ``if`` in it. ``make views-self-test`` shows that a misnamed port, the
+sign-off's own ``func.sdc`` and a missing SDC each fail for their own reason.
+
+The Liberty views are written without input drivers too, because the timing
+model counts a clock port's driving cell into every arc. The memories have only
+a typical Liberty, derated by 10% at SS and FF, so any arc or figure that rests
+on them is an estimate. In run 10's layout no port arc in ``func`` rests on a
+memory. In ``shift`` the arcs of ``rst_n`` and ``div_rst_n`` do, because the
+test bypass takes the reset pins to the memory enables, and those arcs are
+estimates.
