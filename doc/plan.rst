@@ -914,8 +914,8 @@ turns its pin edge to a logic channel.
      - headers, sequence (R0), pins west. Logic below them.
    * - east band
      - about 28
-     - queue and encoder of port 0 (north half) and port 1 (south half), the
-       XLGMII output registers at the edge
+     - queue and encoder of port 0 (north) and port 1 (south, with the strip
+       under column D), the XLGMII output registers at the edge
    * - south strip
      - about 57 tall
      - under columns A to D: APB bridge, staging register, fill port
@@ -934,6 +934,55 @@ keeps channel AB inside its routing and area limits under the M7 band.
 
 The position SRAM sits at the south end of column C, next to the fill port in the
 south strip.
+
+East band
+~~~~~~~~~
+
+Each transmit port's queue and encoder, with its XLGMII output registers, is
+held to its own part of the east band by an inclusive placement region. The flat
+netlist keeps names only for flops, so a port's group holds the flops named
+``g_port[p].u_queue.*`` and ``g_port[p].u_encoder.*`` and every logic cell whose
+fan-out reaches only those flops and the port's ``xlgmiiP_*`` outputs. Logic
+shared with another block, clock gates and the buffers added during placement
+join no group. Other cells may still be placed inside a region.
+
+At ``QUEUE_DEPTH`` 3 a group holds about 13,800 cells (2,369 flops) and
+2,130 um2 of cells. The band east of column D and its 2 um halo runs from x =
+126.58 um to the core edge, 27.32 um wide. Half of it, 114.5 um tall, leaves
+3,097 um2 of rows free of tap cells, which a port would fill to 69%, above the
+placement density of 0.62. A port therefore needs more than half the band.
+Column D stops at y = 104.3 um, so port 1 also takes the strip under it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - area (um2)
+     - free rows (um2)
+     - filled by the group
+   * - ``port0``, north
+     - 126.58 to 153.90, 86.40 to 230.31
+     - 3,932
+     - 3,895
+     - 54.5%
+   * - ``port1``, south
+     - 107.84 to 153.90, 1.08 to 86.40
+     - 3,930
+     - 3,913
+     - 54.7%
+
+The split at y = 86.40 um gives both regions the same area, because both ports
+hold the same logic. ``flow/floorplan.py`` derives the boxes from the column
+edges, and placement stops if a group would fill its region above the placement
+density.
+
+The regions steer global placement only and are removed before detailed
+placement. The legalizer treats a region as a fence for every cell outside its
+group, and the port and repair buffers that global placement leaves inside the
+band could not be legalized otherwise. The groups stay in the database as a
+record, and the floorplan check requires every grouped cell to lie within 2 um
+of its box.
 
 Pins
 ~~~~

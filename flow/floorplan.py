@@ -151,6 +151,31 @@ def main():
                         "orient": entry["orient"], "x": round(x, 3), "y": round(y, 3),
                         "width": macro_width, "height": macro_height, "pins_east": pins_east[column]})
 
+    # EAST BAND REGIONS
+    # Port 0 keeps the band beside column D, port 1 the band and the strip under column D. The split
+    # gives both the same area, since the two ports hold the same logic.
+    halo = columns_plan["halo_um"]
+    band_left = snap_up(left_edge["D"] + column_width["D"] + halo, SITE_UM)
+    under_left = left_edge["D"]
+    d_bottom = min(record["y"] for record in records if record["column"] == "D") - halo
+    north_width = core[2] - band_left
+    south_width = core[2] - under_left
+    split = (north_width * core[3] + south_width * core[1]) / (north_width + south_width)
+    split = core[1] + snap(split - core[1], ROW_UM)
+    if split > d_bottom:
+        sys.exit(f"east band split at {split:.2f} um lies above column D's foot at {d_bottom:.2f} um")
+    boxes = {"north": (band_left, split, core[2], core[3]), "south": (under_left, core[1], core[2], split)}
+    regions = []
+    region_lines = ["set port_regions {"]
+    for entry in plan.get("region", []):
+        box = boxes[entry["side"]]
+        regions.append({"name": entry["name"], "side": entry["side"], "box": [round(v, 3) for v in box],
+                        "area_um2": round((box[2] - box[0]) * (box[3] - box[1]), 1)})
+        region_lines.append(f"  {entry['name']} {{cells {{{entry['cells']}}} outputs {{{entry['outputs']}}} "
+                            f"box {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
+    region_lines.append("}")
+    (out / "regions.tcl").write_text("\n".join(region_lines) + "\n")
+
     # M7 BAND
     band_plan = plan["band"]
     layer = db.getTech().findLayer(band_plan["layer"])
@@ -209,7 +234,7 @@ def main():
         "band": band, "band_layer": band_plan["layer"], "band_tracks": round((band[2] - band[0]) / pitch),
         "tracks": tracks, "halo_um": columns_plan["halo_um"], "channel_cd_um": channel_cd,
         "columns": {c: [left_edge[c], left_edge[c] + column_width[c]] for c in left_edge},
-        "macros": records, "pins": pin_records,
+        "macros": records, "pins": pin_records, "regions": regions,
     }
     (out / "floorplan.json").write_text(json.dumps(settings, indent=1) + "\n")
 
@@ -218,6 +243,8 @@ def main():
     print(f"core {width:.2f} x {height:.2f} um, {width * height:.0f} um2, planned utilization "
           f"{(logic_area + sram_area) / (width * height):.3f}")
     print(f"band {band[0]:.3f} to {band[2]:.3f} um, {settings['band_tracks']} of {tracks} M7 tracks")
+    for region in regions:
+        print(f"region {region['name']} {region['box']}, {region['area_um2']:.0f} um2")
 
 
 main()

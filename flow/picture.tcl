@@ -19,6 +19,17 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
   gui::set_display_controls "Shape Types/Routing/*" visible true
 }
 
+# PLACEMENT GROUPS
+# Each group takes one highlight colour, and any region left in the database is drawn.
+set colour 0
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    gui::highlight_inst [$inst getName] $colour
+  }
+  incr colour
+}
+gui::set_display_controls "Misc/Regions" visible true
+
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \

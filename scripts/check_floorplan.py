@@ -259,6 +259,27 @@ def check_floorplan(args, plan, settings, db, checks):
                       f"{len(names)} on the {group['side']} edge {wrong[:3]}")
     checks.expect("pins with a side", set(ports) == claimed, f"{sorted(set(ports) - claimed)[:5]}")
 
+    # EAST BAND REGIONS
+    # Detailed placement runs after the regions are released, so a cell may stand a little outside.
+    groups = {group.getName(): group for group in block.getGroups()}
+    boxes = {region["name"]: region["box"] for region in settings.get("regions", [])}
+    slack = 2.0 * units
+    for entry in plan.get("region", []):
+        name = entry["name"]
+        members = list(groups[name].getInsts()) if name in groups else []
+        if name not in boxes or not members:
+            checks.expect(f"region {name}", False, f"{'no box' if name not in boxes else 'no placement group'}")
+            continue
+        x0, y0, x1, y1 = (value * units for value in boxes[name])
+        outside = []
+        for inst in members:
+            box = inst.getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+            if not (x0 - slack <= x <= x1 + slack and y0 - slack <= y <= y1 + slack):
+                outside.append(inst.getName())
+        checks.expect(f"region {name}", not outside,
+                      f"{len(members) - len(outside)} of {len(members)} group cells in {boxes[name]} {outside[:3]}")
+
     check_scan(block, plan, checks)
 
 
