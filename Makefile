@@ -20,7 +20,7 @@ SOURCE ?= $(CURDIR)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
 
-.PHONY: snapshot synth floorplan place cts route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing picture picture-routed ci-flow early check clean-flow FORCE
+.PHONY: snapshot synth floorplan place cts grt route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing picture picture-routed ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
@@ -40,7 +40,7 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 	$(call digest,$< flow/floorplan.mk flow/floorplan.py flow/plan.toml flow/pdn.tcl flow/scan_swap.tcl)
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
-	$(call digest,$< flow/place.mk flow/scan_stitch.tcl flow/connect_supplies.tcl)
+	$(call digest,$< flow/place.mk flow/place_regions.tcl flow/release_regions.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl)
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call digest,$< flow/cts.mk flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_hold.tcl)
@@ -72,8 +72,11 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_fast CORNERS=fast
 
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
@@ -147,6 +150,7 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_3_fillcell.odb
 eco: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
