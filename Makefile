@@ -135,11 +135,19 @@ route: $(RESULTS)/5_3_fillcell.odb
 eco: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 
+# Setup at the slow corner and hold at the fast one, each mode and corner in a session of its own as
+# sign-off reads them, because with both corners loaded the divided clocks mix their latencies.
 timing: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=3_place RUN_LOG_NAME_STEM=3_timing
+	for mode in func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=3_place SIGNOFF_MODE=$$mode \
+			CORNERS=$$corner RUN_LOG_NAME_STEM=3_timing_$${mode}_$$corner || exit 1; \
+	done; done
 
 cts-timing: cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=4_cts RUN_LOG_NAME_STEM=4_timing
+	for mode in func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=4_cts SIGNOFF_MODE=$$mode \
+			CORNERS=$$corner RUN_LOG_NAME_STEM=4_timing_$${mode}_$$corner || exit 1; \
+	done; done
 
 # The Qt offscreen platform lets the GUI render without a display.
 picture: place
