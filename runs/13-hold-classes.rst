@@ -206,7 +206,10 @@ repair, where ``hold0`` lost nothing, so the cost most likely lies with the new
 order. Shift hold at FF keeps 20 misses of
 up to -36 ps (``u_fill.fill_valid`` into ``u_fill.latest_valid`` and the SRAM
 ``ce_in`` pins), which the flow's constraints do not show. Neither was fixed in
-this run.
+this run. A trial in variant ``hold4`` recorded the nets of paths within 20 ps
+of setup in the SS session and kept them untouched in the FF session. It ended
+at the same SS setup as ``hold2`` (-117.6 ps, 243 failing endpoints) with 2,290
+FF buffers, so it was not kept.
 
 Corners in one session
 ----------------------
@@ -248,3 +251,12 @@ Not run
   simulator refuses both in one scope. The names come from the tree script, so
   every variant's tree-stage netlist has them.
 * ``hold1`` was not sorted by class.
+* Every session read the constraints of this commit. The ``tree`` variant was
+  synthesized with an earlier ``constraints/func.sdc``, and ``make cts`` on a
+  variant of our own would have started again from synthesis, which did not fit
+  the time. The repeat in ``hold0`` (8,078 buffers against 8,077) shows the
+  hold stage unchanged by it.
+* The copies were loaded with the placement stage's SDC before the flow's
+  constraints were read again. Loading the tree variant's final ``4_cts.sdc``
+  onto its database before hold repair crashed OpenSTA while the reference pins
+  of the port budgets were set.
