@@ -25,7 +25,7 @@ crossing pairs (launch and capture on different clocks among ``clk_fast``,
 Cause
 -----
 
-Four fifths of the buffers sat on SI pins. The chains are stitched by location
+About four fifths of the buffers sat on SI pins. The chains are stitched by location
 after global placement, before the tree exists, and 6,184 of the 9,101 hops
 joined registers on different leaves. At FF before repair, 1,075 of those hops
 had negative hold slack and 3,865 had less than the 20 ps margin.
@@ -146,11 +146,10 @@ The crossing pairs before were 154 chains from ``clk_host`` into ``clk_line``,
 likely one is that the new order changes the load on QN nets that also drive
 logic.
 
-The SRAM inputs drew 228 buffers where OTX plan (Margins, Clock tree)
-allows about 5,000. Their count
-is set by the macros' 50 ps hold (the same at every slew in their Liberty), the
-10 ps uncertainty and the 20 ps margin against the clock pin's
-arrival, less the launching register's clock-to-output and wire. Each memory
+The SRAM inputs drew 228 buffers where OTX plan (Margins, Clock tree) allows
+about 5,000. Their count is set by the macros' 50 ps hold (the same at every
+slew in their Liberty), the 10 ps uncertainty and the 20 ps margin against the
+clock pin's arrival, less the launching register's clock-to-output and wire. Each memory
 clock pin already has a leaf of its own at the pin, and at this count no change
 to that hookup is needed.
 
@@ -203,8 +202,7 @@ total from -6.2 to -14.2 ns, because that session has no SS view. In ``hold2``
 the FF session cost 0.5 ps of worst slack and 60 more failing endpoints, most on
 ``clk_line``. After its SS session ``hold2`` was 8.6 ps worse at SS than before
 repair, where ``hold0`` lost nothing, so the cost most likely lies with the new
-order. Shift hold at FF keeps 20 misses of
-up to -36 ps (``u_fill.fill_valid`` into ``u_fill.latest_valid`` and the SRAM
+order. Shift hold at FF keeps 20 misses of up to -36 ps (``u_fill.fill_valid`` into ``u_fill.latest_valid`` and the SRAM
 ``ce_in`` pins), which the flow's constraints do not show. Neither was fixed in
 this run. A trial in variant ``hold4`` recorded the nets of paths within 20 ps
 of setup in the SS session and kept them untouched in the FF session. It ended
@@ -231,7 +229,7 @@ and with FF alone::
 
 The FF source latency of ``clk_host`` is 60.9 to 120.5 ps with both corners and
 60.9 to 73.5 ps with FF alone, and ``clk_line`` likewise. Within one divided
-clock the pessimism removal takes most of the difference back, but a crossing
+clock the pessimism removal takes the difference back, but a crossing
 has no common source to remove it from. With both corners, 1,704 hold endpoints
 from ``clk_fast`` into ``clk_line`` were negative at FF, against 262 with FF
 alone, and 1,460 from ``clk_host`` into ``clk_line`` against 7. Over all clocks
@@ -251,12 +249,12 @@ Not run
   simulator refuses both in one scope. The names come from the tree script, so
   every variant's tree-stage netlist has them.
 * ``hold1`` was not sorted by class.
-* Every session read the constraints of this commit. The ``tree`` variant was
+* Every session read the constraints of commit ``3f16702``. The ``tree`` variant was
   synthesized with an earlier ``constraints/func.sdc``, and ``make cts`` on a
   variant of our own would have started again from synthesis, which did not fit
   the time. The repeat in ``hold0`` (8,078 buffers against 8,077) shows the
   hold stage unchanged by it.
 * The copies were loaded with the placement stage's SDC before the flow's
   constraints were read again. Loading the tree variant's final ``4_cts.sdc``
-  onto its database before hold repair crashed OpenSTA while the reference pins
-  of the port budgets were set.
+  onto its database before hold repair crashed OpenSTA in the arrival search
+  while the flow's constraints were read again.
