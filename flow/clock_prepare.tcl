@@ -123,13 +123,14 @@ proc place_at {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# One buffer drives each cluster from its centre. Returns the buffers' inputs as sink items.
+# One buffer drives each cluster from its centre. Returns the buffers' inputs as sink items. A net and
+# an instance never share a name, because the Verilog netlist declares both in one name space.
 proc drive_clusters {clusters master prefix} {
   set block [ord::get_db_block]
   set inputs {}
   foreach cluster $clusters {
     set name "${prefix}_[incr ::clock_cells]"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     if {$prefix ne "clock_leaf"} {
       lappend ::clock_wide_nets $net
@@ -168,7 +169,7 @@ proc copy_gate {gate master limit span} {
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       move_sinks $cluster $net
