@@ -72,16 +72,22 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_hold.tcl RUN_LOG_NAME_STEM=4_3_hold_fast CORNERS=fast
 
+# Global routing repairs with the slow corner alone, for the reason given in flow/eco.tcl. Fast-corner
+# hold was repaired after the tree and is mended after detailed routing.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt CORNERS=slow
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract OTX_ECO_INPUT=5_3_fillcell
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow OTX_ECO_DELAY=max \
+		OTX_ECO_INPUT=5_3_fillcell OTX_ECO_OUTPUT=5_5_eco_setup
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract OTX_ECO_INPUT=5_5_eco_setup
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
+		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_OUTPUT=5_route
 
 # KLayout's DEF reader drops the end extension before the router's short pin access stubs, so every
 # such stub is written as a path of its own before the DEF is streamed. The DEF is rewritten in place,

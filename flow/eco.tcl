@@ -1,30 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
 
-# Functional constraints with scan_en and test_mode free, so that shift paths are repaired too.
+# Functional constraints with scan_en and test_mode free, so that shift paths are repaired too. Setup
+# is repaired in a session with only the slow corner loaded and hold in one with only the fast corner,
+# because with both loaded the divided clocks carry the slow latency into fast-corner hold checks.
 set ::clock_tree_built 1
 read_sdc $::env(OTX_SDC)
 set_propagated_clock [all_clocks]
+set delay $::env(OTX_ECO_DELAY)
 
 # ROUTED PARASITICS
 # Extraction reorders the wires of the database in memory and drops the router's patches, so it runs in
 # a session of its own (flow/eco_extract.tcl) and this one reads its SPEF. The database written here
 # then keeps every wire that the repair does not touch.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).spef
 }
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-puts [format "ECO input: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+puts [format "ECO input: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 report_tns
 
 # ECO LIMIT
 # An ECO mends the last few misses. A database with more failing endpoints than this goes back to the
 # tree stage, because repair here would move thousands of routed cells.
-set failing 0
-foreach delay {max min} {
-  incr failing [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
-}
+set failing [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
 set limit $::env(OTX_ECO_LIMIT)
 puts "ECO input: $failing failing endpoints, limit $limit"
 if {$failing > $limit} {
@@ -42,7 +40,11 @@ if {$failing > 0 && $failing <= $limit} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin 0 -verbose
+  if {$delay eq "max"} {
+    repair_timing -setup -setup_margin 0 -verbose
+  } else {
+    repair_timing -hold -hold_margin 0 -verbose
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -71,14 +73,14 @@ if {$failing > 0 && $failing <= $limit} {
   }
   puts "ECO: wires of $touched nets removed for routing again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(OTX_ECO_OUTPUT)_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement
 
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts [format "ECO output: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "ECO output: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 } else {
-  file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 }

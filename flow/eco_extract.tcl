@@ -3,4 +3,4 @@ load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).spef

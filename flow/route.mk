@@ -1,7 +1,5 @@
 # Clock nets stay on M5 and above, whose resistance the tree was estimated with.
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# The ECO stage reads the routed database before fill and writes the one that finish reads.
-export OTX_ECO_INPUT    = 5_3_fillcell
 export OTX_ECO_LIMIT    = 200
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
