@@ -139,7 +139,7 @@ layout-self-test: finish
 # Every check runs even after one has failed, and the target fails at the end if any did.
 signoff: views
 	status=0; \
-	signoff run signoff/otx.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/otx.toml -D VARIANT=$(VARIANT) -j $(NUM_CORES) || status=1; \
 	tests/scan/run.sh $(RESULTS)/6_final.v || status=1; \
 	tests/layout/run.sh --variant $(VARIANT) $(RESULTS)/6_final.odb || status=1; \
 	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef openroad -exit scripts/clock_report.tcl || status=1; \
@@ -188,7 +188,7 @@ picture-routed: finish
 
 # CI
 early: place
-	signoff run signoff/otx.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/otx.toml -D VARIANT=$(VARIANT) --early $(RESULTS)/3_place.odb
 
 check: place
 	openroad -python -exit scripts/check_floorplan.py -- --odb $(RESULTS)/3_place.odb --plan flow/plan.toml \

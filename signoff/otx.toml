@@ -2,10 +2,14 @@ include = "signoff/otx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose layout is judged; make signoff passes its own.
+[vars]
+VARIANT = "base"
+
 [files]
-synth = "build/flow/results/asap7/otx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/otx/base/6_final.odb"
-gds = "build/flow/results/asap7/otx/base/6_final.gds"
+synth = "build/flow/results/asap7/otx/$VARIANT/1_2_yosys.v"
+odb = "build/flow/results/asap7/otx/$VARIANT/6_final.odb"
+gds = "build/flow/results/asap7/otx/$VARIANT/6_final.gds"
 
 [[mode]]
 name = "func"
