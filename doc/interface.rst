@@ -645,16 +645,19 @@ Latency and rate
   operation reads a host cycle after the primary's, and the frame must follow
   every frame of that port whose operation read before it.
 * The verdict of a request registered at H is made by fast cycle H+8.
-* Each queue holds at most ``QUEUE_DEPTH`` - 1 frames of its own port and one
-  backup frame of the other port's copies. A frame is counted from its
-  registration edge up to and including the first ``clk_line`` edge after its
+* Each queue holds at most ``QUEUE_DEPTH`` frames, frames of its own port and
+  backup frames of the other port's copies in any mix. A frame is counted in the
+  queue of the port that sends it, from its registration edge (the copy's, for
+  a backup frame) up to and including the first ``clk_line`` edge after its
   Start word.
 * ``reqN_ready`` is low in the host cycle that starts at host edge E when, with
-  a request transferred at E counted, port N has ``QUEUE_DEPTH`` - 1 frames
-  counted in its own queue or a backup frame counted in the other queue. It is also low in a
-  host cycle whose slot APB or the sweep takes, and while ``PORT_CTRL.enable``
-  is 0. The ready of a port that has copied therefore stays low until its backup
-  frame has started, and no ready waits for the other port's own frames.
+  the requests transferred at E and their backup frames counted, port N's own
+  queue has ``QUEUE_DEPTH`` - 1 frames counted or the other queue has
+  ``QUEUE_DEPTH``. It is also low in the host cycle after a copy, in a host
+  cycle whose slot APB or the sweep takes, and while ``PORT_CTRL.enable`` is 0.
+  Only a backup frame fills the last entry of a queue, so a ready waits for the
+  other queue only while a backup frame of its own port is counted there, and
+  then only until the next frame of the other queue is no longer counted.
 * Without copies, each port sends one binary frame every 19 line cycles while it
   has requests, whatever the queue depth and whatever the other port sends.
 

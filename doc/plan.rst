@@ -51,8 +51,7 @@ inside it.
      - request word register and ready
    * - ``otx_reserve``
      - fast
-     - queue room behind both readies, own frames and backup frames counted
-       apart
+     - queue room behind both readies, every frame of each queue counted
    * - ``otx_session``
      - fast
      - sequence and token forwarding, verdict, write-back history, token refill
@@ -67,7 +66,7 @@ inside it.
    * - ``otx_queue`` x2
      - line
      - ``QUEUE_DEPTH`` entries (2 to 6, planned 4), each part clock-gated,
-       one of them kept for a backup frame
+       shared by own and backup frames
    * - ``otx_encoder`` x2
      - line
      - frame sequencer, descriptor, header template, FIX formatter with
@@ -526,16 +525,28 @@ them from the head.
 The encoder takes the head entry at the Start word and frees it there. A result
 part that arrives after that goes straight to the encoder's descriptor.
 
-Each queue keeps ``QUEUE_DEPTH`` - 1 entries for its own port's frames and one
-for a backup frame of the other port. A ready cannot see the copy bit of the
-request behind it, so a high ready reserves an own entry and the backup entry
-of the other queue (Design review, DR-3). ``otx_reserve`` counts a frame from
-the first fast edge after its host edge until the encoder takes it, and the
-queue marks each backup entry, so that its take lowers the right count. A port
-that copies waits for its backup frame to start on the other port, but no port
-ever waits for the other port's own frames. A single shared count let a port
-whose queue was full of FIX frames hold the other port to one frame every 28
-line cycles (Design review, DR-28).
+Own frames and backup frames share the entries of a queue. A ready cannot see
+the copy bit of the request behind it (Design review, DR-3), so a high ready
+needs two free entries in its own queue, one for its frame and one for a backup
+frame that the other port may send at the same edge, and one free entry in the
+other queue for its own backup frame. ``otx_reserve`` counts every frame of a
+queue from the first fast edge after its host edge until the encoder takes it.
+The queue marks backup entries, so that the assertions can also count backup
+frames apart and check that own frames never exceed ``QUEUE_DEPTH`` - 1.
+
+Own frames therefore never fill the last entry of a queue. A port waits for
+the other queue only when a backup frame of its own has filled it, and only
+until the next frame there starts. Without copies no port waits for the other
+port's frames, which keeps the fix of Design review, DR-28, where a single
+shared count let a port whose queue was full of FIX frames hold the other port
+to one frame every 28 line cycles.
+
+The previous rule kept one entry of each queue for a backup frame and held the
+copying port's ready low until that frame started. The port then waited behind
+every own frame queued on the other port while its own queue drained. In bench
+run ``test=saturate`` (30% copies) the slower line sent a frame every 19.36,
+19.88, 22.45 and 23.56 line cycles at ``QUEUE_DEPTH`` 2, 3, 4 and 6. With
+shared entries both lines send one every 19.00 line cycles at each depth.
 
 Start of frame
 ~~~~~~~~~~~~~~

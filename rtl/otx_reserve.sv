@@ -20,61 +20,66 @@ module otx_reserve #(
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int SUM_BITS = $clog2(QUEUE_DEPTH + 3);
 
   // FRAMES IN FLIGHT
-  // Each queue keeps QUEUE_DEPTH - 1 entries for its own port and one for a
-  // backup frame of the other port, so neither port waits for the other's own
-  // frames. A frame counts from the first fast edge after its host edge until
+  // A queue holds its own port's frames and the other port's backup frames in
+  // any mix. A frame counts from the first fast edge after its host edge until
   // its entry is taken. Each taken pulse lasts a line cycle and is counted at
   // its end.
-  logic [1:0][COUNT_BITS-1:0] own;
-  logic [1:0]                 backup;
+  logic [1:0][COUNT_BITS-1:0] frames;    // every frame counted in the queue
+  logic [1:0][COUNT_BITS-1:0] backup;    // the other port's backup frames among them
 
   for (genvar q = 0; q < 2; q++) begin : g_count
     logic own_added;
-    logic own_removed;
     logic backup_added;
+    logic removed;
     logic backup_removed;
 
     assign own_added      = (phase == 2'd0) & request_valid[q];
-    assign own_removed    = phase[0] & taken[q] & ~taken_backup[q];
     assign backup_added   = (phase == 2'd0) & request_valid[1-q] & request_copy[1-q];
+    assign removed        = phase[0] & taken[q];
     assign backup_removed = phase[0] & taken[q] & taken_backup[q];
 
     always_ff @(posedge clk_fast) begin
       if (reset_fast) begin
-        own[q]    <= '0;
-        backup[q] <= 1'b0;
+        frames[q] <= '0;
+        backup[q] <= '0;
       end else begin
-        own[q]    <= own[q] + COUNT_BITS'(own_added) - COUNT_BITS'(own_removed);
-        backup[q] <= (backup[q] | backup_added) & ~backup_removed;
+        frames[q] <= frames[q] + COUNT_BITS'(own_added) + COUNT_BITS'(backup_added) - COUNT_BITS'(removed);
+        backup[q] <= backup[q] + COUNT_BITS'(backup_added) - COUNT_BITS'(backup_removed);
       end
     end
 
     always_ff @(posedge clk_fast) begin
       if (!reset_fast) begin
-        own_within_depth : assert (own[q] <= COUNT_BITS'(QUEUE_DEPTH - 1));
-        one_backup : assert (!(backup[q] && backup_added));
-        backup_taken : assert (!backup_removed || backup[q]);
+        frames_within_depth : assert (frames[q] <= COUNT_BITS'(QUEUE_DEPTH));
+        own_within_depth : assert (frames[q] - backup[q] <= COUNT_BITS'(QUEUE_DEPTH - 1));
+        backup_counted : assert (backup[q] <= frames[q]);
+        frame_taken : assert (!removed || frames[q] != '0);
+        backup_taken : assert (!backup_removed || backup[q] != '0);
       end
     end
   end
 
   // READIES
-  // A high ready reserves an own entry and the other queue's backup entry,
-  // because the request behind it may be a copy. The backup entry stays
-  // reserved until the backup frame starts, which also keeps the ready low in
-  // the host cycle after a copy, whose slot the backup operation takes.
+  // A request behind a high ready may be a copy, so the ready needs room for
+  // its frame and a backup frame of the other port in its own queue, and one
+  // free entry in the other queue. The last entry of a queue is filled only by
+  // a backup frame, so a port waits for the other queue only while its own
+  // backup frame is there. The ready is also low in the host cycle after a
+  // copy, whose slot the backup operation takes.
   logic [1:0] eligible;
   logic [1:0] own_room;
-  logic [1:0] backup_free;
+  logic [1:0] backup_room;
 
   assign eligible = port_enable & ~hold & {2{~quiet}};
 
   for (genvar p = 0; p < 2; p++) begin : g_ready
-    assign own_room[p]    = own[p] + COUNT_BITS'(transfer[p]) < COUNT_BITS'(QUEUE_DEPTH - 1);
-    assign backup_free[p] = ~backup[1-p] & ~(transfer[p] & transfer_copy[p]);
-    assign ready_next[p]  = eligible[p] & own_room[p] & backup_free[p];
+    assign own_room[p]    = SUM_BITS'(frames[p]) + SUM_BITS'(transfer[p]) + SUM_BITS'(transfer[1-p] & transfer_copy[1-p])
+                            < SUM_BITS'(QUEUE_DEPTH - 1);
+    assign backup_room[p] = SUM_BITS'(frames[1-p]) + SUM_BITS'(transfer[1-p]) < SUM_BITS'(QUEUE_DEPTH);
+    assign ready_next[p]  = eligible[p] & own_room[p] & backup_room[p] & ~(transfer[p] & transfer_copy[p]);
   end
 
 endmodule
