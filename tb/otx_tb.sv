@@ -163,7 +163,7 @@ module otx_tb;
   bit           room_release_backup [2][$];
   bit           room_judged [2];         // the last host edge set room_full
   bit           room_full [2];           // the rule holds the ready low in this host cycle
-  bit           room_edge [2];           // held low only by a backup frame counted at its last edge
+  bit           room_edge [2];           // held low only by a full other queue releasing a frame at its last edge
   int           room_low [2];            // host cycles the rule held low, ready seen low
   int           room_edge_low [2];
   int           room_open_low [2];       // ready low with room, enabled, no slot taken by APB
@@ -171,7 +171,7 @@ module otx_tb;
   int           room_own_judged [2];
   int           room_backup_judged [2];
   bit           room_depth_known;        // the design is elaborated at the bench's QUEUE_DEPTH
-  int           room_own_limit;          // own frames that hold a ready low, learned when the depth is not known
+  int           room_own_limit;          // QUEUE_DEPTH - 1, learned when the depth is not known
   int           apb_quiet;               // host edges since an APB access was last seen in progress
   real          sweep_steps;             // sweep steps that may still take a slot, one a tick, two at most
   int           sweep_setting;           // fastest TOKEN_TICK that may be in force
@@ -312,26 +312,32 @@ module otx_tb;
   endfunction
 
   // QUEUE ROOM
-  // A frame is counted in its queue from its registration edge up to and including the first line
-  // edge after its Start word. Ready must be low in the host cycle after an edge at which, with that
-  // edge's transfers counted, the own queue is full or the other queue holds this port's backup frame.
-  // Otherwise it must be high, except in cycles near an APB access and at most once a tick for a sweep
-  // step that found no free slot, which the bench cannot see.
+  // A frame is counted in the queue of the port that sends it, from its registration edge (the copy's
+  // for a backup frame) up to and including the first line edge after its Start word. Ready must be
+  // low in the host cycle after an edge at which, with that edge's transfers and their backup frames
+  // counted, the own queue holds QUEUE_DEPTH - 1 frames or the other queue holds QUEUE_DEPTH, and
+  // after a copy at that edge. Otherwise it must be high, except in cycles near an APB access and at
+  // most once a tick for a sweep step that found no free slot, which the bench cannot see.
   // The mutation flow elaborates the RTL at its default depth whatever the bench's defines. At any other
-  // depth the own limit is therefore learned as one above the largest own count seen with the ready
-  // high, and a later low below it needs a sweep step. The backup rule is exact at every depth.
+  // depth the limit is therefore learned from the readies, as one above the largest own queue total and
+  // at least the largest other queue total seen with the ready high, and a later low below it needs a
+  // sweep step. At the default depth the limit is exact.
   function automatic void room_check(bit transfer [2], bit copy [2]);
     bit open_cycle;
+    int own_total;
+    int other_total;
     open_cycle = apb_requested == apb_completed && apb_quiet >= 2;
     for (int port = 0; port < 2; port++) begin
+      own_total = room_own_judged[port] + room_backup_judged[port];
+      other_total = room_own_judged[1 - port] + room_backup_judged[1 - port];
       if (room_judged[port] && rst_n === 1'b1) begin
-        if (room_full[port] && req_ready_sample[port] && !room_depth_known && room_backup_judged[1 - port] == 0 &&
-            room_own_judged[port] < 5) begin
-          room_own_limit = room_own_judged[port] + 1;
+        if (room_full[port] && req_ready_sample[port] && !room_depth_known && !copy_last[port] &&
+            own_total < 5 && other_total <= 5) begin
+          room_own_limit = own_total + 1 > other_total ? own_total + 1 : other_total;
         end else if (room_full[port]) begin
           if (req_ready_sample[port]) begin
-            fail($sformatf("req%0d_ready high with %0d own frames counted in queue %0d and %0d backup frames in queue %0d",
-                           port, room_own_judged[port], port, room_backup_judged[1 - port], 1 - port));
+            fail($sformatf("req%0d_ready high with %0d frames counted in queue %0d and %0d in queue %0d, limits %0d and %0d",
+                           port, own_total, port, other_total, 1 - port, room_own_limit, room_own_limit + 1));
           end else begin
             room_low[port]++;
             if (room_edge[port]) room_edge_low[port]++;
@@ -362,19 +368,23 @@ module otx_tb;
       end
     end
 
+    // queue totals
     for (int port = 0; port < 2; port++) begin
-      if (room_own[port] > room_own_limit || room_backup[port] > 1 || room_own[port] < 0 || room_backup[port] < 0) begin
-        fail($sformatf("queue %0d holds %0d own and %0d backup frames with room for %0d own", port, room_own[port],
-                       room_backup[port], room_own_limit));
+      if (room_own[port] + room_backup[port] > room_own_limit + 1 || room_own[port] > room_own_limit ||
+          room_own[port] < 0 || room_backup[port] < 0) begin
+        fail($sformatf("queue %0d holds %0d own and %0d backup frames, limits %0d in all and %0d own", port,
+                       room_own[port], room_backup[port], room_own_limit + 1, room_own_limit));
       end
     end
 
+    // rule for the next host cycle
     for (int port = 0; port < 2; port++) begin
+      own_total = room_own[port] + room_backup[port];
+      other_total = room_own[1 - port] + room_backup[1 - port];
       room_judged[port] = armed && rst_n === 1'b1 && !core_reset && port_allowed[port] && disable_grace[port] == 0;
-      room_full[port] = room_own[port] >= room_own_limit || room_backup[1 - port] > 0;
-      room_edge[port] = room_own[port] < room_own_limit && room_backup[1 - port] > 0 &&
-                        room_release[1 - port].size() > 0 && room_release_backup[1 - port][0] &&
-                        room_release[1 - port][0] == fast_edge;
+      room_full[port] = own_total >= room_own_limit || other_total > room_own_limit || (transfer[port] && copy[port]);
+      room_edge[port] = own_total < room_own_limit && other_total > room_own_limit && !(transfer[port] && copy[port]) &&
+                        room_release[1 - port].size() > 0 && room_release[1 - port][0] == fast_edge;
       room_own_judged[port] = room_own[port];
       room_backup_judged[port] = room_backup[port];
     end
@@ -1598,7 +1608,7 @@ module otx_tb;
       table_check(TOKEN, sessions[index]);
     end
     for (int port = 0; port < 2; port++) begin
-      if (room_edge_low[port] == 0) fail($sformatf("req%0d_ready never judged at a backup frame's last counted edge", port));
+      if (room_edge_low[port] == 0) fail($sformatf("req%0d_ready never judged with the other queue full at its last counted edge", port));
     end
     for (int index = 0; index < 4; index++) begin
       $display("copy pattern %0d registered as planned %0d times", index, hits[index]);
@@ -2792,9 +2802,9 @@ module otx_tb;
     $display("frames checked %0d (port 0 %0d, port 1 %0d), cut %0d, against APB writes %0d, requests %0d and %0d, fills %0d",
              checked_frames, frames_seen[0], frames_seen[1], cut_frames, race_checked, accepted[0], accepted[1],
              fills_accepted);
-    if (!room_depth_known) $display("own limit learned from the readies: %0d frames", room_own_limit);
+    if (!room_depth_known) $display("QUEUE_DEPTH learned from the readies: %0d", room_own_limit + 1);
     for (int port = 0; port < 2; port++) begin
-      $display("req%0d_ready: held low by queue room %0d host cycles, %0d of them at a backup frame's last counted edge; with room %0d high and %0d low",
+      $display("req%0d_ready: held low by queue room %0d host cycles, %0d of them with the other queue full at its last counted edge; with room %0d high and %0d low",
                port, room_low[port], room_edge_low[port], room_open_high[port], room_open_low[port]);
     end
     if (errors == 0) $display("BENCH PASS");
