@@ -289,10 +289,12 @@ by their plusargs.
        port 1 has binary orders. A ready cannot see the copy bit, so port 1's
        ready also waits for an entry in queue 0, and port 1 sends one frame
        every 28 line cycles instead of 19.
-     - Each queue keeps ``QUEUE_DEPTH`` - 1 entries for its own port and one for
-       a backup frame of the other port. Each ready follows its own count and
-       its backup entry, and the queue marks backup entries so that a take
-       lowers the right count.
+     - Own frames and backup frames share the entries of each queue, and one
+       count covers both. A ready is low while its own queue counts
+       ``QUEUE_DEPTH`` - 1 frames or the other queue counts ``QUEUE_DEPTH``, so
+       own frames never fill the last entry and, without copies, no ready waits
+       for the other port's frames. The queue marks backup entries for the
+       assertions.
      - extra bench run ``test=cross_port`` at ``QUEUE_DEPTH`` 2, 3, 4 and 6
        (FIX frames on one port, binary on the other), model run
        ``pipeline_frames``

@@ -668,10 +668,17 @@ read and write slots, the write-back history, the fill path, copies, masked APB
 operations, the sweep tick and the core reset, at the smallest size at which
 operations collide: two sessions, one bit of position, sequence words counted
 modulo 2, tokens 0 to 2 with burst 2 and rate 1, a one-bit tick, and queues of
-depth 2. Each table is checked in its own run against a serial reference in which
+depth 3. Each table is checked in its own run against a serial reference in which
 every operation takes effect whole in read-slot order. A separate frame run
 checks queue room, the order of result parts and that both readies and the
 bridge come back.
+
+The frame run's readies follow the ready rule of OTX interface, Latency and
+rate, with own and backup frames counted together in each queue. The queues are
+3 deep because the order check needs a port that registers an own frame in the
+host cycle after the other port's copy, behind that copy's backup frame. At
+depth 2 the backup frame alone holds that ready low, and the planted early
+backup request part passed the frame run (65,800 states).
 
 ``otx_messages`` follows the APB crossing across ``presetn`` and ``rst_n`` (each
 access runs once, returns its own data, and fails only before it took effect
@@ -690,8 +697,9 @@ and, in a second run, requests, copies, verdicts and fills across ``rst_n``.
      - the same with the fill written at the next phase 0, as the first plan
        had it
    * - ``pipeline_frames``
-     - no result part finds its queue full, both ports and the bridge come
-       back
+     - no frame is registered beyond the depth of its queue, own frames never
+       fill the last entry, no request or result part finds its queue full,
+       and both ports and the bridge come back
    * - ``messages_crossing``, ``messages_traffic``
      - one access in the core at a time, each at most once, each completes
    * - five planted faults
@@ -794,11 +802,11 @@ The pipeline runs, each on 2 threads:
      - 0
    * - ``pipeline_frames``
      - pass
-     - 94,190
-     - 2
+     - 1,284,403
+     - 24
    * - three planted pipeline faults
      - fail
-     - 902 to 5,122
+     - 1,991 to 22,317
      - 0
 
 Floorplan

@@ -9,7 +9,7 @@ const
   FRAMES : false;         -- queues, encoders and queue room
   DATA : TABLE != 0;
   FILL_LATE : true;       -- fill write in the phase 0 a host cycle after the next
-  DEPTH : 2;
+  DEPTH : 3;
   WORDS : 2;              -- sequence words are counted modulo this
 
 type
@@ -22,8 +22,8 @@ type
   Mask : 0..3;
   Slot : 0..5;
   FillSlot : 0..2;
-  Entry : 0..1;
-  Room : 0..2;
+  Entry : 0..DEPTH - 1;
+  Room : 0..DEPTH;
   Age : 0..2;
   Choice : 0..4;
   Position : 0..1;
@@ -124,8 +124,8 @@ var
   copy_pass : array[Port] of boolean;
   copy_expect : array[Port] of boolean;
 
-  own : array[Port] of Room;             -- own frames of each queue, in flight or queued
-  backup_held : array[Port] of boolean;  -- backup frame of the other port's copy
+  frames : array[Port] of Room;          -- every frame of each queue, in flight or queued
+  backups : array[Port] of Room;         -- the other port's backup frames among them
   queue : array[Port] of array[Entry] of Frame;
   encoder : array[Port] of Frame;
   apb : ApbOperation;
@@ -255,12 +255,13 @@ begin
   for q : Port do
     if !encoder[q].valid & queue[q][0].valid then
       encoder[q] := queue[q][0];
-      queue[q][0] := queue[q][1];
-      clear_frame(queue[q][1]);
+      for i : 0..DEPTH - 2 do
+        queue[q][i] := queue[q][i + 1];
+      endfor;
+      clear_frame(queue[q][DEPTH - 1]);
+      frames[q] := frames[q] - 1;
       if encoder[q].backup then
-        backup_held[q] := false;
-      else
-        own[q] := own[q] - 1;
+        backups[q] := backups[q] - 1;
       endif;
     endif;
   endfor;
@@ -711,11 +712,13 @@ begin
     held[port].copy := ((choice - 1) / 2) % 2 = 1;
     held[port].age := 0;
     if FRAMES then
-      assert own[port] < DEPTH - 1 "own frames beyond their share of the queue";
-      own[port] := own[port] + 1;
+      assert frames[port] - backups[port] < DEPTH - 1 "own frames fill the last entry of their queue";
+      assert frames[port] < DEPTH "own frame beyond the queue depth";
+      frames[port] := frames[port] + 1;
       if held[port].copy then
-        assert !backup_held[1 - port] "second backup frame in the other queue";
-        backup_held[1 - port] := true;
+        assert frames[1 - port] < DEPTH "backup frame beyond the other queue's depth";
+        frames[1 - port] := frames[1 - port] + 1;
+        backups[1 - port] := backups[1 - port] + 1;
       endif;
     endif;
   endif;
@@ -795,11 +798,11 @@ begin
     tick_pin := false;
   endif;
 
-  -- readies, each from its own frames and its backup entry in the other queue
+  -- readies, from the frames of both queues
   for p : Port do
     eligible[p] := !copied[p] & !steal[p];
     if FRAMES then
-      ready[p] := eligible[p] & own[p] < DEPTH - 1 & !backup_held[1 - p];
+      ready[p] := eligible[p] & frames[p] < DEPTH - 1 & frames[1 - p] < DEPTH;
     else
       ready[p] := eligible[p];
     endif;
@@ -819,8 +822,8 @@ begin
     undefine held[p];
     held[p].valid := false;
     ready[p] := false;
-    own[p] := 0;
-    backup_held[p] := false;
+    frames[p] := 0;
+    backups[p] := 0;
     clear_frame(encoder[p]);
     for i : Entry do
       clear_frame(queue[p][i]);
