@@ -87,7 +87,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 		OTX_ECO_INPUT=5_3_fillcell OTX_ECO_OUTPUT=5_5_eco_setup
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract OTX_ECO_INPUT=5_5_eco_setup
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
-		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_OUTPUT=5_route
+		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_OUTPUT=5_7_eco_hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract OTX_ECO_INPUT=5_7_eco_hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
+		SIGNOFF_MODE=shift OTX_ECO_INPUT=5_7_eco_hold OTX_ECO_OUTPUT=5_route
 
 # KLayout's DEF reader drops the end extension before the router's short pin access stubs, so every
 # such stub is written as a path of its own before the DEF is streamed. The DEF is rewritten in place,

@@ -5,7 +5,14 @@ load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
 # is repaired in a session with only the slow corner loaded and hold in one with only the fast corner,
 # because with both loaded the divided clocks carry the slow latency into fast-corner hold checks.
 set ::clock_tree_built 1
-read_sdc $::env(OTX_SDC)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Shift-mode hold is repaired under the sign-off constraints of that mode, because with scan_en and
+  # test_mode free the divided clocks' gates pass no edge in test and those registers go untimed.
+  cd [file dirname [file dirname $::env(OTX_SDC)]]
+  read_sdc constraints/$::env(SIGNOFF_MODE).sdc
+} else {
+  read_sdc $::env(OTX_SDC)
+}
 set_propagated_clock [all_clocks]
 set delay $::env(OTX_ECO_DELAY)
 

@@ -22,6 +22,24 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+# The band along the core edge beside a pin group: the group's span, reaching inward from its side.
+def pin_box(groups, pin, reach, core):
+    group = next((group for group in groups if pin in group["names"]), None)
+    if group is None:
+        sys.exit(f"no pin group names {pin}")
+    low, high = group["span"]
+    width, height = core[2] - core[0], core[3] - core[1]
+    if group["side"] in ("west", "east"):
+        start, end = core[1] + low * height, core[1] + high * height
+        if group["side"] == "east":
+            return (snap(core[2] - reach, SITE_UM), start, core[2], end)
+        return (core[0], start, snap_up(core[0] + reach, SITE_UM), end)
+    start, end = core[0] + low * width, core[0] + high * width
+    if group["side"] == "north":
+        return (start, core[3] - reach, end, core[3])
+    return (start, core[1], end, core[1] + reach)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -168,11 +186,14 @@ def main():
     regions = []
     region_lines = ["set port_regions {"]
     for entry in plan.get("region", []):
-        box = boxes[entry["side"]]
-        regions.append({"name": entry["name"], "side": entry["side"], "box": [round(v, 3) for v in box],
+        if "pins" in entry:
+            box = pin_box(plan["pins"], entry["pins"], entry["reach_um"], core)
+        else:
+            box = boxes[entry["side"]]
+        regions.append({"name": entry["name"], "side": entry.get("side", "pins"), "box": [round(v, 3) for v in box],
                         "area_um2": round((box[2] - box[0]) * (box[3] - box[1]), 1)})
         region_lines.append(f"  {entry['name']} {{cells {{{entry['cells']}}} outputs {{{entry['outputs']}}} "
-                            f"box {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
+                            f"inputs {{{entry.get('inputs', '')}}} box {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
     region_lines.append("}")
     (out / "regions.tcl").write_text("\n".join(region_lines) + "\n")
 

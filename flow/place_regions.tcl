@@ -51,6 +51,21 @@ foreach bterm [$block getBTerms] {
   dict lappend endpoints $found [$bterm getNet]
 }
 
+# Cells that a region's input pins drive directly.
+dict for {port settings} $port_regions {
+  foreach name [dict get $settings inputs] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "region $port names no port $name"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact [dict get $members $port] [$iterm getInst]] < 0} {
+        dict lappend members $port [$iterm getInst]
+      }
+    }
+  }
+}
+
 # FAN-IN CONES
 # Logic joins a port's group only when every register and output it feeds belongs to that port.
 set label {}
