@@ -5,7 +5,8 @@ Before design work the plan was worked through with concrete cases (area and pin
 counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
 below with the case that fails under the first plan. OTX plan holds every fix.
-A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
+Rows DR-29 to DR-38 come from reading the results of the first full pass in the
+same way. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -300,6 +301,102 @@ by their plusargs.
        ``pipeline_frames``
      - passed, extra benches ``78b79b7`` (19.00 line cycles per binary frame,
        27.28 before the fix) and ``make model``
+   * - DR-29
+     - medium
+     - The placer pulls each port's queue, encoder and XLGMII output registers
+       into channel CD and the south strip (port 0's output registers 80 um
+       south of their pins in a placement without regions). Channel CD is
+       crowded, and the registers of one interface spread over the clock tree
+       (port skew 276 ps in run 10).
+     - Each port's flops, found by name, and the logic that feeds only them
+       are held in an inclusive region in the east band during global
+       placement, port 0 north and port 1 south.
+     - run 14 (placement), layout check of the groups, run 16 (port skew)
+     - run 14 passed (100% and 99.7% of the ports' cells in their boxes)
+   * - DR-30
+     - medium
+     - The balanced tree took 8,077 hold buffers, 14% of the cells. Two thirds
+       of the scan hops joined registers on different leaves.
+     - The chains are stitched again along the tree's leaves before hold
+       repair, and hops inside one leaf are repaired to a 5 ps margin.
+     - run 13 (class table), run 16
+     - run 13: 2,914 buffers on the same database
+   * - DR-31
+     - medium
+     - Eight M2 pin access stubs of the routed database are missing from the
+       GDS (lvs, run 10), because the DEF reader joins a short end segment
+       onto the one before and drops its extension.
+     - The finish stage splits such end runs into paths of their own before
+       the GDS is streamed.
+     - run 15, lvs in run 16
+     - run 15: a copy streamed with the split DEF holds every wire and via
+   * - DR-32
+     - medium
+     - The flow repairs against its own constraints (test pins free, other
+       bounds on the reset pins), so its repair can aim at another target than
+       sign-off, and a hold session with one corner loaded cannot see SS setup.
+     - The stage timing reads the sign-off constraints of both modes, one
+       corner a session, after placement and after the tree. Shift-mode hold
+       is mended in a session of its own under the shift constraints.
+     - ``make timing``, ``make cts-timing``, run 13, run 16
+     - run 13 and run 16 report both modes at every stage
+   * - DR-33
+     - medium
+     - The configuration read-back from ``src_mac`` into ``core_read_data``
+       missed setup by 278.9 ps at SS in run 10 with the first tree.
+     - With the balanced tree and the placement of run 16 the path is timed
+       again before any RTL change.
+     - runs 12 and 16, slack at SS
+     - open
+   * - DR-34
+     - medium
+     - With 30% copies a port's line sent a frame only every 19.3 to 23.6 line
+       cycles, because a copying port waited for the other queue's single
+       backup entry while its own queue drained.
+     - Own and backup frames share each queue's entries (see DR-28), so a
+       copying port waits for the other queue only while its own backup frame
+       fills that queue's last entry.
+     - ``test=saturate`` at ``QUEUE_DEPTH`` 2, 3, 4 and 6 (FIGURE
+       ``copy_line_cycles_per_frame``, now enforced), model run
+       ``pipeline_frames``
+     - passed: 19.00 at every depth
+   * - DR-35
+     - medium
+     - No run asserted ``div_rst_n`` after start-up, so a divider reset alone in
+       traffic, and an access right after it, was never seen.
+     - Not a design change.
+     - ``test=divider_reset`` (mid-frame on both ports and in a table command,
+       then a request, a fill and a table command in the first cycle each
+       allows), four-state run with a second ``div_rst_n`` pulse
+     - passed, and both fail on an RTL that restarts the divider off phase
+   * - DR-36
+     - low
+     - No rule bounded how long an APB table access or a sweep step may wait
+       for a slot under full traffic, so starvation would pass every run (the
+       surviving mutant of the slot steal cooldown).
+     - OTX interface, Order of operations, now bounds the wait: 4.5 host
+       cycles for an APB access, ``TOKEN_TICK`` + 7.5 for a sweep step.
+     - ``test=apb_starvation`` (FIGURE ``apb_slot_wait_host_cycles``)
+     - passed: 2 host cycles at depth 3 and 3 at depth 6; the cooldown mutant
+       still survives
+   * - DR-37
+     - low
+     - The plan gave 50,000 cells, and the design is 55,685 at the smallest
+       depth at which every run passes. The plan asked for LVT first, and the
+       flow maps mostly to RVT.
+     - The plan derives the size from the depth comparison and states the
+       threshold-voltage plan that the flow follows: only SLVT is bounded.
+     - OTX plan, Planned size after synthesis and Threshold voltages; layout
+       check (SLVT share)
+     - closed in the plan
+   * - DR-38
+     - low
+     - The 3-line-cycle Start bound could be read as covering the backup frame
+       of a copy, which starts at line edge 4 or 6.
+     - The bound applies to the frame on the request's own port. The backup
+       frame's Start is stated apart, and the reason is in the plan.
+     - ``test=copy_idle`` checks both figures in every run
+     - passed
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

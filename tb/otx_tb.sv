@@ -1526,8 +1526,7 @@ module otx_tb;
 
   // Line cycles per frame from the Starts sent while the port still had a request waiting, so a ready
   // held low counts against the port as much as a slow encoder. Backup frames count on the line that
-  // sends them. With copies a ready may wait for room in the other port's queue, so the rate is then
-  // reported and not enforced.
+  // sends them, and the rate holds with copies too.
   function automatic void print_figures(bit copies);
     real rate [2];
     real worst;
@@ -1540,10 +1539,8 @@ module otx_tb;
                sustained_count[port], rate[port], rate_samples[port]);
       if (sustained_count[port] < 20) fail($sformatf("port %0d: only %0d frames sent with requests waiting", port,
                                                      sustained_count[port]));
-      else if (rate[port] > 19.05 && !copies) begin
+      else if (rate[port] > 19.05) begin
         fail($sformatf("port %0d: %0.2f line cycles per binary frame with requests waiting", port, rate[port]));
-      end else if (rate[port] > 19.05) begin
-        $display("port %0d: idle with copied requests waiting, %0.2f line cycles per frame", port, rate[port]);
       end
     end
     worst = rate[0] > rate[1] ? rate[0] : rate[1];
