@@ -20,7 +20,7 @@ SOURCE ?= $(CURDIR)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
 
-.PHONY: snapshot synth floorplan place cts grt route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing picture picture-routed ci-flow early check clean-flow FORCE
+.PHONY: snapshot synth floorplan place cts grt route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing grt-timing picture picture-routed ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
@@ -176,6 +176,12 @@ cts-timing: cts
 	for mode in func shift; do for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=4_cts SIGNOFF_MODE=$$mode \
 			CORNERS=$$corner RUN_LOG_NAME_STEM=4_timing_$${mode}_$$corner || exit 1; \
+	done; done
+
+grt-timing: grt
+	for mode in func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl TIMING_STAGE=5_1_grt SIGNOFF_MODE=$$mode \
+			CORNERS=$$corner RUN_LOG_NAME_STEM=5_timing_$${mode}_$$corner || exit 1; \
 	done; done
 
 # The Qt offscreen platform lets the GUI render without a display.
