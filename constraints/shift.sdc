@@ -72,5 +72,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fast]
 set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks pclk]
 
 # RESETS
-# In shift mode the reset pins reach the registers through the test bypass and are held by the tester,
-# so they are timed as the ordinary inputs above, at the shift period.
+# The tester holds every reset pin inactive while the chains shift, so in this mode the pins are
+# constants. Timed as inputs, the direct path from div_rst_n into its synchroniser needed hold delay at
+# FF that the one fast period of functional mode does not leave at SS.
+set_case_analysis 1 [get_ports {rst_n div_rst_n presetn}]
