@@ -154,6 +154,31 @@ The stock builder merged the nine SRAM clock pins and both divider gates into on
 macro net, which doubled the insertion delay in a trial placement (see Design
 review, DR-21). Targets are given under `Margins`_.
 
+As built (``flow/clock_prepare.tcl``), the tree differs from the first plan in
+three ways:
+
+* The root stands in channel CD at the registers' centre of mass moved north,
+  reached from the pin buffer by one repeater halfway. A root at the centre
+  itself left the registers and memories at the north edge about 20 ps late.
+* Below each domain root every register is the same number of cells away: a
+  leaf level (a buffer for each cluster of ungated registers, or a copy of the
+  clock gate for each cluster of its registers), a branch level and an upper
+  level. Each functional clock gate is copied once per cluster of its
+  registers, so a gated register sits one gate behind its branch, as an
+  ungated one sits one leaf buffer behind it. Every memory clock pin gets a
+  strong leaf buffer of its own.
+* The leaf latencies are balanced by measured padding: a branch whose leaves all
+  arrive early gets a buffer in front, then each leaf that is still early gets
+  one. The latest leaf sets the target for all three domains, because they share
+  crossing pairs.
+
+The trunk, root, upper and branch nets are routed with double width and spacing
+on M5 to M7, and every clock net stays on M5 and above in routing. Before the
+first hold repair the scan chains are stitched again leaf by leaf along this
+tree, so that a scan hop rarely joins two leaves (run 13). Hold is repaired one
+corner a session, because with both corners loaded the divided clocks carry
+the slow corner's latency into the fast corner's hold checks (run 13).
+
 Resets
 ------
 
