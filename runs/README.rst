@@ -137,6 +137,42 @@ memories, over the core.
      - no overflow, 24.2%
      - 514 open after 11 passes
      - not judged
+   * - `12 <12-balanced-tree-route.rst>`_ balanced tree, route stage of ``3f16702``
+     - ``9883be0``
+     - detailed routing, stopped
+     - -48.0 after global route
+     - -160, 3 endpoints
+     - 2,943 endpoints repaired again at global route with both corners loaded, 11,386 hold buffers
+     - no overflow, 24.2%
+     - 704 open in pass 9
+     - not judged
+   * - `13 <13-hold-classes.rst>`_ hold buffers by endpoint class
+     - ``9883be0``
+     - tree and hold repair
+     - -117.6 at SS, placement parasitics
+     - not judged
+     - +10.9 at FF, 2,914 hold buffers (8,077 before)
+     - not routed
+     - not routed
+     - not judged
+   * - `14 <14-east-band.rst>`_ east band regions
+     - ``9883be0``
+     - global route of the placement
+     - -10.7 at placement
+     - -34
+     - not judged
+     - no overflow, 27.0%
+     - not routed
+     - not judged
+   * - `15 <15-gds-shapes.rst>`_ M2 shapes missing from the GDS
+     - ``9883be0``
+     - GDS of run 10 streamed again
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 database shapes missing
+     - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
