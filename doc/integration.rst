@@ -361,7 +361,9 @@ finds 9,101 scan flops, 590 to 593 on each of chains 0 to 14 and 230 on chain 15
        divided clocks are generated on the open gates, equal to ``clk_fast``.
        Every port is budgeted at 5.0 ns against ``clk_fast``, or against
        ``pclk`` for the APB ports, ``presetn``, ``scan_in[15]`` and
-       ``scan_out[15]``. The reset pins are timed as ordinary inputs.
+       ``scan_out[15]``. ``rst_n``, ``div_rst_n`` and ``presetn`` are held
+       high by the tester while the chains shift, and are constants in this
+       mode.
 
 The test controller must hold both pins low in functional operation. Between
 ``pclk`` and ``clk_fast`` only the APB handshakes cross, bounded to 0.8 ns in
