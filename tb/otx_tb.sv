@@ -170,6 +170,10 @@ module otx_tb;
   int           room_open_low [2];       // ready low with room, enabled, no slot taken by APB
   int           room_open_high [2];
   int           room_held [2];           // ready low with room and enabled, APB access or not
+  bit           steal_watch;             // log every ready held low with room
+  int           steal_edge [$];
+  int           steal_port [$];
+  bit           room_low_at [2][int];    // host cycles with a ready low for room or after a copy
   int           room_own_judged [2];
   int           room_backup_judged [2];
   bit           room_depth_known;        // the design is elaborated at the bench's QUEUE_DEPTH
@@ -377,9 +381,16 @@ module otx_tb;
           end else begin
             room_low[port]++;
             if (room_edge[port]) room_edge_low[port]++;
+            if (steal_watch) room_low_at[port][host_edges] = 1;
           end
         end else begin
-          if (!req_ready_sample[port]) room_held[port]++;
+          if (!req_ready_sample[port]) begin
+            room_held[port]++;
+            if (steal_watch) begin
+              steal_edge.push_back(host_edges);
+              steal_port.push_back(port);
+            end
+          end
           if (open_cycle) begin
             if (req_ready_sample[port]) room_open_high[port]++;
             else begin
@@ -2975,21 +2986,7 @@ module otx_tb;
     offset = int'($signed(word[31:16] - 16'(enable_edge)));
   endtask
 
-  task automatic test_apb_starvation();
-    int sessions [$];
-    int instruments [$];
-    int idle_low [4];
-    int idle_high [4];
-    int idle_count [4];
-    int waits [SLOT_WAIT_BOUND + 2];
-    int measured;
-    int behind_sweep;
-    int key;
-    int offset;
-    int wait_cycles;
-    int worst;
-    int burst;
-    int steals_before [2];
+  task automatic probe_setup(output int sessions [$], output int instruments [$]);
     base_setup(0);
     for (int session = 100; session < 108; session++) begin
       setup_session(session, 0, session ^ 1);
@@ -3000,8 +2997,12 @@ module otx_tb;
     table_write(LIMITS, PROBE_ROW, {16'hFFFF, 8'd0, 32'd0, 40'd0, 32'd0});
     table_write(TOKEN, PROBE_ROW, 128'h0000_0100);
     enable_ports();
+  endtask
 
-    // crossing time in idle, by the phase of the access phase's first pclk edge
+  // crossing time in idle, by the phase of the access phase's first pclk edge
+  task automatic idle_token_reads(output int idle_low [4], output int idle_high [4], output int idle_count [4]);
+    int key;
+    int offset;
     for (int index = 0; index < 4; index++) idle_count[index] = 0;
     for (int read = 0; read < 64; read++) begin
       token_slot(key, offset);
@@ -3017,6 +3018,25 @@ module otx_tb;
       else if (idle_high[index] - idle_low[index] > 2) fail($sformatf("idle token reads starting in phase %0d differ by %0d host cycles",
                                                                    index, idle_high[index] - idle_low[index]));
     end
+  endtask
+
+  task automatic test_apb_starvation();
+    int sessions [$];
+    int instruments [$];
+    int idle_low [4];
+    int idle_high [4];
+    int idle_count [4];
+    int waits [SLOT_WAIT_BOUND + 2];
+    int measured;
+    int behind_sweep;
+    int key;
+    int offset;
+    int wait_cycles;
+    int worst;
+    int burst;
+    int steals_before [2];
+    probe_setup(sessions, instruments);
+    idle_token_reads(idle_low, idle_high, idle_count);
 
     // bursts on both ports with the read landing at every offset into them
     worst = 0;
@@ -3065,6 +3085,98 @@ module otx_tb;
              room_held[0] - steals_before[0], room_held[1] - steals_before[1]);
     if (measured < 90) fail($sformatf("only %0d token reads measured under traffic", measured));
     $display("FIGURE apb_slot_wait_host_cycles %0d", worst);
+    if (worst > SLOT_WAIT_BOUND) fail($sformatf("token read waited %0d host cycles for a read slot, bound %0d", worst, SLOT_WAIT_BOUND));
+  endtask
+
+  // SLOT STEAL
+  // A copy on one port and a request on the other at one host edge keep three read slots in a row busy.
+  // The burst follows the token read's setup phase by five to seven host cycles, so the read reaches the
+  // core just ahead of it and finds no empty slot in a whole host cycle. Only the copying port has room
+  // in the host cycle after, so a hold is seen when it falls on that port. A hold on a port whose ready
+  // is low anyway can't be seen, so two seen holds in a row on one port pass only if the other port's
+  // ready was low at least three host cycles from both.
+  localparam int STEAL_ROUNDS = 96;
+  localparam int STEAL_SPACING = 3;       // host cycles, one hold at most in any three
+  localparam int STEAL_MINIMUM = 2;       // holds seen on each port
+  localparam int STEAL_DELAY = 5;         // host cycles from the setup phase to the burst
+
+  task automatic test_slot_steal();
+    int sessions [$];
+    int instruments [$];
+    int idle_low [4];
+    int idle_high [4];
+    int idle_count [4];
+    int key;
+    int offset;
+    int wait_cycles;
+    int worst;
+    int waited;
+    int seen [2];
+    bit hidden;
+    probe_setup(sessions, instruments);
+    idle_token_reads(idle_low, idle_high, idle_count);
+
+    // bursts with a copy, timed from the token read
+    steal_edge.delete();
+    steal_port.delete();
+    for (int port = 0; port < 2; port++) room_low_at[port].delete();
+    steal_watch = 1;
+    worst = 0;
+    waited = 0;
+    for (int round = 0; round < STEAL_ROUNDS; round++) begin
+      int copy_port;
+      drain();
+      copy_port = (round / 2) % 2;
+      fork
+        token_slot(key, offset);
+        begin
+          wait (apb_psel === 1'b1);
+          host_cycles(STEAL_DELAY + (round / 4) % 3);
+          send(copy_port, make_request(sessions[random_below(sessions.size())], instruments[copy_port], 1, 0));
+          send(1 - copy_port, make_request(sessions[random_below(sessions.size())], instruments[1 - copy_port], 0, 0));
+        end
+      join
+      if (idle_count[key] == 0) begin
+        fail($sformatf("token read under traffic started in phase %0d, which no idle read did", key));
+        continue;
+      end
+      wait_cycles = offset - idle_high[key];
+      if (wait_cycles == -1 || wait_cycles == -2) wait_cycles = 0;
+      if (wait_cycles < 0) fail($sformatf("token read under traffic %0d host cycles ahead of the latest read in idle", -wait_cycles));
+      if (wait_cycles > worst) worst = wait_cycles;
+      if (wait_cycles >= 1) waited++;
+    end
+    drain();
+    steal_watch = 0;
+
+    // holds: one host cycle, three apart, ports in turn
+    seen = '{0, 0};
+    foreach (steal_edge[index]) begin
+      seen[steal_port[index]]++;
+      $display("req%0d_ready held low with room in host cycle %0d", steal_port[index], steal_edge[index]);
+      if (index == 0) continue;
+      if (steal_port[index] == steal_port[index - 1] && steal_edge[index] == steal_edge[index - 1] + 1) begin
+        fail($sformatf("req%0d_ready held low with room for two host cycles at %0d", steal_port[index], steal_edge[index]));
+      end else if (steal_edge[index] - steal_edge[index - 1] < STEAL_SPACING) begin
+        fail($sformatf("readies held low with room at host cycles %0d (req%0d) and %0d (req%0d), under %0d apart",
+                       steal_edge[index - 1], steal_port[index - 1], steal_edge[index], steal_port[index], STEAL_SPACING));
+      end else if (steal_port[index] == steal_port[index - 1]) begin
+        hidden = 0;
+        for (int cycle = steal_edge[index - 1] + STEAL_SPACING; cycle <= steal_edge[index] - STEAL_SPACING; cycle++) begin
+          if (room_low_at[1 - steal_port[index]].exists(cycle)) hidden = 1;
+        end
+        if (!hidden) fail($sformatf("req%0d_ready held low with room at host cycles %0d and %0d, and req%0d_ready never low in between",
+                                    steal_port[index], steal_edge[index - 1], steal_edge[index], 1 - steal_port[index]));
+      end
+    end
+    $display("FIGURE slot_steal_holds %0d %0d", seen[0], seen[1]);
+    $display("token reads that waited a host cycle or more: %0d of %0d", waited, STEAL_ROUNDS);
+    $display("FIGURE slot_steal_apb_wait_host_cycles %0d", worst);
+    if (waited < STEAL_MINIMUM) fail($sformatf("only %0d token reads waited a host cycle for a read slot", waited));
+    for (int port = 0; port < 2; port++) begin
+      if (seen[port] < STEAL_MINIMUM) fail($sformatf("req%0d_ready held low with room %0d times over %0d bursts, at least %0d expected",
+                                                     port, seen[port], STEAL_ROUNDS, STEAL_MINIMUM));
+    end
     if (worst > SLOT_WAIT_BOUND) fail($sformatf("token read waited %0d host cycles for a read slot, bound %0d", worst, SLOT_WAIT_BOUND));
   endtask
 
@@ -3139,6 +3251,14 @@ module otx_tb;
     if (test_name inside {"divider_reset", "apb_starvation"}) test_done = 1;
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "slot_steal") begin
+      test_slot_steal();
+      test_done = 1;
+    end
+  end
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -3148,7 +3268,7 @@ module otx_tb;
     if (!(test_name inside {"workload", "saturate", "copies", "forwarding", "fix", "checks", "fills", "apb",
                              "core_reset", "apb_reset", "idle_reset", "tokens", "copy_idle", "slow_refill",
                              "slow_refill_plain", "cross_port", "apb_preset_write", "divider_reset",
-                             "apb_starvation"})) begin
+                             "apb_starvation", "slot_steal"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
