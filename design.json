@@ -77,7 +77,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=idle_reset",
-      "+test=tokens"
+      "+test=tokens", "+test=slot_steal"
     ],
     "timescale": "1ns/1ps"
   },

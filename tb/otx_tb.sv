@@ -3169,7 +3169,8 @@ module otx_tb;
                                     steal_port[index], steal_edge[index - 1], steal_edge[index], 1 - steal_port[index]));
       end
     end
-    $display("FIGURE slot_steal_holds %0d %0d", seen[0], seen[1]);
+    $display("FIGURE slot_steal_holds_port0 %0d", seen[0]);
+    $display("FIGURE slot_steal_holds_port1 %0d", seen[1]);
     $display("token reads that waited a host cycle or more: %0d of %0d", waited, STEAL_ROUNDS);
     $display("FIGURE slot_steal_apb_wait_host_cycles %0d", worst);
     if (waited < STEAL_MINIMUM) fail($sformatf("only %0d token reads waited a host cycle for a read slot", waited));
