@@ -330,19 +330,21 @@ puts "Balance: $::clock_pads delay buffers."
 detailed_placement
 
 # NON-DEFAULT RULE
-# The trunk, root, upper and branch nets get double width and spacing on the clock layers M5 to M7.
+# The trunk, root, upper and branch nets get double spacing on the clock layers M5 to M7. They keep the
+# default width: M5 takes rectangles only, and at every via and junction a double-width wire left a
+# shape that the router could not mend (run 16, 267 of 272 markers after 15 passes).
 # Leaf nets keep the default rule, because their pins are reached on M1.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $units}]
+  lappend widths $name [expr {double([$layer getWidth]) / $units}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $units}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
+create_ndr -name clock_spaced -width $widths -spacing $spacings
 foreach net [lsort -unique $::clock_wide_nets] {
-  assign_ndr -ndr clock_double -net [$net getName]
+  assign_ndr -ndr clock_spaced -net [$net getName]
 }
 
 # NETS FOR THE BUILDER
