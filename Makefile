@@ -34,7 +34,7 @@ endef
 RTL_FILES = $(addprefix $(SOURCE)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))"))
 
 $(STAMPS)/synth.sum: FORCE
-	$(call digest,$(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.mk $(SOURCE)/design.json,$(DONT_USE) $(QUEUE_DEPTH))
+	$(call digest,$(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.mk,$(DONT_USE) $(QUEUE_DEPTH))
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 	$(call digest,$< flow/floorplan.mk flow/floorplan.py flow/plan.toml flow/pdn.tcl flow/scan_swap.tcl)

@@ -172,7 +172,7 @@ three ways:
   one. The latest leaf sets the target for all three domains, because they share
   crossing pairs.
 
-The trunk, root, upper and branch nets are routed with double width and spacing
+The trunk, root, upper and branch nets are routed with double spacing
 on M5 to M7, and every clock net stays on M5 and above in routing. Before the
 first hold repair the scan chains are stitched again leaf by leaf along this
 tree, so that a scan hop rarely joins two leaves (run 13). Hold is repaired one
