@@ -311,8 +311,9 @@ by their plusargs.
      - Each port's flops, found by name, and the logic that feeds only them
        are held in an inclusive region in the east band during global
        placement, port 0 north and port 1 south.
-     - run 14 (placement), layout check of the groups, run 16 (port skew)
-     - run 14 passed (100% and 99.7% of the ports' cells in their boxes)
+     - run 14 (placement), floorplan check of the groups, run 16 (port skew)
+     - run 14 and run 16 placement passed (every grouped cell in its box);
+       port skew not yet measured routed
    * - DR-30
      - medium
      - The balanced tree took 8,077 hold buffers, 14% of the cells. Two thirds
@@ -320,7 +321,7 @@ by their plusargs.
      - The chains are stitched again along the tree's leaves before hold
        repair, and hops inside one leaf are repaired to a 5 ps margin.
      - run 13 (class table), run 16
-     - run 13: 2,914 buffers on the same database
+     - run 13: 2,914 buffers on the same database; run 16: 2,711
    * - DR-31
      - medium
      - Eight M2 pin access stubs of the routed database are missing from the

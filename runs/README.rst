@@ -173,6 +173,15 @@ memories, over the core.
      - not judged
      - 0 database shapes missing
      - not judged
+   * - `16 <16-closure-layout.rst>`_ closure layout, first route
+     - ``ec3c7ff``
+     - detailed routing, stalled
+     - -8.4 at global route, sign-off constraints
+     - -21, 7 endpoints
+     - +7.1 at FF, 2,711 hold buffers
+     - no overflow, 29.1%
+     - 268 open in pass 18, Rect Only on clock nets
+     - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

@@ -1,0 +1,154 @@
+Closure layout
+==============
+
+Run 16 is the first layout with every change that runs 12 to 15 and the design
+review rows DR-29 to DR-36 asked for. It was built as flow variant ``close`` from
+a work tree whose RTL, constraints and flow equal commit ``7180b69`` for the
+first route and ``309695c`` for the second:
+
+* the RTL with the shared queue room (``ec3c7ff``, 55,436 cells after synthesis,
+  249 fewer than at the freeze), the post-freeze change that DR-34 gives its
+  reason;
+* the east band regions of run 14 and a region for the reset synchronisers at
+  the ``rst_n`` and ``div_rst_n`` pins;
+* the tree of run 08 with the scan chains stitched again along the leaves and
+  the 5 ps margin on hops inside one leaf (run 13);
+* global routing repaired with the slow corner alone (run 12);
+* the ECO stage in three sessions (setup at SS, hold at FF under the flow's
+  constraints, hold at FF under the shift constraints), each reading the SPEF
+  of an extraction made in a session of its own (run 15 and run 12);
+* the DEF split before the GDS is streamed (run 15);
+* shift-mode constraints that hold the reset pins at their inactive level;
+* from the second route on, clock nets with double spacing but the default
+  width (below).
+
+Stages
+------
+
+The stage timing is read under the sign-off constraints of both modes, one
+corner a session, with placement parasitics (``make cts-timing``,
+``make grt-timing``). Hold buffers are counted in the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - hold buffers
+     - func setup at SS
+     - func hold at FF
+     - shift setup at SS
+     - shift hold at FF
+   * - synthesis
+     - 55,436
+     -
+     -
+     -
+     -
+     -
+   * - tree and hold repair
+     - 64,579
+     - 2,711 (588 at SS, 2,123 at FF)
+     - -56.8 ps, 47 endpoints
+     - +11.0 ps
+     - +361.4 ps
+     - -27.0 ps, 10 endpoints
+   * - global route and its repair at SS
+     - 64,876
+     - 2,711
+     - -8.4 ps, 7 endpoints
+     - +7.1 ps
+     - +363.5 ps
+     - -26.9 ps, 10 endpoints
+
+Run 12's balanced tree had 8,077 hold buffers after the tree and 11,386 after
+global routing, in 73,201 cells. The placement regions held every grouped cell
+in its box (12,657 in port 0's, 12,880 in port 1's and 8 in the reset region,
+floorplan check). The reset pins' paths, which missed by 85.5 ps after global
+routing with the synchronisers in channel CD, met with 12.8 ps and 17.3 ps to
+spare with them at the pins. The flow's own repair at global routing ended at
++0.1 ps of setup at SS with no failing endpoint. Global routing had no overflow
+and used 29.1% of the resources, against 24.2% in run 12, since the east band
+lengthens the wires from channel CD (run 14).
+
+The ten shift-mode hold misses at FF are register inputs in ``otx_lookup`` and
+one XLGMII output. The flow's constraints, with ``scan_en`` and ``test_mode``
+free, do not show them, so the ECO stage repairs them in a session of its own
+under the shift constraints.
+
+Detailed routing
+----------------
+
+The router's passes on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - markers
+     - 29,216
+     - 7,609
+     - 6,711
+     - 2,043
+     - 1,403
+     - 1,090
+     - 937
+     - 814
+     - 727
+     - 615
+
+and then 518, 433, 382, 331, 284, 272, 263, 507 and 268 in passes 10 to 18,
+after two hours of routing at 24 GB. The router's report after pass 15 names
+the cause::
+
+    violation type: Rect Only
+        srcs: net:clock_branch_133_net
+        bbox = (79.5360, 45.5200) - (79.5600, 45.5680) on Layer M5
+
+.. list-table::
+   :header-rows: 1
+
+   * - after pass
+     - markers
+     - Rect Only
+     - on M5
+     - on clock nets with the double rule
+   * - 5
+     - 1,089
+     - 1,065
+     - not counted
+     - not counted
+   * - 15
+     - 272
+     - 270
+     - 267
+     - every net named in a Rect Only marker (trunk, root, upper and branch
+       nets, ``clk_line`` and ``clk_host``)
+
+M5 in this kit takes rectangles only. The tree stage gave the trunk, root,
+upper and branch nets a non-default rule of double width and spacing on M5 to
+M7 (run 08), and where such a wire meets a via or a default-width branch the
+union is no rectangle. The router cannot mend that by moving wires, so the
+markers stayed while everything else converged. Run 12 stalled the same way
+(1,236 of its 1,264 markers after pass 5 were Rect Only), and so did the
+balanced tree's first route attempt in run 11 (579 of 582 after pass 10). Every
+Rect Only marker of run 16 after pass 15 lies on a clock net. Run 10, whose
+tree had no rule of its own, ended with 17 markers.
+
+The rule now keeps the default width with double spacing. The tree was built
+again with it and routed a second time from the same placement. Because the
+bench list in ``design.json`` had moved the synthesis digest, although the
+netlist is the same, the second build called the Makefile's tree, route, ECO
+and finish commands directly from the placed database; the synthesis digest now
+covers only the RTL files.
+
