@@ -347,8 +347,10 @@ by their plusargs.
        missed setup by 278.9 ps at SS in run 10 with the first tree.
      - With the balanced tree and the placement of run 16 the path is timed
        again before any RTL change.
-     - runs 12 and 16, slack at SS
-     - open
+     - run 16, slack at SS
+     - open: at run 16's global route (placement parasitics) the path is not
+       among the 7 failing endpoints, which are in the notional multiplier and
+       one scan output; no routed figure yet
    * - DR-34
      - medium
      - With 30% copies a port's line sent a frame only every 19.3 to 23.6 line

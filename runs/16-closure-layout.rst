@@ -71,6 +71,11 @@ spare with them at the pins. The flow's own repair at global routing ended at
 and used 29.1% of the resources, against 24.2% in run 12, since the east band
 lengthens the wires from channel CD (run 14).
 
+The seven functional setup misses at global routing are six registers of the
+notional multiplier's middle stage (-8.4 to -0.2 ps) and ``scan_out[6]``
+(-0.6 ps). The configuration read-back into ``u_apb.core_read_data``, which
+missed by 278.9 ps in run 11, is not among them.
+
 The ten shift-mode hold misses at FF are register inputs in ``otx_lookup`` and
 one XLGMII output. The flow's constraints, with ``scan_en`` and ``test_mode``
 free, do not show them, so the ECO stage repairs them in a session of its own
