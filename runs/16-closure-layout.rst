@@ -157,3 +157,53 @@ netlist is the same, the second build called the Makefile's tree, route, ECO
 and finish commands directly from the placed database; the synthesis digest now
 covers only the RTL files.
 
+Second route
+------------
+
+The tree was built again from the same placement with the spaced rule. Its hold
+repair gave the same counts (588 at SS, 2,123 at FF), and global routing ended
+at +0.004 ps of setup at SS under the flow's constraints, with no overflow and
+29.2% of the resources. The router's passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 and on
+   * - first route
+     - 29,216
+     - 7,609
+     - 6,711
+     - 2,043
+     - 1,403
+     - 1,090
+     - 937
+     - 814 down to 268 in pass 18
+   * - second route
+     - 25,049
+     - 4,176
+     - 3,319
+     - 127
+     - 8
+     - 4
+     - 4
+     - 2 from pass 7 on
+
+The second route reached two markers about 65 minutes into detailed routing.
+Both are M4 spacing between a net and an SRAM at the corner of its pin edge, on
+bit 0 of the token and header read data::
+
+    violation type: Metal Spacing
+        srcs: net:u_lookup.token_read\[0\] inst:u_lookup.u_position.u_macro
+        bbox = (69.9500, 104.3040) - (70.0490, 104.3520) on Layer M4
+
+The router was still in its later passes, with these two markers, when this
+record was written, so this layout has no ECO, GDS or sign-off run yet. Not
+checked: routed timing, clock figures, DRC and LVS of this layout.

@@ -182,6 +182,15 @@ memories, over the core.
      - no overflow, 29.1%
      - 268 open in pass 18, Rect Only on clock nets
      - not judged
+   * - `16 <16-closure-layout.rst>`_ closure layout, second route
+     - ``ec3c7ff``
+     - detailed routing, two markers left
+     - +0.004 at global route, flow constraints
+     - 0
+     - 2,711 hold buffers
+     - no overflow, 29.2%
+     - 2 open from pass 7, M4 spacing at two SRAM pins
+     - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
