@@ -106,7 +106,12 @@ Open, each with its figure in `signoff/pending`:
 - insertion delay, skew and clock layers on a routed database;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` still fails, so the depth
   stays 3;
-- release 1.0 (one `make signoff` from a clean clone) has not been run.
+- release 1.0 (one `make signoff` from a clean clone) has not been run;
+- weaknesses that are known and not yet answered: the 5 ps hold margin on scan
+  hops inside one leaf is unchecked after routing; `test=slot_steal` does not
+  catch a slot-steal cooldown that is too short; OTX interface, Resets, does not
+  state the cut frame, the readies or the phase outputs for a `div_rst_n` pulse
+  after power-up, so `test=divider_reset` prints them without checking them.
 
 ## Tools
 
