@@ -204,6 +204,13 @@ bit 0 of the token and header read data::
         srcs: net:u_lookup.token_read\[0\] inst:u_lookup.u_position.u_macro
         bbox = (69.9500, 104.3040) - (70.0490, 104.3520) on Layer M4
 
-The router was still in its later passes, with these two markers, when this
-record was written, so this layout has no ECO, GDS or sign-off run yet. Not
-checked: routed timing, clock figures, DRC and LVS of this layout.
+Detailed routing ended after its last pass with these two markers, in 77
+minutes at 23 GB, and wrote the routed database. The ECO stage's first
+extraction then read setup at SS under the flow's constraints::
+
+    ECO input: max slack -60.5 ps
+    ECO input: 94 failing endpoints, limit 200
+
+Its setup session was repairing those 94 endpoints when this record was
+written, so this layout has no finished ECO, GDS or sign-off run yet. Not
+checked: routed timing after the ECO, clock figures, DRC and LVS of this layout.

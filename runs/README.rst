@@ -184,12 +184,12 @@ memories, over the core.
      - not judged
    * - `16 <16-closure-layout.rst>`_ closure layout, second route
      - ``ec3c7ff``
-     - detailed routing, two markers left
-     - +0.004 at global route, flow constraints
-     - 0
+     - detailed routing done, ECO started
+     - -60.5 at SS after routing, flow constraints
+     - -686, 94 endpoints
      - 2,711 hold buffers
      - no overflow, 29.2%
-     - 2 open from pass 7, M4 spacing at two SRAM pins
+     - 2 router markers, M4 spacing at two SRAM pins
      - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over

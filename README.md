@@ -32,9 +32,9 @@ The block is not signed off. No layout since run 10 has reached GDS. The
 layout of run 16 has the RTL after its one post-freeze change, the east band and
 reset regions, and the balanced tree with 2,711 hold buffers. Its first detailed
 route stalled at about 270 markers, nearly all on one rule of the clock nets'
-double-width wires. With that rule corrected, the second route was down to two
-markers, and still in its later passes, when this commit was made (runs 12 and
-16). Figures come from the runs named; the
+double-width wires. With that rule corrected, the second route finished with
+two markers, and its ECO stage was repairing 94 setup endpoints (-60.5 ps at SS
+after routing) when this commit was made (runs 12 and 16). Figures come from the runs named; the
 timing of run 16 is read at global routing with placement parasitics, under the
 sign-off constraints, one corner a session.
 
@@ -98,8 +98,9 @@ Open, each with its figure in `signoff/pending`:
 
 - routing, drc and lvs: no sign-off run since run 10. Run 16's first route
   stalled on Rect Only markers of the clock nets' double-width rule. The rule
-  now keeps the default width, and the second route reached two markers (M4
-  spacing at two SRAM pins) but had not finished when this commit was made;
+  now keeps the default width, and the second route finished with two markers
+  (M4 spacing at two SRAM pins); its ECO, GDS and sign-off run had not finished
+  when this commit was made;
 - slack, clocks and electrical on a routed layout of the balanced tree; at
   global routing run 16 misses func setup at SS by 8.4 ps and shift hold at FF
   by 26.9 ps, for the ECO stage to mend;
