@@ -64,21 +64,30 @@ if {$failing > 0 && $failing <= $limit} {
     }
   }
 
-  set touched 0
+  # The repair itself leaves no wire on the nets that it edits (run 16: none of the nets of the 63 cells
+  # that setup repair changed had one), so the nets to route are counted apart from the wires removed here.
+  set changed 0
+  set nets [dict create]
+  set destroyed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr touched
+        incr destroyed
       }
     }
   }
-  puts "ECO: wires of $touched nets removed for routing again"
+  puts "ECO: $changed new, moved or resized cells on [dict size $nets] nets; wires removed here on $destroyed of them"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(OTX_ECO_OUTPUT)_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)

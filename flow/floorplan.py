@@ -150,7 +150,7 @@ def main():
         macro_width = master.getWidth() / units
         macro_height = master.getHeight() / units
         column = entry["column"]
-        top = column_top.get(column, core[3])
+        top = column_top[column] - columns_plan["stack_gap_um"] if column in column_top else core[3]
         # A narrow macro stands against the back of its column, so the spare width opens onto the channel.
         x = left_edge[column]
         if not pins_east[column]:
