@@ -48,11 +48,23 @@ proc scan_source {net} {
   }
 }
 
-# The load on a register's QN net that leads to a scan_out port: a pin of the port's buffers or the port.
+# The pin that joins a scan_out port's path to its register: the port itself, or the input of the first
+# buffer on the way that serves only that path. Where a buffer also drives functional loads (placement
+# repair shares them), its input stays on the old register and the pin below it moves with the chain's
+# tail: moving the buffer would hand those loads to another register (run 16: 112 registers' next
+# states differed from synthesis).
 proc scan_out_load {port} {
   set net [$port getNet]
   set load $port
   while {1} {
+    set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$sinks > 1} {
+      lassign [scan_source $net] kind tail
+      if {$kind ne "flop"} {
+        error "scan_out port [$port getName] reaches no register"
+      }
+      return [list $tail $load]
+    }
     set driver [net_driver $net]
     if {$driver eq ""} {
       error "scan_out port [$port getName] has no driver"

@@ -36,9 +36,21 @@ if {$failing > $limit} {
   puts "ECO skipped: $failing failing endpoints are over the limit of $limit"
 }
 
+# SLEW
+# Detailed routing lengthens some nets past what global routing estimated (run 16: 439 pins over the
+# 320 ps slew limit at SS, the worst a 38 fF wire from an input buffer at the pin), so the setup session
+# repairs slew and capacitance from the extraction before it repairs setup.
+set slew_pins 0
+set cap_pins 0
+if {$delay eq "max"} {
+  set slew_pins [sta::max_slew_violation_count]
+  set cap_pins [sta::max_capacitance_violation_count]
+  puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
+}
+
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
-if {$failing > 0 && $failing <= $limit} {
+if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -48,6 +60,7 @@ if {$failing > 0 && $failing <= $limit} {
   remove_fillers
   global_route -start_incremental
   if {$delay eq "max"} {
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
     repair_timing -setup -setup_margin 0 -verbose
   } else {
     repair_timing -hold -hold_margin 0 -verbose
@@ -97,6 +110,7 @@ if {$failing > 0 && $failing <= $limit} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts [format "ECO output: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+  puts "ECO output: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 } else {
   file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 }
