@@ -70,8 +70,10 @@ puts [format "Clock root at (%.1f, %.1f) um, %d registers." $root_x $root_y $sin
 # CLUSTERS
 # Sinks are split in two along the longer side of their box until no part holds more than the limit
 # or spans more than the span, with the counts in proportion, so that the clusters of a group are
-# about the same size.
-proc split_sinks {items limit span} {
+# about the same size. A part is split too while one of its sinks lies more than the reach, in wire,
+# from its centre, where its driver stands: leaf nets route on M2 and M3, and in run 16 a leaf whose
+# two outlying registers were 21 um from its gate copy gave them 72 ps of clock slew at TT (limit 60).
+proc split_sinks {items limit span {reach ""}} {
   set count [llength $items]
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
@@ -81,13 +83,23 @@ proc split_sinks {items limit span} {
   if {$parts <= 1 && $count > 1 && max($wide, $tall) > $span * $::units} {
     set parts 2
   }
+  if {$parts <= 1 && $count > 1 && $reach ne ""} {
+    lassign [centre $items] cx cy
+    set far 0
+    foreach item $items {
+      set far [expr {max($far, abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy))}]
+    }
+    if {$far > $reach * $::units} {
+      set parts 2
+    }
+  }
   if {$parts <= 1} {
     return [list $items]
   }
   set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $items]
   set first [expr {round($count * double($parts / 2) / $parts)}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
-    [split_sinks [lrange $sorted $first end] $limit $span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $span $reach] \
+    [split_sinks [lrange $sorted $first end] $limit $span $reach]]
 }
 
 proc sink_item {iterm} {
@@ -157,7 +169,7 @@ proc copy_gate {gate master limit span} {
       lappend items [sink_item $iterm]
     }
   }
-  set clusters [split_sinks $items $limit $span]
+  set clusters [split_sinks $items $limit $span $::leaf_reach]
   set inputs {}
   foreach cluster $clusters {
     if {[llength $inputs] == 0} {
@@ -186,6 +198,7 @@ proc copy_gate {gate master limit span} {
 # cells from the root and a crossing pair shares the trunk.
 set leaf_size 16
 set leaf_span 24
+set ::leaf_reach 18
 set branch_size 8
 set branch_span 60
 set upper_size 4
@@ -222,7 +235,7 @@ foreach {domain root} $domain_roots {
   # A memory clock pin sits on the macro's far edge, away from every register, and loads 25 fF, so it
   # gets a strong leaf buffer of its own at the pin.
   set leaves [drive_clusters $memories BUFx12f_ASAP7_75t_L clock_leaf]
-  lappend leaves {*}[drive_clusters [split_sinks $ungated $leaf_size $leaf_span] BUFx6f_ASAP7_75t_L clock_leaf]
+  lappend leaves {*}[drive_clusters [split_sinks $ungated $leaf_size $leaf_span $::leaf_reach] BUFx6f_ASAP7_75t_L clock_leaf]
   foreach gate $gates {
     lappend leaves {*}[copy_gate $gate $copy_master $leaf_size $leaf_span]
   }
