@@ -6,7 +6,7 @@ counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
 below with the case that fails under the first plan. OTX plan holds every fix.
 Rows DR-29 to DR-38 come from reading the results of the first full pass in the
-same way. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
+same way, and rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -400,6 +400,46 @@ by their plusargs.
        frame's Start is stated apart, and the reason is in the plan.
      - ``test=copy_idle`` checks both figures in every run
      - passed
+   * - DR-39
+     - high
+     - After the tree stage, 112 registers' next states differed from the
+       synthesised netlist (run 16, equiv and rtl; the workload failed on the
+       final netlist). The scan restitch moved the input of a buffer that fed a
+       chain's ``scan_out`` port and functional loads alike, so those loads
+       moved to the chain's new last register.
+     - The restitch moves only the pin below the last buffer that serves the
+       ``scan_out`` path alone.
+     - ``equiv`` on the tree stage's database of run 16 with the corrected
+       script; equiv, rtl and gatesim of the release run
+     - passed on run 16's tree; the release run is run 17
+   * - DR-40
+     - medium
+     - Two router markers remained in run 16: M4 spacing between the lowest pin
+       of ``u_token`` and ``u_header`` (48 nm above the macro's edge) and the
+       obstruction of the macro abutting below, where M4 asks 72 nm to wide
+       metal.
+     - Stacked macros stand 96 nm apart (``stack_gap_um``).
+     - routing check of the release run
+     - open until run 17
+   * - DR-41
+     - medium
+     - Detailed routing left 439 pins over the 320 ps slew limit at SS (run 16),
+       the worst at request registers that placement put in channel CD, 89 um
+       from the input buffers at their pins.
+     - The ECO stage's setup session repairs slew and capacitance from its
+       extraction before setup (107 buffers on run 16's database).
+     - electrical check of the release run
+     - open until run 17
+   * - DR-42
+     - medium
+     - Leaf nets route on M2 and M3 (global routing keeps only the upper clock
+       nets on M5 to M7), so a leaf with outlying registers gave 72 ps of clock
+       slew at TT (limit 60), and the request registers' long leaves put
+       clk_host skew at 82.8 ps at SS (run 16).
+     - Leaves are split while a sink lies more than 18 um of wire from the
+       driver at the cluster's centre.
+     - clocks check and ``scripts/clock_report.tcl`` of the release run
+     - open until run 17
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -166,14 +166,17 @@ three ways:
   level. Each functional clock gate is copied once per cluster of its
   registers, so a gated register sits one gate behind its branch, as an
   ungated one sits one leaf buffer behind it. Every memory clock pin gets a
-  strong leaf buffer of its own.
+  strong leaf buffer of its own. A leaf cluster holds at most 16 registers,
+  spans at most 24 um, and is split while one of its registers lies more than
+  18 um of wire from its centre, where the driver stands (DR-42).
 * The leaf latencies are balanced by measured padding: a branch whose leaves all
   arrive early gets a buffer in front, then each leaf that is still early gets
   one. The latest leaf sets the target for all three domains, because they share
   crossing pairs.
 
 The trunk, root, upper and branch nets are routed with double spacing
-on M5 to M7, and every clock net stays on M5 and above in routing. Before the
+on M5 to M7. Global routing keeps the clock nets above the leaves on M5 and
+above; leaf nets take the signal layers, mostly M2 and M3 (run 16). Before the
 first hold repair the scan chains are stitched again leaf by leaf along this
 tree, so that a scan hop rarely joins two leaves (run 13). Hold is repaired one
 corner a session, because with both corners loaded the divided clocks carry
@@ -1011,7 +1014,9 @@ turns its pin edge to a logic channel.
 
 The widths add up to 150 um. Channel CD and the east band share what the
 columns, channel AB and the west band leave, half each, and every macro keeps a
-2 um halo.
+2 um halo. Macros stacked in one column stand 96 nm apart: each macro's lowest
+pin is 48 nm above its edge, and M4 asks 72 nm from it to the obstruction of the
+macro below (DR-40).
 
 The flipped lower instrument banks put all four read-data groups next to each
 other at mid-column, so the 4:1 select needs no 84 um vertical run. The price is

@@ -211,6 +211,146 @@ extraction then read setup at SS under the flow's constraints::
     ECO input: max slack -60.5 ps
     ECO input: 94 failing endpoints, limit 200
 
-Its setup session was repairing those 94 endpoints when this record was
-written, so this layout has no finished ECO, GDS or sign-off run yet. Not
-checked: routed timing after the ECO, clock figures, DRC and LVS of this layout.
+Its setup session was stopped at the end of that session. The routed database
+before the ECO was then taken through fill and GDS as a variant of its own
+(``noeco``) and judged by a whole sign-off run.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/otx.toml -D VARIANT=noeco -j 6``, 27 minutes::
+
+    SIGNOFF FAIL otx (not signed off): 17 passed; failed: gatesim, equiv, rtl, power, ir, drc, lvs, record;
+    open: routing, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict and figure
+     - cause
+   * - equiv, rtl
+     - 112 of 9,091 registers' next states differ from the synthesised netlist
+       and from the RTL
+     - the scan restitch of the tree stage (below)
+   * - gatesim, power, ir
+     - 11 bench runs fail on the final netlist (``test=workload``: byte 50 of
+       frame 0, 5a for 5b); power and ir stop on the failing workload
+     - the same
+   * - lvs, drc
+     - every item passes; the only failure is the pending row that no longer
+       has a miss under it. The deck ran on 77 of the 384 windows; 33,842
+       markers lie in the 14 rules that stock blocks break too
+     - none
+   * - routing
+     - the two M4 spacing markers of the second route
+     - the floorplan (below)
+   * - slack
+     - func setup -60.5 ps at SS (94 endpoints, the worst into instrument 0's
+       address); shift hold -15.7 ps at FF (97 endpoints, request inputs); the
+       other 34 items met
+     - no ECO on this database
+   * - electrical
+     - slew: 439 pins over 320 ps at SS, 54 at TT, 69 at FF; the worst 456 ps
+       at ``u_request_1.request_word[64]`` D; capacitance met
+     - input buffers at the west pins drive registers that placement put in
+       channel CD (38 fF, 89 um); global routing's estimate kept them under the
+       limit
+   * - clocks
+     - 26 of 28 items; clock pin slew 72.1 ps at TT on 2 pins (limit 60); port
+       skew met
+     - a leaf whose two outlying registers stand 21 um from its gate copy, on
+       a leaf net routed on M2 (25 um) and M3 (56 um)
+   * - record
+     - 8 of 16 items; the recorded figures are run 11's
+     - a newer layout
+
+Equivalence by stage
+--------------------
+
+The same ``equiv`` check, ``--only equiv`` with its own ``--out``, was run on
+the stage databases, each given as the final database of a scratch variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - equiv
+   * - ``3_place.odb``
+     - pass
+   * - ``4_1_cts.odb`` (tree built, before the hold sessions)
+     - pass
+   * - ``4_cts.odb`` (after ``flow/clock_hold.tcl``)
+     - fail, the same 112 registers
+   * - ``5_1_grt.odb``
+     - fail, the same 112 registers
+   * - ``4_cts.odb`` from the corrected ``clock_hold.tcl`` on the same tree
+     - pass (34 s)
+
+A comparison of the two netlists of the tree stage, with buffers looked
+through, showed 50 functional input pins whose source register had changed,
+such as ``_60926_.B`` from ``u_request_0.request_word[152]`` to
+``u_request_0.ready``. The restitch moved the pin that joins a chain's last
+register to its ``scan_out`` port. Where that pin was the input of a buffer
+that placement repair had shared with functional loads, those loads moved to
+the new last register. The restitch now moves the pin below the shared buffer.
+
+Floorplan
+---------
+
+Stacked macros abutted in columns C and D: ``u_token`` stood at y = 104.304 um
+on ``u_position``, whose top is 104.304, and ``u_header`` on ``u_sequence`` at
+146.304. The lowest pin of each macro (``rd_out[0]``, M4, 48 to 72 nm above its
+edge) is 48 nm from the obstruction of the macro below, and the technology LEF
+asks 72 nm on M4 from minimum-width to wide metal, so no wire can reach that pin
+clean. In column A a 24 nm gap gave 72 nm and no marker. Stacked macros now
+stand 96 nm apart (``stack_gap_um`` in ``flow/plan.toml``).
+
+Clock figures before the ECO
+----------------------------
+
+``scripts/clock_report.tcl`` on the ``noeco`` database and SPEF, one session a
+corner; the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain or pair
+     - insertion max
+     - skew
+   * - clk_fast (3,538 registers)
+     - 318.9 ps (limit 350)
+     - 45.6 ps
+   * - clk_line (4,730)
+     - 300.6 ps (limit 420)
+     - 27.3 ps
+   * - clk_host (593)
+     - 365.6 ps (limit 420)
+     - 82.8 ps, over 80
+   * - crossing clk_host to clk_line
+     -
+     - 86.1 ps, over 80 (``u_request_0.request_word[108]`` at 365.4 ps to a
+       queue entry at 279.3 ps)
+   * - crossing clk_host to clk_fast
+     -
+     - 76.1 ps
+   * - the other crossings and the nine SRAMs against their registers
+     -
+     - 6.1 to 76.1 ps
+
+At FF every figure passes: insertion at most 204.1, 194.7 and 233.9 ps, skew
+35.0, 25.1 and 62.0 ps, the worst crossing 62.2 ps (clk_host to clk_line). The
+late end at SS is the request registers' long leaf nets. Leaves are now split
+while a sink lies more than 18 um of wire from the driver: on run 16's placement
+that gives 302, 62 and 325 leaves for 284, 51 and 316, and 5 leaves over 18 um
+instead of 27.
+
+ECO setup session with slew repair
+----------------------------------
+
+The setup session with slew repair first was tried on the routed database up
+to its detailed route: 439 slew pins at SS in, ``repair_design`` inserted 107
+buffers on 146 nets, and setup repair then took 88 endpoints to +0.038 ps (flow
+constraints). Not checked: the detailed route, the hold sessions and a sign-off
+run after them on this layout, which carries the restitch fault; the release run
+builds the corrected flow from the start.
