@@ -3100,6 +3100,155 @@ module otx_tb;
   localparam int STEAL_MINIMUM = 2;       // holds seen on each port
   localparam int STEAL_DELAY = 5;         // host cycles from the setup phase to the burst
 
+  // PORTS IN TURN
+  // A hold on a port without queue room changes nothing at the pins, and the bursts that can want two
+  // holds within three host cycles leave both queues full. A hold that comes too soon therefore shows
+  // as a hold out of turn, so the bench follows the set of ports that the next hold may fall on.
+  // A probe burst (a copy on one port and a request on the other) makes at most one hold, seen when it
+  // falls on the copying port. A full burst (a request on each port, then a copy on each) keeps every
+  // read slot busy for three host cycles, so a sweep step waits past a tick and exactly one hold is
+  // made, hidden by the full queues. A token read timed to it wants a second hold within three host
+  // cycles. A probe with the copy on the port that is not in turn then shows any extra hold.
+  localparam int TURN_CYCLES = 48;
+  localparam int TURN_LEARN_LIMIT = 12;   // probes to find the turn
+
+  bit turn_possible [2];
+
+  function automatic int held_since(int first, output int port);
+    port = -1;
+    for (int index = first; index < steal_edge.size(); index++) begin
+      if (port >= 0) begin
+        fail($sformatf("two holds with room in one burst, req%0d_ready at %0d and req%0d_ready at %0d",
+                       steal_port[index - 1], steal_edge[index - 1], steal_port[index], steal_edge[index]));
+      end
+      port = steal_port[index];
+    end
+    return steal_edge.size() - first;
+  endfunction
+
+  task automatic probe_burst(int copy_port, int delay, ref int sessions [$], ref int instruments [$],
+                             output int key, output int offset);
+    drain();
+    fork
+      token_slot(key, offset);
+      begin
+        wait (apb_psel === 1'b1);
+        host_cycles(delay);
+        send(copy_port, make_request(sessions[random_below(sessions.size())], instruments[copy_port], 1, 0));
+        send(1 - copy_port, make_request(sessions[random_below(sessions.size())], instruments[1 - copy_port], 0, 0));
+      end
+    join
+    drain();
+  endtask
+
+  // A token read is timed to a full burst by the phase of the first pclk edge at which its access
+  // phase is seen. At phase 3 the read has found no free slot in the whole host cycle before the burst
+  // registers, just as the sweep step starts to wait. At any other phase the read goes without a burst
+  // and is tried again a pclk cycle later.
+  localparam int READ_TRIES = 8;
+
+  task automatic full_burst(bit with_read, int delay, ref int sessions [$], ref int instruments [$], output bit timed);
+    int key;
+    int offset;
+    timed = 0;
+    drain();
+    if (!with_read) begin
+      host_cycles(delay);
+      send_full(sessions, instruments);
+    end
+    for (int attempt = 0; with_read && attempt < READ_TRIES && !timed; attempt++) begin
+      fork
+        token_slot(key, offset);
+        begin
+          @(posedge pclk iff (apb_psel === 1'b1 && apb_penable === 1'b1));
+          if (phase == 3) begin
+            timed = 1;
+            send_full(sessions, instruments);
+          end
+        end
+      join
+      @(posedge pclk);
+    end
+    drain();
+  endtask
+
+  function automatic void send_full(ref int sessions [$], ref int instruments [$]);
+    for (int port = 0; port < 2; port++) begin
+      send(port, make_request(sessions[random_below(sessions.size())], instruments[port], 0, 0));
+      send(port, make_request(sessions[random_below(sessions.size())], instruments[port], 1, 0));
+    end
+  endfunction
+
+  // one probe: a hold seen on the copying port fixes the turn, none leaves the other port possible
+  function automatic void probe_turn(int copy_port, int first);
+    int port;
+    if (held_since(first, port) == 0) begin
+      if (turn_possible[1 - copy_port]) turn_possible = '{1, 1};
+      return;
+    end
+    if (port != copy_port) begin
+      fail($sformatf("req%0d_ready held low with room after a copy on port %0d", port, copy_port));
+    end else if (!turn_possible[port]) begin
+      fail($sformatf("req%0d_ready held low with room at host cycle %0d, but the last holds leave only req%0d_ready's turn",
+                     port, steal_edge[steal_edge.size() - 1], 1 - port));
+    end
+    turn_possible = '{1, 1};
+    turn_possible[port] = 0;
+  endfunction
+
+  task automatic turn_rounds(ref int sessions [$], ref int instruments [$]);
+    int key;
+    int offset;
+    int first;
+    int port;
+    int copy_port;
+    int probes;
+    int known;
+    int timed_reads;
+    bit timed;
+    bit turn;
+    turn_possible = '{1, 1};
+    probes = 0;
+    known = 0;
+    timed_reads = 0;
+    copy_port = 0;
+    for (int cycle = 0; cycle < TURN_CYCLES; cycle++) begin
+      // probes until a hold is seen
+      for (int attempt = 0; attempt < TURN_LEARN_LIMIT && turn_possible[0] && turn_possible[1]; attempt++) begin
+        first = steal_edge.size();
+        probe_burst(copy_port, STEAL_DELAY + probes % 3, sessions, instruments, key, offset);
+        probe_turn(copy_port, first);
+        probes++;
+        copy_port = 1 - copy_port;
+      end
+      if (turn_possible[0] && turn_possible[1]) continue;
+      known++;
+
+      // full burst, one hold
+      first = steal_edge.size();
+      full_burst(cycle % 2, 1 + cycle % 3, sessions, instruments, timed);
+      if (timed) timed_reads++;
+      if (held_since(first, port) != 0) begin
+        if (!turn_possible[port]) fail($sformatf("req%0d_ready held low with room out of turn in a full burst", port));
+        turn_possible = '{1, 1};
+        turn_possible[port] = 0;
+        continue;
+      end
+      turn = turn_possible[1];
+      turn_possible[turn] = 0;
+      turn_possible[!turn] = 1;
+
+      // probe with the copy on the port that is not in turn
+      first = steal_edge.size();
+      probe_burst(turn, STEAL_DELAY + cycle % 3, sessions, instruments, key, offset);
+      probe_turn(turn, first);
+    end
+    $display("turn known before %0d of %0d full bursts, after %0d probes; %0d token reads timed to a full burst",
+             known, TURN_CYCLES, probes, timed_reads);
+    if (known < TURN_CYCLES / 2) fail($sformatf("turn known before only %0d of %0d full bursts", known, TURN_CYCLES));
+    if (timed_reads < TURN_CYCLES / 8) fail($sformatf("only %0d token reads timed to a full burst", timed_reads));
+  endtask
+
   task automatic test_slot_steal();
     int sessions [$];
     int instruments [$];
@@ -3146,6 +3295,10 @@ module otx_tb;
       if (wait_cycles > worst) worst = wait_cycles;
       if (wait_cycles >= 1) waited++;
     end
+    drain();
+
+    // holds in turn, across bursts that hide them
+    turn_rounds(sessions, instruments);
     drain();
     steal_watch = 0;
 
