@@ -827,5 +827,15 @@ rises the core leaves reset at one ``clk_host`` edge, within 4 host cycles, and
 ``PORT_CTRL.enable`` is written. An APB access to a core register or table in
 this time completes with ``apb_pslverr``.
 
+A ``div_rst_n`` pulse after power-up acts as an ``rst_n`` pulse, and table rows
+are kept in the same way. Within 8 ``clk_fast`` cycles of its fall both readies,
+``fill_ready`` and the ``phase_*`` outputs are low, and until phase 0 starts again
+the XLGMII outputs change only at the ``clk_line`` edges that ``phase_tx`` marked
+before the fall, where a frame being sent ends with its Terminate word or an Error
+word within 10 ``clk_fast`` cycles, then Idle. Phase 0 starts at the second
+``clk_fast`` edge after the first edge that samples ``div_rst_n`` high, and with
+``rst_n`` high the core leaves reset at the next ``clk_host`` edge and
+``fill_ready`` rises one host cycle later.
+
 A request, fill or APB access in the first cycle in which its ready is high, or
 its first cycle after ``presetn`` rises, is handled as any other.

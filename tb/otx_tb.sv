@@ -190,16 +190,21 @@ module otx_tb;
   bit           matched_passed;
 
   // divider reset
+  localparam int DIVIDER_LOW_CYCLES = 8;  // readies and phase outputs low, fast cycles after the fall
+  localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
+  localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high
   bit           divider_watch;           // waiting for the first phase_req after a divider release
   longint       divider_release_edge;    // first fast edge that samples div_rst_n high
   longint       divider_phase_edge;      // first fast edge with phase_req high after it
   longint       power_up_phase_offset;
   bit           divider_held;            // div_rst_n low after start-up, outputs watched raw
   longint       divider_fall_edge;
-  int           divider_words [2][4];    // data, Error, Terminate and Start words seen while held
+  int           divider_phase;           // phase of the fast cycle in which div_rst_n fell
+  int           divider_frame [2];       // frame at the fall: none, still being sent, ended
+  int           divider_in_flight;       // ports sending a frame at the fall
+  bit           divider_moved [2];       // a word changed between clk_line edges of the old phase
   longint       divider_idle_from [2];   // fast edge from which the line stayed Idle
   longint       divider_ready_low_from;  // fast edge from which every ready stayed low
-  logic [2:0]   divider_phase_outputs;   // phase outputs ORed over the hold
   longint       divider_outputs_from;    // fast edge after which phase_req, phase_fill and phase_tx stayed low
 
   // scripted cases from the reference model
@@ -306,19 +311,58 @@ module otx_tb;
       divider_watch = 0;
     end
 
+    // The neighbour keeps the clk_line phase that phase_tx gave before the fall.
     if (divider_held) begin
+      int held_phase;
+      held_phase = int'((longint'(divider_phase) + fast_edge - divider_fall_edge) % 4);
       for (int port = 0; port < 2; port++) begin
-        if (txc[port] === 8'h00) divider_words[port][0]++;
-        else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) divider_words[port][1]++;
-        else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) divider_words[port][2]++;
-        else if (word_is(txc[port], txd[port], 8'h01, START_WORD)) divider_words[port][3]++;
+        if (held_phase % 2 == 0) begin
+          line_txd[port] = txd[port];
+          line_txc[port] = txc[port];
+          divider_word(port);
+        end else if ((txd[port] !== line_txd[port] || txc[port] !== line_txc[port]) && !divider_moved[port]) begin
+          divider_moved[port] = 1;
+          fail($sformatf("xlgmii%0d changed between clk_line edges %0d fast cycles into div_rst_n", port,
+                         fast_edge - divider_fall_edge));
+        end
+        if (divider_frame[port] == 1 && fast_edge - divider_fall_edge > DIVIDER_CUT_CYCLES) begin
+          divider_frame[port] = 2;
+          fail($sformatf("port %0d: frame neither ended nor cut %0d fast cycles into div_rst_n", port, DIVIDER_CUT_CYCLES));
+        end
         if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) divider_idle_from[port] = fast_edge + 1;
       end
       if ({req_ready[0], req_ready[1], fill_ready} !== 3'b000) divider_ready_low_from = fast_edge + 1;
       if ({phase_req, phase_fill, phase_tx} !== 3'b000) divider_outputs_from = fast_edge + 1;
-      divider_phase_outputs |= {phase_req, phase_fill, phase_tx};
     end
   end
+
+  // A frame sent at the fall ends with Terminate or is cut by Error, and only Idle follows.
+  function automatic void divider_word(int port);
+    Frame            closest;
+    longint unsigned matched;
+    int              difference;
+    if (divider_frame[port] != 1) begin
+      if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) begin
+        fail($sformatf("port %0d: txc %02h txd %016h in div_rst_n with no frame being sent", port, txc[port], txd[port]));
+      end
+    end else if (txc[port] === 8'h00 && received_count[port] + 8 <= 200) begin
+      for (int lane = 0; lane < 8; lane++) received[port].data[received_count[port] + lane] = txd[port][8*lane +: 8];
+      received_count[port] += 8;
+    end else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) begin
+      end_frame(port);
+      divider_frame[port] = 2;
+    end else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) begin
+      cut_frames++;
+      matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
+      if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
+                                       describe(monitor_frame[port]), difference));
+      divider_frame[port] = 2;
+    end else begin
+      fail($sformatf("port %0d: frame left after %0d bytes in div_rst_n by txc %02h txd %016h, with no Terminate or Error",
+                     port, received_count[port], txc[port], txd[port]));
+      divider_frame[port] = 2;
+    end
+  endfunction
 
   // HOST EDGES
   always @(posedge clk_fast) begin
@@ -2767,35 +2811,29 @@ module otx_tb;
 
   // DIVIDER RESET IN TRAFFIC
   // div_rst_n falls with frames on both ports, fills waiting and a table command waiting for the core.
-  // The bench stops following the phase while it is low and watches the outputs raw. Nothing is
-  // stated for table rows across a divider reset after power-up, so every row in use is loaded again,
-  // and the fill taken in the first fill_ready cycle goes to a row that only reports what it held.
+  // While it is low the bench reads the XLGMII outputs on the clk_line phase from before the fall.
+  // Rows that traffic was writing may hold either value, so every row in use is loaded again, and
+  // the fill taken in the first fill_ready cycle goes to a row that no traffic writes.
   task automatic divider_assert();
     divider_fall_edge = fast_edge;
+    divider_phase = phase;
     div_rst_n = 0;
     armed = 0;
     phase_locked = 0;
     core_reset = 1;
     for (int port = 0; port < 2; port++) begin
       port_allowed[port] = 0;
-      if (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) begin
-        Frame            closest;
-        longint unsigned matched;
-        int              difference;
-        cut_frames++;
-        matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
-        if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
-                                         describe(monitor_frame[port]), difference));
-      end
+      divider_frame[port] = (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) ? 1 : 0;
+      if (port == 0) divider_in_flight = 0;
+      if (divider_frame[port] == 1) divider_in_flight++;
+      divider_moved[port] = 0;
       monitor_state[port] = MONITOR_IDLE;
       last_start_valid[port] = 0;
-      for (int kind = 0; kind < 4; kind++) divider_words[port][kind] = 0;
       divider_idle_from[port] = fast_edge;
     end
     for (int port = 0; port < 2; port++) script_frame[port].delete();
     divider_ready_low_from = fast_edge;
     divider_outputs_from = fast_edge;
-    divider_phase_outputs = 0;
     divider_held = 1;
     sweep_reset();
     flush_after_reset();
@@ -2803,22 +2841,20 @@ module otx_tb;
 
   task automatic divider_release();
     longint offset;
-    longint held;
     @(posedge clk_fast);
     #(0.8 * period_ns);
-    held = fast_edge - divider_fall_edge;
     divider_held = 0;
 
     // the hold as seen at the pins
     for (int port = 0; port < 2; port++) begin
-      $display("port %0d in div_rst_n: %0d data, %0d Error, %0d Terminate and %0d Start words, Idle from fast cycle %0d of %0d",
-               port, divider_words[port][0], divider_words[port][1], divider_words[port][2], divider_words[port][3],
-               divider_idle_from[port] - divider_fall_edge, held);
       if (divider_idle_from[port] > fast_edge - 8) fail($sformatf("port %0d not Idle in the last 8 fast cycles of div_rst_n", port));
     end
-    $display("readies low from fast cycle %0d of div_rst_n; phase_req, phase_fill, phase_tx seen %03b, all low from fast cycle %0d",
-             divider_ready_low_from - divider_fall_edge, divider_phase_outputs, divider_outputs_from - divider_fall_edge);
-    if (divider_ready_low_from > fast_edge - 8) fail("a ready high in the last 8 fast cycles of div_rst_n");
+    if (divider_ready_low_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
+      fail($sformatf("a ready high %0d fast cycles into div_rst_n", divider_ready_low_from - 1 - divider_fall_edge));
+    end
+    if (divider_outputs_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
+      fail($sformatf("a phase output high %0d fast cycles into div_rst_n", divider_outputs_from - 1 - divider_fall_edge));
+    end
 
     // the counter starts on the same edge after the release as at power-up
     div_rst_n = 1;
@@ -2827,14 +2863,19 @@ module otx_tb;
     wait (phase_locked);
     if (divider_watch) fail("phase_req high before the phase was found again");
     offset = divider_phase_edge - divider_release_edge;
-    $display("phase 0 at fast edge %0d after the divider release, %0d after the power-up release", offset,
-             power_up_phase_offset);
-    if (offset != power_up_phase_offset) begin
-      fail($sformatf("phase 0 at fast edge %0d after div_rst_n rose, %0d after the power-up release", offset,
-                     power_up_phase_offset));
+    if (offset != DIVIDER_PHASE_EDGE || offset != power_up_phase_offset) begin
+      fail($sformatf("phase 0 at fast edge %0d after div_rst_n rose, %0d after the power-up release, expected %0d",
+                     offset, power_up_phase_offset, DIVIDER_PHASE_EDGE));
     end
+
+    // the core leaves reset at the first host edge after the restart, fill_ready one host cycle later
     @(host_tick);
     armed = 1;
+    #(period_ns);
+    if (fill_ready !== 1'b0) fail("fill_ready high in the host cycle in which the core leaves div_rst_n");
+    @(host_tick);
+    #(period_ns);
+    if (fill_ready !== 1'b1) fail("fill_ready low one host cycle after the core left div_rst_n");
   endtask
 
   task automatic test_divider_reset();
@@ -2903,7 +2944,7 @@ module otx_tb;
     send(1, make_request(82, instruments[1], 0, 0));
     fills_before = fills_accepted;
     divider_release();
-    restart_edge = host_edges;
+    restart_edge = host_edges - 1;
 
     // the core leaves reset; the next APB access after STATUS is a table command
     cycles = 0;
@@ -2925,10 +2966,17 @@ module otx_tb;
       cycles++;
     end
     if (fills_accepted == fills_before) fail("fill not taken after div_rst_n");
-    else $display("fill held valid from the release taken at host edge %0d after the phase restart", fill_edge - restart_edge);
+    else if (fill_edge - restart_edge != 2) begin
+      fail($sformatf("fill held valid from the release taken %0d host edges after the core left reset, expected 2",
+                     fill_edge - restart_edge));
+    end
+
+    // table rows are kept
     table_read(POSITION, 90, value);
-    $display("position row 90 after div_rst_n and a fill of 5: %0d (%0d before div_rst_n)", $signed(value[63:0]),
-             $signed(fill_row_before));
+    if (value[63:0] !== fill_row_before + 64'd5) begin
+      fail($sformatf("position row 90 after div_rst_n and a fill of 5 is %0d, %0d before", $signed(value[63:0]),
+                     $signed(fill_row_before)));
+    end
     model.position_table[90] = value[63:0];
 
     // rows in use loaded again, then the ports enabled with requests waiting
@@ -2960,7 +3008,7 @@ module otx_tb;
     end
     table_check(POSITION, 90);
     table_check(HEADER, 60);
-    if (cut_frames < 2) fail("frames on both ports were not in flight at div_rst_n");
+    if (divider_in_flight < 2) fail("frames on both ports were not in flight at div_rst_n");
   endtask
 
   // SLOT WAIT UNDER SATURATION
