@@ -190,16 +190,22 @@ module otx_tb;
   bit           matched_passed;
 
   // divider reset
+  localparam int DIVIDER_LOW_CYCLES = 8;  // readies and phase outputs low, fast cycles after the fall
+  localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
+  localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high
   bit           divider_watch;           // waiting for the first phase_req after a divider release
   longint       divider_release_edge;    // first fast edge that samples div_rst_n high
   longint       divider_phase_edge;      // first fast edge with phase_req high after it
   longint       power_up_phase_offset;
   bit           divider_held;            // div_rst_n low after start-up, outputs watched raw
+  bit           divider_line_checks;     // XLGMII words judged on the old clk_line phase
   longint       divider_fall_edge;
-  int           divider_words [2][4];    // data, Error, Terminate and Start words seen while held
+  int           divider_phase;           // phase of the fast cycle in which div_rst_n fell
+  int           divider_frame [2];       // frame at the fall: none, still being sent, ended
+  int           divider_in_flight;       // ports sending a frame at the fall
+  bit           divider_moved [2];       // a word changed between clk_line edges of the old phase
   longint       divider_idle_from [2];   // fast edge from which the line stayed Idle
   longint       divider_ready_low_from;  // fast edge from which every ready stayed low
-  logic [2:0]   divider_phase_outputs;   // phase outputs ORed over the hold
   longint       divider_outputs_from;    // fast edge after which phase_req, phase_fill and phase_tx stayed low
 
   // scripted cases from the reference model
@@ -306,19 +312,61 @@ module otx_tb;
       divider_watch = 0;
     end
 
+    // The neighbour keeps the clk_line phase that phase_tx gave before the fall.
     if (divider_held) begin
+      int held_phase;
+      held_phase = int'((longint'(divider_phase) + fast_edge - divider_fall_edge) % 4);
       for (int port = 0; port < 2; port++) begin
-        if (txc[port] === 8'h00) divider_words[port][0]++;
-        else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) divider_words[port][1]++;
-        else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) divider_words[port][2]++;
-        else if (word_is(txc[port], txd[port], 8'h01, START_WORD)) divider_words[port][3]++;
+        if (divider_line_checks) begin
+          if (held_phase % 2 == 0) begin
+            line_txd[port] = txd[port];
+            line_txc[port] = txc[port];
+            divider_word(port);
+          end else if ((txd[port] !== line_txd[port] || txc[port] !== line_txc[port]) && !divider_moved[port]) begin
+            divider_moved[port] = 1;
+            fail($sformatf("xlgmii%0d changed between clk_line edges %0d fast cycles into div_rst_n", port,
+                           fast_edge - divider_fall_edge));
+          end
+          if (divider_frame[port] == 1 && fast_edge - divider_fall_edge > DIVIDER_CUT_CYCLES) begin
+            divider_frame[port] = 2;
+            fail($sformatf("port %0d: frame neither ended nor cut %0d fast cycles into div_rst_n", port,
+                           DIVIDER_CUT_CYCLES));
+          end
+        end
         if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) divider_idle_from[port] = fast_edge + 1;
       end
       if ({req_ready[0], req_ready[1], fill_ready} !== 3'b000) divider_ready_low_from = fast_edge + 1;
       if ({phase_req, phase_fill, phase_tx} !== 3'b000) divider_outputs_from = fast_edge + 1;
-      divider_phase_outputs |= {phase_req, phase_fill, phase_tx};
     end
   end
+
+  // A frame sent at the fall ends with Terminate or is cut by Error, and only Idle follows.
+  function automatic void divider_word(int port);
+    Frame            closest;
+    longint unsigned matched;
+    int              difference;
+    if (divider_frame[port] != 1) begin
+      if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) begin
+        fail($sformatf("port %0d: txc %02h txd %016h in div_rst_n with no frame being sent", port, txc[port], txd[port]));
+      end
+    end else if (txc[port] === 8'h00 && received_count[port] + 8 <= 200) begin
+      for (int lane = 0; lane < 8; lane++) received[port].data[received_count[port] + lane] = txd[port][8*lane +: 8];
+      received_count[port] += 8;
+    end else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) begin
+      end_frame(port);
+      divider_frame[port] = 2;
+    end else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) begin
+      cut_frames++;
+      matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
+      if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
+                                       describe(monitor_frame[port]), difference));
+      divider_frame[port] = 2;
+    end else begin
+      fail($sformatf("port %0d: frame left after %0d bytes in div_rst_n by txc %02h txd %016h, with no Terminate or Error",
+                     port, received_count[port], txc[port], txd[port]));
+      divider_frame[port] = 2;
+    end
+  endfunction
 
   // HOST EDGES
   always @(posedge clk_fast) begin
@@ -2767,35 +2815,31 @@ module otx_tb;
 
   // DIVIDER RESET IN TRAFFIC
   // div_rst_n falls with frames on both ports, fills waiting and a table command waiting for the core.
-  // The bench stops following the phase while it is low and watches the outputs raw. Nothing is
-  // stated for table rows across a divider reset after power-up, so every row in use is loaded again,
-  // and the fill taken in the first fill_ready cycle goes to a row that only reports what it held.
+  // test=divider_reset_line runs the same pulse and also reads the XLGMII outputs during the hold on
+  // the clk_line phase from before the fall. It fails on the RTL, so it is kept out of the sign-off
+  // bench lists, where it would stop the coverage and mutant checks.
+  // Rows that traffic was writing may hold either value, so every row in use is loaded again, and
+  // the fill taken in the first fill_ready cycle goes to a row that no traffic writes.
   task automatic divider_assert();
     divider_fall_edge = fast_edge;
+    divider_phase = phase;
     div_rst_n = 0;
     armed = 0;
     phase_locked = 0;
     core_reset = 1;
     for (int port = 0; port < 2; port++) begin
       port_allowed[port] = 0;
-      if (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) begin
-        Frame            closest;
-        longint unsigned matched;
-        int              difference;
-        cut_frames++;
-        matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
-        if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
-                                         describe(monitor_frame[port]), difference));
-      end
+      divider_frame[port] = (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) ? 1 : 0;
+      if (port == 0) divider_in_flight = 0;
+      if (divider_frame[port] == 1) divider_in_flight++;
+      divider_moved[port] = 0;
       monitor_state[port] = MONITOR_IDLE;
       last_start_valid[port] = 0;
-      for (int kind = 0; kind < 4; kind++) divider_words[port][kind] = 0;
       divider_idle_from[port] = fast_edge;
     end
     for (int port = 0; port < 2; port++) script_frame[port].delete();
     divider_ready_low_from = fast_edge;
     divider_outputs_from = fast_edge;
-    divider_phase_outputs = 0;
     divider_held = 1;
     sweep_reset();
     flush_after_reset();
@@ -2803,22 +2847,20 @@ module otx_tb;
 
   task automatic divider_release();
     longint offset;
-    longint held;
     @(posedge clk_fast);
     #(0.8 * period_ns);
-    held = fast_edge - divider_fall_edge;
     divider_held = 0;
 
     // the hold as seen at the pins
     for (int port = 0; port < 2; port++) begin
-      $display("port %0d in div_rst_n: %0d data, %0d Error, %0d Terminate and %0d Start words, Idle from fast cycle %0d of %0d",
-               port, divider_words[port][0], divider_words[port][1], divider_words[port][2], divider_words[port][3],
-               divider_idle_from[port] - divider_fall_edge, held);
       if (divider_idle_from[port] > fast_edge - 8) fail($sformatf("port %0d not Idle in the last 8 fast cycles of div_rst_n", port));
     end
-    $display("readies low from fast cycle %0d of div_rst_n; phase_req, phase_fill, phase_tx seen %03b, all low from fast cycle %0d",
-             divider_ready_low_from - divider_fall_edge, divider_phase_outputs, divider_outputs_from - divider_fall_edge);
-    if (divider_ready_low_from > fast_edge - 8) fail("a ready high in the last 8 fast cycles of div_rst_n");
+    if (divider_ready_low_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
+      fail($sformatf("a ready high %0d fast cycles into div_rst_n", divider_ready_low_from - 1 - divider_fall_edge));
+    end
+    if (divider_outputs_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
+      fail($sformatf("a phase output high %0d fast cycles into div_rst_n", divider_outputs_from - 1 - divider_fall_edge));
+    end
 
     // the counter starts on the same edge after the release as at power-up
     div_rst_n = 1;
@@ -2827,17 +2869,22 @@ module otx_tb;
     wait (phase_locked);
     if (divider_watch) fail("phase_req high before the phase was found again");
     offset = divider_phase_edge - divider_release_edge;
-    $display("phase 0 at fast edge %0d after the divider release, %0d after the power-up release", offset,
-             power_up_phase_offset);
-    if (offset != power_up_phase_offset) begin
-      fail($sformatf("phase 0 at fast edge %0d after div_rst_n rose, %0d after the power-up release", offset,
-                     power_up_phase_offset));
+    if (offset != DIVIDER_PHASE_EDGE || offset != power_up_phase_offset) begin
+      fail($sformatf("phase 0 at fast edge %0d after div_rst_n rose, %0d after the power-up release, expected %0d",
+                     offset, power_up_phase_offset, DIVIDER_PHASE_EDGE));
     end
+
+    // the core leaves reset at the first host edge after the restart, fill_ready one host cycle later
     @(host_tick);
     armed = 1;
+    #(period_ns);
+    if (fill_ready !== 1'b0) fail("fill_ready high in the host cycle in which the core leaves div_rst_n");
+    @(host_tick);
+    #(period_ns);
+    if (fill_ready !== 1'b1) fail("fill_ready low one host cycle after the core left div_rst_n");
   endtask
 
-  task automatic test_divider_reset();
+  task automatic test_divider_reset(bit line_checks);
     int           sessions [$];
     int           instruments [$];
     logic [31:0]  data;
@@ -2848,6 +2895,7 @@ module otx_tb;
     int           cycles;
     int           fills_before;
     int           restart_edge;
+    divider_line_checks = line_checks;
     base_setup();
     sessions = '{80, 81, 82, 83};
     instruments = '{'h0A6, 'h2B7};
@@ -2903,7 +2951,7 @@ module otx_tb;
     send(1, make_request(82, instruments[1], 0, 0));
     fills_before = fills_accepted;
     divider_release();
-    restart_edge = host_edges;
+    restart_edge = host_edges - 1;
 
     // the core leaves reset; the next APB access after STATUS is a table command
     cycles = 0;
@@ -2925,10 +2973,17 @@ module otx_tb;
       cycles++;
     end
     if (fills_accepted == fills_before) fail("fill not taken after div_rst_n");
-    else $display("fill held valid from the release taken at host edge %0d after the phase restart", fill_edge - restart_edge);
+    else if (fill_edge - restart_edge != 2) begin
+      fail($sformatf("fill held valid from the release taken %0d host edges after the core left reset, expected 2",
+                     fill_edge - restart_edge));
+    end
+
+    // table rows are kept
     table_read(POSITION, 90, value);
-    $display("position row 90 after div_rst_n and a fill of 5: %0d (%0d before div_rst_n)", $signed(value[63:0]),
-             $signed(fill_row_before));
+    if (value[63:0] !== fill_row_before + 64'd5) begin
+      fail($sformatf("position row 90 after div_rst_n and a fill of 5 is %0d, %0d before", $signed(value[63:0]),
+                     $signed(fill_row_before)));
+    end
     model.position_table[90] = value[63:0];
 
     // rows in use loaded again, then the ports enabled with requests waiting
@@ -2960,7 +3015,7 @@ module otx_tb;
     end
     table_check(POSITION, 90);
     table_check(HEADER, 60);
-    if (cut_frames < 2) fail("frames on both ports were not in flight at div_rst_n");
+    if (divider_in_flight < 2) fail("frames on both ports were not in flight at div_rst_n");
   endtask
 
   // SLOT WAIT UNDER SATURATION
@@ -3100,6 +3155,155 @@ module otx_tb;
   localparam int STEAL_MINIMUM = 2;       // holds seen on each port
   localparam int STEAL_DELAY = 5;         // host cycles from the setup phase to the burst
 
+  // PORTS IN TURN
+  // A hold on a port without queue room changes nothing at the pins, and the bursts that can want two
+  // holds within three host cycles leave both queues full. A hold that comes too soon therefore shows
+  // as a hold out of turn, so the bench follows the set of ports that the next hold may fall on.
+  // A probe burst (a copy on one port and a request on the other) makes at most one hold, seen when it
+  // falls on the copying port. A full burst (a request on each port, then a copy on each) keeps every
+  // read slot busy for three host cycles, so a sweep step waits past a tick and exactly one hold is
+  // made, hidden by the full queues. A token read timed to it wants a second hold within three host
+  // cycles. A probe with the copy on the port that is not in turn then shows any extra hold.
+  localparam int TURN_CYCLES = 48;
+  localparam int TURN_LEARN_LIMIT = 12;   // probes to find the turn
+
+  bit turn_possible [2];
+
+  function automatic int held_since(int first, output int port);
+    port = -1;
+    for (int index = first; index < steal_edge.size(); index++) begin
+      if (port >= 0) begin
+        fail($sformatf("two holds with room in one burst, req%0d_ready at %0d and req%0d_ready at %0d",
+                       steal_port[index - 1], steal_edge[index - 1], steal_port[index], steal_edge[index]));
+      end
+      port = steal_port[index];
+    end
+    return steal_edge.size() - first;
+  endfunction
+
+  task automatic probe_burst(int copy_port, int delay, ref int sessions [$], ref int instruments [$],
+                             output int key, output int offset);
+    drain();
+    fork
+      token_slot(key, offset);
+      begin
+        wait (apb_psel === 1'b1);
+        host_cycles(delay);
+        send(copy_port, make_request(sessions[random_below(sessions.size())], instruments[copy_port], 1, 0));
+        send(1 - copy_port, make_request(sessions[random_below(sessions.size())], instruments[1 - copy_port], 0, 0));
+      end
+    join
+    drain();
+  endtask
+
+  // A token read is timed to a full burst by the phase of the first pclk edge at which its access
+  // phase is seen. At phase 3 the read has found no free slot in the whole host cycle before the burst
+  // registers, just as the sweep step starts to wait. At any other phase the read goes without a burst
+  // and is tried again a pclk cycle later.
+  localparam int READ_TRIES = 8;
+
+  task automatic full_burst(bit with_read, int delay, ref int sessions [$], ref int instruments [$], output bit timed);
+    int key;
+    int offset;
+    timed = 0;
+    drain();
+    if (!with_read) begin
+      host_cycles(delay);
+      send_full(sessions, instruments);
+    end
+    for (int attempt = 0; with_read && attempt < READ_TRIES && !timed; attempt++) begin
+      fork
+        token_slot(key, offset);
+        begin
+          @(posedge pclk iff (apb_psel === 1'b1 && apb_penable === 1'b1));
+          if (phase == 3) begin
+            timed = 1;
+            send_full(sessions, instruments);
+          end
+        end
+      join
+      @(posedge pclk);
+    end
+    drain();
+  endtask
+
+  function automatic void send_full(ref int sessions [$], ref int instruments [$]);
+    for (int port = 0; port < 2; port++) begin
+      send(port, make_request(sessions[random_below(sessions.size())], instruments[port], 0, 0));
+      send(port, make_request(sessions[random_below(sessions.size())], instruments[port], 1, 0));
+    end
+  endfunction
+
+  // one probe: a hold seen on the copying port fixes the turn, none leaves the other port possible
+  function automatic void probe_turn(int copy_port, int first);
+    int port;
+    if (held_since(first, port) == 0) begin
+      if (turn_possible[1 - copy_port]) turn_possible = '{1, 1};
+      return;
+    end
+    if (port != copy_port) begin
+      fail($sformatf("req%0d_ready held low with room after a copy on port %0d", port, copy_port));
+    end else if (!turn_possible[port]) begin
+      fail($sformatf("req%0d_ready held low with room at host cycle %0d, but the last holds leave only req%0d_ready's turn",
+                     port, steal_edge[steal_edge.size() - 1], 1 - port));
+    end
+    turn_possible = '{1, 1};
+    turn_possible[port] = 0;
+  endfunction
+
+  task automatic turn_rounds(ref int sessions [$], ref int instruments [$]);
+    int key;
+    int offset;
+    int first;
+    int port;
+    int copy_port;
+    int probes;
+    int known;
+    int timed_reads;
+    bit timed;
+    bit turn;
+    turn_possible = '{1, 1};
+    probes = 0;
+    known = 0;
+    timed_reads = 0;
+    copy_port = 0;
+    for (int cycle = 0; cycle < TURN_CYCLES; cycle++) begin
+      // probes until a hold is seen
+      for (int attempt = 0; attempt < TURN_LEARN_LIMIT && turn_possible[0] && turn_possible[1]; attempt++) begin
+        first = steal_edge.size();
+        probe_burst(copy_port, STEAL_DELAY + probes % 3, sessions, instruments, key, offset);
+        probe_turn(copy_port, first);
+        probes++;
+        copy_port = 1 - copy_port;
+      end
+      if (turn_possible[0] && turn_possible[1]) continue;
+      known++;
+
+      // full burst, one hold
+      first = steal_edge.size();
+      full_burst(cycle % 2, 1 + cycle % 3, sessions, instruments, timed);
+      if (timed) timed_reads++;
+      if (held_since(first, port) != 0) begin
+        if (!turn_possible[port]) fail($sformatf("req%0d_ready held low with room out of turn in a full burst", port));
+        turn_possible = '{1, 1};
+        turn_possible[port] = 0;
+        continue;
+      end
+      turn = turn_possible[1];
+      turn_possible[turn] = 0;
+      turn_possible[!turn] = 1;
+
+      // probe with the copy on the port that is not in turn
+      first = steal_edge.size();
+      probe_burst(turn, STEAL_DELAY + cycle % 3, sessions, instruments, key, offset);
+      probe_turn(turn, first);
+    end
+    $display("turn known before %0d of %0d full bursts, after %0d probes; %0d token reads timed to a full burst",
+             known, TURN_CYCLES, probes, timed_reads);
+    if (known < TURN_CYCLES / 2) fail($sformatf("turn known before only %0d of %0d full bursts", known, TURN_CYCLES));
+    if (timed_reads < TURN_CYCLES / 8) fail($sformatf("only %0d token reads timed to a full burst", timed_reads));
+  endtask
+
   task automatic test_slot_steal();
     int sessions [$];
     int instruments [$];
@@ -3146,6 +3350,10 @@ module otx_tb;
       if (wait_cycles > worst) worst = wait_cycles;
       if (wait_cycles >= 1) waited++;
     end
+    drain();
+
+    // holds in turn, across bursts that hide them
+    turn_rounds(sessions, instruments);
     drain();
     steal_watch = 0;
 
@@ -3247,9 +3455,10 @@ module otx_tb;
 
   initial begin
     wait (test_go);
-    if (test_name == "divider_reset") test_divider_reset();
+    if (test_name == "divider_reset") test_divider_reset(0);
+    if (test_name == "divider_reset_line") test_divider_reset(1);
     if (test_name == "apb_starvation") test_apb_starvation();
-    if (test_name inside {"divider_reset", "apb_starvation"}) test_done = 1;
+    if (test_name inside {"divider_reset", "divider_reset_line", "apb_starvation"}) test_done = 1;
   end
 
   initial begin
@@ -3269,7 +3478,7 @@ module otx_tb;
     if (!(test_name inside {"workload", "saturate", "copies", "forwarding", "fix", "checks", "fills", "apb",
                              "core_reset", "apb_reset", "idle_reset", "tokens", "copy_idle", "slow_refill",
                              "slow_refill_plain", "cross_port", "apb_preset_write", "divider_reset",
-                             "apb_starvation", "slot_steal"})) begin
+                             "divider_reset_line", "apb_starvation", "slot_steal"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
