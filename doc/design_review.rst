@@ -6,7 +6,7 @@ counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
 below with the case that fails under the first plan. OTX plan holds every fix.
 Rows DR-29 to DR-38 come from reading the results of the first full pass in the
-same way, and rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
+same way, and rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO, and DR-43 from the reset rule written since. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -440,6 +440,20 @@ by their plusargs.
        driver at the cluster's centre.
      - clocks check and ``scripts/clock_report.tcl`` of the release run
      - open until run 17
+   * - DR-43
+     - medium
+     - OTX interface, Resets, stated nothing for a ``div_rst_n`` pulse after
+       power-up. With the rule now written there, the RTL misses two items:
+       during the hold ``clk_line`` runs at the ``clk_fast`` rate, so both
+       XLGMII ports change between the line edges of the phase from before the
+       fall, and port 1's frame ends after 128 bytes with no Terminate or Error
+       word on that phase.
+     - Needs an RTL change in the divider or the encoders. Not made, because
+       the RTL is frozen and the release layout was already under way.
+     - ``test=divider_reset`` (the items met) and ``test=divider_reset_line``
+       (the two missed, run by ``tests/resets/run.sh`` outside the sign-off
+       lists so that coverage and mutants stay measurable)
+     - open: ``test=divider_reset_line`` fails
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks
