@@ -1045,7 +1045,7 @@ At ``QUEUE_DEPTH`` 3 a group holds about 13,800 cells (2,369 flops) and
 126.58 um to the core edge, 27.32 um wide. Half of it, 114.5 um tall, leaves
 3,097 um2 of rows free of tap cells, which a port would fill to 69%, above the
 placement density of 0.62. A port therefore needs more than half the band.
-Column D stops at y = 104.3 um, so port 1 also takes the strip under it:
+Column D stops at y = 104.2 um, so port 1 also takes the strip under it:
 
 .. list-table::
    :header-rows: 1

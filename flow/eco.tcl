@@ -48,6 +48,42 @@ if {$delay eq "max"} {
   puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
 }
 
+# ECO ROUTING
+# Detailed routing can stop with DRT-1231 on a pin of an untouched cell next to a new one, whose old
+# wire keeps an access point that is gone (run 17, a scan enable pin). The wires of that cell's nets
+# are removed and routing starts again.
+proc route_eco {block} {
+  for {set round 1} {$round <= 4} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(OTX_ECO_OUTPUT)_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error $message
+    }
+    set removed 0
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+    }
+    puts "ECO: routing round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; wires of $removed nets removed"
+  }
+  error "ECO: detailed routing still stops with DRT-1231 after four rounds"
+}
+
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
 if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
@@ -102,7 +138,7 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
   }
   puts "ECO: $changed new, moved or resized cells on [dict size $nets] nets; wires removed here on $destroyed of them"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(OTX_ECO_OUTPUT)_drc.rpt -verbose 1
+  route_eco $block
   filler_placement $::env(FILL_CELLS)
   check_placement
 

@@ -191,6 +191,15 @@ memories, over the core.
      - no overflow, 29.2%
      - 2 router markers, M4 spacing at two SRAM pins
      - not judged
+   * - `16 <16-closure-layout.rst>`_ closure layout, sign-off before its ECO
+     - ``ec3c7ff``
+     - GDS, whole sign-off run, 17 checks pass
+     - -60.5 func at SS, sign-off
+     - -686, 94 endpoints
+     - -15.7 shift at FF, 97 endpoints
+     - no overflow, 29.2%
+     - 2 router markers; DRC and LVS clean; equiv fails (scan restitch)
+     - 18,769, 53.6%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
