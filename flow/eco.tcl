@@ -101,8 +101,13 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
   } else {
     repair_timing -hold -hold_margin 0 -verbose
   }
+  # A cell sized up in place overlaps its neighbours until it is legalized, so only cells that kept
+  # their place and master are locked (run 17: five overlaps, and shorts that detailed routing could
+  # not clear, from resized cells left locked).
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
