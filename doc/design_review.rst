@@ -411,7 +411,7 @@ by their plusargs.
        ``scan_out`` path alone.
      - ``equiv`` on the tree stage's database of run 16 with the corrected
        script; equiv, rtl and gatesim of the release run
-     - passed on run 16's tree; the release run is run 17
+     - passed: equiv, rtl and gatesim in run 17 before its ECO
    * - DR-40
      - medium
      - Two router markers remained in run 16: M4 spacing between the lowest pin
@@ -420,7 +420,7 @@ by their plusargs.
        metal.
      - Stacked macros stand 96 nm apart (``stack_gap_um``).
      - routing check of the release run
-     - open until run 17
+     - passed: no router marker after detailed routing in run 17
    * - DR-41
      - medium
      - Detailed routing left 439 pins over the 320 ps slew limit at SS (run 16),
@@ -429,7 +429,8 @@ by their plusargs.
      - The ECO stage's setup session repairs slew and capacitance from its
        extraction before setup (107 buffers on run 16's database).
      - electrical check of the release run
-     - open until run 17
+     - open: the ECO took 406 pins to 44 in run 17, but its route did not
+       converge
    * - DR-42
      - medium
      - Leaf nets route on M2 and M3 (global routing keeps only the upper clock
@@ -439,7 +440,8 @@ by their plusargs.
      - Leaves are split while a sink lies more than 18 um of wire from the
        driver at the cluster's centre.
      - clocks check and ``scripts/clock_report.tcl`` of the release run
-     - open until run 17
+     - clock slew passed in run 17; skew at the crossing pairs open (103.8 ps
+       at SS)
    * - DR-43
      - medium
      - OTX interface, Resets, stated nothing for a ``div_rst_n`` pulse after

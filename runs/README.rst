@@ -200,6 +200,16 @@ memories, over the core.
      - no overflow, 29.2%
      - 2 router markers; DRC and LVS clean; equiv fails (scan restitch)
      - 18,769, 53.6%
+   * - `17 <17-release-run.rst>`_ release run, before its ECO
+     - ``ec3c7ff``
+     - GDS of the routed database, whole sign-off run, 25 checks pass; the ECO
+       stage stopped
+     - -26.2 func at SS, sign-off
+     - 24 endpoints, -227
+     - -5.9 func at FF; -35.2 shift at FF, 398 endpoints; 1,981 hold buffers
+     - no overflow, 28.6%
+     - 0 router markers; DRC, LVS and equiv clean
+     - 18,668, 53.3%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

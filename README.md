@@ -11,8 +11,7 @@ signed off in the functional and scan-shift modes at the SS and FF corners.
 
 ![Routed layout with its clock nets, run 10](runs/10-routed.png)
 
-The picture is run 10's layout, the last one routed to GDS. Run 14 has the
-placement with the east band regions that later runs use.
+The picture is run 10's layout. No picture of run 17's layout has been made yet.
 
 The specification is in `doc/` (OTX interface for the ports, registers, tables
 and frames; the plan for clocks, pipeline, floorplan and margins; integration
@@ -28,91 +27,74 @@ freeze).
 
 ## Targets
 
-The block is not signed off. No layout since run 10 has reached GDS. The
-layout of run 16 has the RTL after its one post-freeze change, the east band and
-reset regions, and the balanced tree with 2,711 hold buffers. Its first detailed
-route stalled at about 270 markers, nearly all on one rule of the clock nets'
-double-width wires. With that rule corrected, the second route finished with
-two markers, and its ECO stage was repairing 94 setup endpoints (-60.5 ps at SS
-after routing) when this commit was made (runs 12 and 16). Figures come from the runs named; the
-timing of run 16 is read at global routing with placement parasitics, under the
-sign-off constraints, one corner a session.
+The block is not signed off, and release 1.0 has not been made. Run 17, the
+release run from a fresh clone of `a9bc125`, routed clean and stopped in its ECO
+stage. Its routed database before the ECO was taken to GDS and judged by a whole
+sign-off run at `8c05d08`: 25 checks pass, and open are slack, electrical and
+record (clocks failed only on a pending row with no miss under it). Figures
+below come from that run unless another is named (runs/17-release-run.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS | slack >= 0 | -8.4 ps, 7 endpoints, at global routing (run 16); -278.9 ps after routing with the first tree (run 11) | runs 16 and 11 |
-| hold, func, FF | slack >= 0 | +7.1 ps at global routing (run 16); -492.2 ps after routing with the first tree, hold not repaired there (run 11) | runs 16 and 11 |
-| setup, shift, SS | slack >= 0 | +363.5 ps at global routing (run 16); +379.5 ps after routing (run 11) | runs 16 and 11 |
-| hold, shift, FF | slack >= 0 | -26.9 ps, 10 endpoints, at global routing, for the ECO's shift session (run 16) | run 16 |
-| insertion delay | 350 ps `clk_fast`, 420 ps divided | 344 / 373 / 363 ps at SS (`clk_fast` / `clk_line` / `clk_host`), placed | run 08 |
-| skew in a domain and at crossing pairs | 80 ps | 36 / 68 / 37 ps in the domains, 45 ps at the worst of 9,551 crossing pairs, SS, placed | run 08 |
-| binary frame rate per port | 19 line cycles | 19.00, with 30% copies too, at depths 2, 3, 4 and 6, and beside FIX frames on the other port | bench `test=workload`, `test=saturate`, `test=cross_port` |
+| setup, func, SS | slack >= 0 | -26.2 ps, 24 endpoints, before the ECO; +0.5 ps after the ECO's setup session under the flow's constraints, on a route that did not converge | run 17 |
+| hold, func, FF | slack >= 0 | -5.9 ps, 4 scan inputs, before the ECO | run 17 |
+| setup, shift, SS | slack >= 0 | met | run 17 |
+| hold, shift, SS / TT / FF | slack >= 0 | -19.0 / -27.2 / -35.2 ps before the ECO, request inputs | run 17 |
+| slew | 320 ps | 406 pins over at SS before the ECO, 44 after its setup session | run 17 |
+| clock pin slew, port skew | sign-off limits | met at every corner | run 17 |
+| insertion delay | 350 ps `clk_fast`, 420 ps divided | 326.6 / 295.6 / 368.1 ps at SS, 208.1 / 191.5 / 243.0 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 17, `scripts/clock_report.tcl` |
+| skew in a domain and at crossing pairs | 80 ps | 67.9 / 45.8 / 70.2 ps in the domains at SS; 103.8 ps at the worst crossing pair (clk_host to clk_line) and up to 101.2 ps from the instrument SRAMs to their registers, at SS | run 17 |
+| routing, DRC, LVS | no violation | clean before the ECO; 884 router markers after the ECO's setup session | run 17 |
+| equivalence, RTL match, gate-level bench | pass | pass | run 17 |
+| binary frame rate per port | 19 line cycles | 19.00, with 30% copies too, at depths 2, 3, 4 and 6 | bench `test=workload`, `test=saturate`, `test=cross_port` |
 | request to Start word, idle port | 3 line cycles on the request's own port | 3.00 | bench `test=workload` |
-| backup frame of a copy to Start word, idle port | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
-| request to verdict | 8 fast cycles | held by an RTL assertion in every bench run | bench |
-| APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 at depth 3, 3 at depth 6 | bench `test=apb_starvation`, `test=slot_steal` |
-| size | 55,685 planned at `QUEUE_DEPTH` 3 (OTX plan, Planned size after synthesis) | 55,436 synthesized | run 16 |
-| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2), 1.5:1, long edges west and east | run 16, floorplan check |
-| utilization | 53% | 52.45% after placement; 52.8% after routing in run 10 | floorplan check in CI at `a071a47`, run 10 |
-| SLVT share | at most 28% of cells | 9.9% after placement | floorplan check in CI at `a071a47` |
-| M7 band for the top | a third of the M7 tracks | 807 of 2,421 tracks blocked over columns A and B | floorplan check |
-| static IR drop | 3% per rail | 1.80% (12.6 mV) | run 11 |
-| power, workload | | 59.8 mW, 52.2 mW of it the memories' stated power, an estimate | run 11 |
-| coverage | 90% lines and branches | 99.6% and 97.9% by the design's own bench | `signoff --only` bench, mutants and coverage at `23c71bd` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same run |
-| DRC, LVS, routing | no violation | run 10: 21,771 DRC markers and 28,002 router markers from patches lost in its ECO stage, 8 M2 shapes missing from the GDS; both causes fixed (runs 15 and 16's ECO stage), not yet through a sign-off run | runs 10, 15 |
+| backup frame of a copy to Start word | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
+| APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 | bench `test=slot_steal` |
+| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,436 synthesized | run 17 |
+| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 17 |
+| utilization | 53% | 53.3% with the memories, routed | run 17 |
+| static IR drop | 3% per rail | passed in sign-off | run 17 |
+| power, workload | | 63.6 mW, an estimate where it rests on the memories' stated power | run 17 |
+| coverage | 90% lines and branches | 99.6% and 97.9% | run 17 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 17 |
 
-The block is flat, so the sign-off timing is its flat timing and no separate
-flat analysis across levels applies.
+The block is flat, so the sign-off timing is its flat timing.
 
 ## State
 
-Closed: the specification, the Murphi models (`make model`), the RTL (frozen at
-`9883be0`, with the one queue-room change `ec3c7ff` after it), the self-checking
-testbench with the Python reference model, coverage and mutants in CI, the
-four-state reset run with a second `div_rst_n` pulse, constraints for both modes,
-full scan with 16 chains and the scan-shift simulation (`tests/scan/run.sh`),
-the scripted clock tree, the whole flow to GDS with an ECO stage, and the
-hand-off views (`make views`: GDS, LEF with the M7 band free, Liberty per mode at
-SS and FF, netlist, SPEF, plain SDC per mode read back in OpenSTA; written so far
-from run 10's layout). Two whole sign-off runs were made on run 10's layout
-(runs 10 and 11); 19 checks pass there.
+Closed in this work, each with its row in the Design review:
 
-Closed since then, each with its test or run (Design review, DR-29 to DR-38):
-
-- the port logic is placed in the east band beside its pins (run 14);
-- hold buffers fell from 8,077 to 2,711 by stitching the chains along the
-  tree's leaves (runs 13 and 16);
-- the 8 M2 shapes missing from the GDS were traced to the stream step, which now
-  gets a DEF split at those stubs (run 15);
-- the ECO stage keeps the router's patches, and repairs setup at SS, hold at FF
-  and shift-mode hold at FF in sessions of their own;
-- stage timing reads the sign-off constraints of both modes, one corner a
-  session (`make timing`, `cts-timing`, `grt-timing`);
-- the rate with copies holds 19.00 line cycles per frame (`ec3c7ff`);
-- `test=divider_reset`, `test=apb_starvation` and `test=slot_steal`; the last
-  catches the mutant that survived before;
-- the planned size and the threshold-voltage plan in the plan.
+- DR-39: the scan restitch of the tree stage handed functional loads to another
+  register (112 registers, run 16); equiv, rtl and gatesim pass in run 17;
+- DR-40: stacked macros abutted, so two SRAM pins could not be reached clean;
+  they now stand 96 nm apart, and run 17 routed with no marker;
+- DR-42 in part: leaf clusters are split by their reach, and clock pin slew is
+  met;
+- `test=slot_steal` catches a slot-steal cooldown of 0 or 1 host cycles;
+- OTX interface, Resets, states the outcome of a `div_rst_n` pulse after
+  power-up, and `test=divider_reset` checks it.
 
 Open, each with its figure in `signoff/pending`:
 
-- routing, drc and lvs: no sign-off run since run 10. Run 16's first route
-  stalled on Rect Only markers of the clock nets' double-width rule. The rule
-  now keeps the default width, and the second route finished with two markers
-  (M4 spacing at two SRAM pins); its ECO, GDS and sign-off run had not finished
-  when this commit was made;
-- slack, clocks and electrical on a routed layout of the balanced tree; at
-  global routing run 16 misses func setup at SS by 8.4 ps and shift hold at FF
-  by 26.9 ps, for the ECO stage to mend;
-- insertion delay, skew and clock layers on a routed database;
-- at `QUEUE_DEPTH` 2 the bench run `test=forwarding` still fails, so the depth
-  stays 3;
-- release 1.0 (one `make signoff` from a clean clone) has not been run;
-- weaknesses that are known and not yet answered: the 5 ps hold margin on scan
-  hops inside one leaf is unchecked after routing; `test=slot_steal` does not
-  catch a slot-steal cooldown that is too short; OTX interface, Resets, does not
-  state the cut frame, the readies or the phase outputs for a `div_rst_n` pulse
-  after power-up, so `test=divider_reset` prints them without checking them.
+- the ECO stage: on run 17 its detailed route stopped with DRT-1231 on an
+  untouched scan enable pin; routed again in a second round it ended with 884
+  markers, and its hold sessions have not run on this layout. Slack and slew,
+  which the ECO repairs, are therefore open, and no GDS after an ECO exists;
+- skew at the crossing pairs and from the SRAMs to their registers (up to
+  103.8 ps at SS), because the tree is balanced with M5 resistance while the
+  leaf nets route on M2 and M3; the clock layer target is missed for the same
+  reason;
+- the recorded figures in `runs/signoff.csv` are run 11's;
+- `test=divider_reset_line` fails on the RTL: during a `div_rst_n` hold the
+  XLGMII outputs change at the `clk_fast` rate, and a frame can end without
+  Terminate or Error (DR-43, `tests/resets/run.sh`); the fix is an RTL change;
+- at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
+- release 1.0, the hand-off views of the release layout and the integration
+  figures from it (doc/integration.rst still gives run 10's);
+- weaknesses known and not answered: the 5 ps hold margin on scan hops inside
+  one leaf is not yet checked after an ECO; the commit messages of `190bc5d`
+  name the locked resized cells as the cause of the shorts and of DRT-1231,
+  which run 17's third attempt disproved.
 
 ## Tools
 
@@ -142,6 +124,7 @@ No package was substituted.
 | `make timing`, `make cts-timing`, `make grt-timing` | stage timing under the sign-off constraints of both modes, one corner a session |
 | `make picture`, `make picture-routed` | layout pictures |
 | `tests/scan/run.sh`, `tests/layout/run.sh`, `tests/clock/run.sh`, `tests/views/run.sh` | own checks (each with `--self-test` or a bad input that must fail) |
+| `tests/resets/run.sh` | bench runs outside the sign-off lists, by default `test=divider_reset_line` (a listed miss) |
 | `make model` | the Murphi models of the pipeline and the APB crossing |
 | `tests/fourstate/run.sh` | the four-state reset run |
 
