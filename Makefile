@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -81,16 +81,30 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
+# Setup, hold and shift-mode hold are repaired in three sessions, each with its own corner and
+# constraints (flow/eco.tcl), and one detailed route follows them. A routing round that stops with
+# DRT-1231 lists its pins, and the next round starts again from the repaired database with their cells'
+# wires removed (flow/eco_route.tcl).
+ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNERS=slow OTX_ECO_DELAY=max \
+	OTX_ECO_INPUT=5_7_eco_shift_hold OTX_ECO_OUTPUT=5_route
+
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract OTX_ECO_INPUT=5_3_fillcell
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow OTX_ECO_DELAY=max \
-		OTX_ECO_INPUT=5_3_fillcell OTX_ECO_OUTPUT=5_5_eco_setup
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract OTX_ECO_INPUT=5_5_eco_setup
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
-		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_OUTPUT=5_7_eco_hold
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract OTX_ECO_INPUT=5_7_eco_hold
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
-		SIGNOFF_MODE=shift OTX_ECO_INPUT=5_7_eco_hold OTX_ECO_OUTPUT=5_route
+		OTX_ECO_INPUT=5_3_fillcell OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_5_eco_setup
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
+		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_6_eco_hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
+		SIGNOFF_MODE=shift OTX_ECO_INPUT=5_6_eco_hold OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_7_eco_shift_hold
+	rm -f $(RESULTS)/5_route.stops
+	for round in 1 2 3 4; do \
+		if $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_8_eco_route$$round; then \
+			break; \
+		fi; \
+		if [ $$round = 4 ] || [ ! -s $(RESULTS)/5_route.stops ]; then \
+			echo "ECO route failed in round $$round"; exit 1; \
+		fi; \
+	done
 
 # KLayout's DEF reader drops the end extension before the router's short pin access stubs, so every
 # such stub is written as a path of its own before the DEF is streamed. The DEF is rewritten in place,

@@ -1,27 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
-
-# Functional constraints with scan_en and test_mode free, so that shift paths are repaired too. Setup
-# is repaired in a session with only the slow corner loaded and hold in one with only the fast corner,
-# because with both loaded the divided clocks carry the slow latency into fast-corner hold checks.
-set ::clock_tree_built 1
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Shift-mode hold is repaired under the sign-off constraints of that mode, because with scan_en and
-  # test_mode free the divided clocks' gates pass no edge in test and those registers go untimed.
-  cd [file dirname [file dirname $::env(OTX_SDC)]]
-  read_sdc constraints/$::env(SIGNOFF_MODE).sdc
-} else {
-  read_sdc $::env(OTX_SDC)
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_constraints.tcl]
+file delete -force $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 set delay $::env(OTX_ECO_DELAY)
 
 # ROUTED PARASITICS
 # Extraction reorders the wires of the database in memory and drops the router's patches, so it runs in
 # a session of its own (flow/eco_extract.tcl) and this one reads its SPEF. The database written here
-# then keeps every wire that the repair does not touch.
+# then keeps every wire that the repair does not touch. The three repair sessions share one detailed
+# route, so the hold sessions read the extraction of the routed database: a net that an earlier session
+# changed has no wire yet and keeps the parasitics of its old name, or none if it is new.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(OTX_ECO_SPEF).spef
 }
 puts [format "ECO input: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 report_tns
@@ -48,42 +38,6 @@ if {$delay eq "max"} {
   puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
 }
 
-# ECO ROUTING
-# Detailed routing can stop with DRT-1231 on a pin of an untouched cell next to a new one, whose old
-# wire keeps an access point that is gone (run 17, a scan enable pin). The wires of that cell's nets
-# are removed and routing starts again.
-proc route_eco {block} {
-  for {set round 1} {$round <= 4} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(OTX_ECO_OUTPUT)_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-      error $message
-    }
-    set removed 0
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr removed
-        }
-      }
-    }
-    puts "ECO: routing round $round stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; wires of $removed nets removed"
-  }
-  error "ECO: detailed routing still stops with DRT-1231 after four rounds"
-}
-
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
 if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
@@ -102,8 +56,7 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
     repair_timing -hold -hold_margin 0 -verbose
   }
   # A cell sized up in place overlaps its neighbours until it is legalized, so only cells that kept
-  # their place and master are locked (run 17: five overlaps, and shorts that detailed routing could
-  # not clear, from resized cells left locked).
+  # their place and master are locked (run 17: five overlaps from resized cells left locked).
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
@@ -142,16 +95,11 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
     }
   }
   puts "ECO: $changed new, moved or resized cells on [dict size $nets] nets; wires removed here on $destroyed of them"
-  global_route -end_incremental
-  route_eco $block
-  filler_placement $::env(FILL_CELLS)
-  check_placement
 
+  global_route -end_incremental
+
+  # Detailed routing runs after the last repair session, in sessions of its own (flow/eco_route.tcl).
   orfs_write_db $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts [format "ECO output: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
-  puts "ECO output: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 } else {
   file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 }
