@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_SHIFT_HOLD_LIMIT))
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -85,6 +85,9 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # constraints (flow/eco.tcl), and one detailed route follows them. A routing round that stops with
 # DRT-1231 lists its pins, and the next round starts again from the repaired database with their cells'
 # wires removed (flow/eco_route.tcl).
+# Shift-mode hold at FF had about 400 failing endpoints on the request inputs in run 17, each mended by
+# a delay buffer at its input, so that session's limit is above the flow's.
+ECO_SHIFT_HOLD_LIMIT = 600
 ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNERS=slow OTX_ECO_DELAY=max \
 	OTX_ECO_INPUT=5_7_eco_shift_hold OTX_ECO_OUTPUT=5_route
 
@@ -95,7 +98,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
 		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_6_eco_hold
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
-		SIGNOFF_MODE=shift OTX_ECO_INPUT=5_6_eco_hold OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_7_eco_shift_hold
+		SIGNOFF_MODE=shift OTX_ECO_LIMIT=$(ECO_SHIFT_HOLD_LIMIT) OTX_ECO_INPUT=5_6_eco_hold OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_7_eco_shift_hold
 	rm -f $(RESULTS)/5_route.stops
 	for round in 1 2 3 4; do \
 		if $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_8_eco_route$$round; then \

@@ -1,18 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
 source [file join [file dirname [info script]] eco_constraints.tcl]
 file delete -force $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 set delay $::env(OTX_ECO_DELAY)
 
-# ROUTED PARASITICS
-# Extraction reorders the wires of the database in memory and drops the router's patches, so it runs in
-# a session of its own (flow/eco_extract.tcl) and this one reads its SPEF. The database written here
-# then keeps every wire that the repair does not touch. The three repair sessions share one detailed
-# route, so the hold sessions read the extraction of the routed database: a net that an earlier session
-# changed has no wire yet and keeps the parasitics of its old name, or none if it is new.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(OTX_ECO_SPEF).spef
-}
 puts [format "ECO input: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 report_tns
 

@@ -1,5 +1,4 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(OTX_ECO_INPUT).odb 5_route.sdc
 source [file join [file dirname [info script]] eco_constraints.tcl]
 set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT)
