@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_SHIFT_HOLD_LIMIT))
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -86,8 +86,12 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # DRT-1231 lists its pins, and the next round starts again from the repaired database with their cells'
 # wires removed (flow/eco_route.tcl).
 # Shift-mode hold at FF had about 400 failing endpoints on the request inputs in run 17, each mended by
-# a delay buffer at its input, so that session's limit is above the flow's.
+# a delay buffer at its input, so that session's limit is above the flow's. Repaired to 0 ps there, 28
+# of them missed by up to 2.7 ps in sign-off (run 18), whose extraction differs from the flow's, so that
+# session repairs to a margin of 5 ps. Functional hold is repaired to 0 ps, since its session does not
+# see setup at SS.
 ECO_SHIFT_HOLD_LIMIT = 600
+ECO_SHIFT_HOLD_MARGIN = 5
 ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNERS=slow OTX_ECO_DELAY=max \
 	OTX_ECO_INPUT=5_7_eco_shift_hold OTX_ECO_OUTPUT=5_route
 
@@ -96,9 +100,11 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow OTX_ECO_DELAY=max \
 		OTX_ECO_INPUT=5_3_fillcell OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_5_eco_setup
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_hold CORNERS=fast OTX_ECO_DELAY=min \
+		OTX_ECO_HOLD_MARGIN=0 \
 		OTX_ECO_INPUT=5_5_eco_setup OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_6_eco_hold
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
-		SIGNOFF_MODE=shift OTX_ECO_LIMIT=$(ECO_SHIFT_HOLD_LIMIT) OTX_ECO_INPUT=5_6_eco_hold OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_7_eco_shift_hold
+		SIGNOFF_MODE=shift OTX_ECO_LIMIT=$(ECO_SHIFT_HOLD_LIMIT) \
+		OTX_ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) OTX_ECO_INPUT=5_6_eco_hold OTX_ECO_SPEF=5_3_fillcell OTX_ECO_OUTPUT=5_7_eco_shift_hold
 	rm -f $(RESULTS)/5_route.stops
 	for round in 1 2 3 4; do \
 		if $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_8_eco_route$$round; then \

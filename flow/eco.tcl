@@ -37,28 +37,35 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  # The flow's list of cells not to use holds here too (run 18: without it repair_design buffered long
+  # wires with HB1xp67, and 115 pins at SS missed the slew limit and 9 the capacitance limit). Hold
+  # repair may use the delay cells, which the list bars with the other *xp* cells.
+  set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   global_route -start_incremental
   if {$delay eq "max"} {
     repair_design -slew_margin 5 -cap_margin 5 -verbose
     repair_timing -setup -setup_margin 0 -verbose
   } else {
-    repair_timing -hold -hold_margin 0 -verbose
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $::env(OTX_ECO_HOLD_MARGIN) -verbose
   }
   # A cell sized up in place overlaps its neighbours until it is legalized, so only cells that kept
   # their place and master are locked (run 17: five overlaps from resized cells left locked).
+  # Only the cells locked here are set PLACED again; the macros keep their own status (run 18: all nine
+  # came out PLACED).
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
         && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   # The repair itself leaves no wire on the nets that it edits (run 16: none of the nets of the 63 cells
