@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/gate_liberty.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
