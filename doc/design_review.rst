@@ -6,7 +6,10 @@ counts against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards), and each fault found is kept
 below with the case that fails under the first plan. OTX plan holds every fix.
 Rows DR-29 to DR-38 come from reading the results of the first full pass in the
-same way, and rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO, and DR-43 from the reset rule written since. A row stays open until the test or run named in it has passed, and its state names the commit or run that passed.
+same way, rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO,
+DR-43 from the reset rule written since, and DR-44 to DR-46 from the ECO stage of
+runs 17 and 18. A row stays open until the test or run named in it has passed,
+and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -429,8 +432,8 @@ by their plusargs.
      - The ECO stage's setup session repairs slew and capacitance from its
        extraction before setup (107 buffers on run 16's database).
      - electrical check of the release run
-     - open: the ECO took 406 pins to 44 in run 17, but its route did not
-       converge
+     - open: 38 pins at SS and 2 at TT in run 19, on nets that the ECO's
+       repair timed on the global route and its route lengthened
    * - DR-42
      - medium
      - Leaf nets route on M2 and M3 (global routing keeps only the upper clock
@@ -440,8 +443,8 @@ by their plusargs.
      - Leaves are split while a sink lies more than 18 um of wire from the
        driver at the cluster's centre.
      - clocks check and ``scripts/clock_report.tcl`` of the release run
-     - clock slew passed in run 17; skew at the crossing pairs open (103.8 ps
-       at SS)
+     - clock slew passed in runs 17 to 19; skew at the crossing pairs open
+       (104.9 ps at SS in run 19)
    * - DR-43
      - medium
      - OTX interface, Resets, stated nothing for a ``div_rst_n`` pulse after
@@ -456,6 +459,44 @@ by their plusargs.
        (the two missed, run by ``tests/resets/run.sh`` outside the sign-off
        lists so that coverage and mutants stay measurable)
      - open: ``test=divider_reset_line`` fails
+   * - DR-44
+     - high
+     - The ECO stage left no clean layout in run 17: its detailed route stopped
+       with DRT-1231 on an untouched scan enable pin, and a second
+       ``detailed_route`` in the same session ended with 884 markers against
+       wiring that the stopped round had left and that is not in the written
+       database.
+     - Detailed routing runs in sessions of its own, after all three repair
+       sessions; a round that stops lists its pins, and the next round starts
+       again from the repaired database with those cells' wires removed.
+     - routing check of run 18 and run 19
+     - passed: 0 router markers after the ECO in runs 18 and 19 (round 2
+       of each)
+   * - DR-45
+     - high
+     - The ECO's shift hold session judged other clock arrivals than sign-off:
+       with the stock register libraries the divider gates, whose test enable
+       is held high in shift mode, pass no edge in OpenSTA, so ``clk_line`` and
+       ``clk_host`` started at their gates (``clk_line`` registers 90 ps from
+       the root at FF, about 150 ps in sign-off); reading ``shift.sdc`` over the
+       stage's SDC crashed OpenSTA.
+     - The ECO sessions read one set of constraints after the routed
+       parasitics, and register libraries without the clock gates' ``when``
+       condition; shift hold is repaired to a 5 ps margin.
+     - slack check of run 19 (shift hold at SS, TT and FF)
+     - passed: hold met in both modes at SS, TT and FF in run 19 (+1.7 ps
+       shift at FF)
+   * - DR-46
+     - medium
+     - In run 18 the ECO's slew repair placed 40 HB1xp67 wire buffers (115 slew
+       and 9 capacitance misses at SS), because its sessions did not apply the
+       flow's list of cells not to use, and its legalization left the nine
+       macros PLACED instead of their own status.
+     - The sessions apply the list, with the delay cells freed for hold repair;
+       only the cells locked for legalization are set PLACED again.
+     - electrical check and the routed layout check of run 19
+     - passed: capacitance met and the macros at their own status in run
+       19; 38 slew pins at SS remain, under DR-41
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -95,8 +95,9 @@ their neighbours, which explains the 5 overlaps. It explains neither the shorts
 nor DRT-1231: both came again in attempt 3 with every resized cell legalized.
 The ECO route of run 16, with no DRT-1231 and so no second round, went from
 1,293 markers to 2. The likely cause of the shorts is the second round itself,
-which starts on the wiring that the stopped first round left, but this was not
-shown. Not found either: why that scan enable pin loses its access point.
+which starts on the wiring that the stopped first round left; runs 18 and 19
+showed it (runs/18-eco-rerun.rst), and there too the likely cause of DRT-1231
+on that scan enable pin.
 
 Sign-off of the routed layout before its ECO
 --------------------------------------------

@@ -210,6 +210,24 @@ memories, over the core.
      - no overflow, 28.6%
      - 0 router markers; DRC, LVS and equiv clean
      - 18,668, 53.3%
+   * - `18 <18-eco-rerun.rst>`_ ECO on run 17's routed database
+     - ``ec3c7ff``
+     - ECO, GDS, views, whole sign-off run at ``6879f63``, 25 checks pass
+     - +0.08 func at SS, sign-off
+     - 0
+     - -2.7 shift at FF, 28 endpoints
+     - no overflow, 28.6%
+     - 0 router markers; DRC, LVS and equiv clean; 115 slew pins at SS
+     - 18,716, 54.0%
+   * - `19 <18-eco-rerun.rst>`_ ECO on run 17's routed database, corrected
+     - ``ec3c7ff``
+     - ECO, GDS, views, whole sign-off run at ``29e3685``, 25 checks pass
+     - -68.5 func at SS, sign-off, 20 endpoints
+     - -413
+     - met in both modes at SS, TT and FF (+1.7 shift at FF)
+     - no overflow, 28.6%
+     - 0 router markers; DRC, LVS and equiv clean; 38 slew pins at SS
+     - 18,724, 54.0%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
