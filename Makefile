@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl flow/route_parasitics.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/gate_liberty.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES) $(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/gate_liberty.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES) $(ECO_SETUP_MODE) $(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -94,7 +94,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # nets that it changes without their new wires (run 20: +5.1 ps in its setup session, -0.3 ps at SS in
 # sign-off). A pass with nothing to repair copies its database and routes nothing. A pin that stopped
 # the first pass's route has its cell's wires removed ahead of the second.
+# The setup session reads sign-off's functional constraints. The flow's own leave the scan inputs'
+# setup untimed, while sign-off times scan_in to the first register's SI in functional mode at 0.8 ns
+# (run 24: -10.2 ps at SS on scan_in[14], a path that no repair session had seen).
 ECO_PASSES = 2
+ECO_SETUP_MODE = func
 ECO_SHIFT_HOLD_LIMIT = 600
 ECO_SHIFT_HOLD_MARGIN = 5
 ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -102,7 +106,7 @@ ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # $(1) pass, $(2) routed input, $(3) routed output
 define eco_pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco$(1)_extract OTX_ECO_INPUT=$(2)
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max \
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max SIGNOFF_MODE=$(ECO_SETUP_MODE) \
 		OTX_ECO_INPUT=$(2) OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_hold CORNERS=fast OTX_ECO_DELAY=min OTX_ECO_HOLD_MARGIN=0 \
 		OTX_ECO_INPUT=5_eco$(1)_setup OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_hold

@@ -1,10 +1,12 @@
 # The database and one set of constraints. Setup is repaired in a session with only the slow corner
 # loaded and hold in one with only the fast corner, because with both loaded the divided clocks carry the
-# slow latency into fast-corner hold checks. The functional session reads the flow's constraints, with
-# scan_en and test_mode free so that shift paths are repaired too. Shift-mode hold is repaired under the
-# sign-off constraints of that mode, because with scan_en and test_mode free the divided clocks' gates
-# pass no edge in test and those registers go untimed. Only one set is read: shift.sdc read over the
-# stage's own SDC stopped the session with a segmentation fault in OpenSTA's input delays.
+# slow latency into fast-corner hold checks. The setup session reads sign-off's functional constraints,
+# because the flow's own leave the scan inputs' setup untimed. The functional hold session reads the
+# flow's constraints, with scan_en and test_mode free so that shift paths are repaired too. Shift-mode
+# hold is repaired under the sign-off constraints of that mode, because with scan_en and test_mode free
+# the divided clocks' gates pass no edge in test and those registers go untimed. Only one set is read:
+# shift.sdc read over the stage's own SDC stopped the session with a segmentation fault in OpenSTA's
+# input delays.
 source_env_var_if_exists PLATFORM_TCL
 source [file join [file dirname [info script]] gate_liberty.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

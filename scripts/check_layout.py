@@ -65,6 +65,20 @@ def clock_nets(block):
     return [block.findNet(name) for name in sorted(net.getName() for net in block.getNets() if net.getId() in found)]
 
 
+def is_leaf(net):
+    """A leaf net drives a register or memory clock pin."""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        if master.isBlock():
+            return True
+        pass_through = PASS_THROUGH.match(master.getName()) or master.getName().startswith("ICG")
+        if iterm.getMTerm().getSigType() == "CLOCK" and not pass_through:
+            return True
+    return False
+
+
 def check_routed(plan, settings, db, checks):
     block = db.getChip().getBlock()
     tech = db.getTech()
@@ -105,13 +119,15 @@ def check_routed(plan, settings, db, checks):
                   f"{len(straps)} {band_layer} supply shapes in the band {straps[:3]}")
 
     # CLOCK LAYERS
-    # Lower-layer shapes next to a pin of the net are the pin access that the router must add.
+    # The nets above the leaves must stay on M5 to M7. Leaf nets take the signal layers and are only
+    # measured. Lower-layer shapes next to a pin of the net are the pin access that the router must add.
     lowest = tech.findLayer("M5").getRoutingLevel()
     margin = round(PIN_ACCESS_UM * units)
-    lengths = defaultdict(float)
+    lengths = {"upper": defaultdict(float), "leaf": defaultdict(float)}
     stray = []
     nets = clock_nets(block)
     for net in nets:
+        level = "leaf" if is_leaf(net) else "upper"
         pins = [iterm.getBBox() for iterm in net.getITerms()]
         pins += [box for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
         pins = [odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
@@ -121,17 +137,20 @@ def check_routed(plan, settings, db, checks):
                 continue
             layer = next(iter(layers))
             length = um(max(box.dx(), box.dy()) - min(box.dx(), box.dy()))
-            lengths[layer] += length
-            if tech.findLayer(layer).getRoutingLevel() >= lowest:
+            lengths[level][layer] += length
+            if level == "leaf" or tech.findLayer(layer).getRoutingLevel() >= lowest:
                 continue
             if length > PIN_ACCESS_LENGTH_UM or not any(inside(box, pin) for pin in pins):
                 stray.append((length, f"{net.getName()} {layer} {length:.2f} um at ({um(box.xMin()):.2f}, {um(box.yMin()):.2f})"))
-    total = sum(lengths.values())
-    shares = ", ".join(f"{layer} {100 * lengths[layer] / total:.1f}%" for layer in sorted(lengths)) if total else "none"
+    summary = []
+    for level, by_layer in lengths.items():
+        total = sum(by_layer.values())
+        shares = ", ".join(f"{layer} {100 * by_layer[layer] / total:.1f}%" for layer in sorted(by_layer)) if total else "none"
+        summary.append(f"{level} {total:.0f} um ({shares})")
     stray.sort(reverse=True)
-    checks.expect("clock layers", total > 0 and not stray,
-                  f"{len(nets)} clock nets, {total:.0f} um of wire ({shares}); "
-                  f"{len(stray)} shapes below M5 away from pins, {sum(item[0] for item in stray):.1f} um "
+    checks.expect("clock layers", sum(lengths["upper"].values()) > 0 and not stray,
+                  f"{len(nets)} clock nets, {'; '.join(summary)}; "
+                  f"{len(stray)} shapes below M5 away from pins above the leaves, {sum(item[0] for item in stray):.1f} um "
                   f"{[item[1] for item in stray[:3]]}")
 
 

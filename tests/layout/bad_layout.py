@@ -101,14 +101,14 @@ def main():
                 inst.swapMaster(twin)
                 slvt += 1
 
-    # Shapes that must pass: an M7 request wire one track east of the band, and on a register's clock
-    # net an M5 run with a 1 um M2 stub on its clock pin.
+    # Shapes that must pass: an M7 request wire one track east of the band, and on a clock net above the
+    # leaves an M5 run with a 1 um M2 stub on an upper buffer's input.
     elif args.fault == "legal":
         layer = tech.findLayer("M7")
         east = band[2] + layer.getPitch()
         add_path(signal, layer, [(east, middle_y), (east, middle_y + 20 * units)])
-        flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
-        pin = flop.findITerm("CLK")
+        upper = next(inst for inst in block.getInsts() if inst.getName().startswith("clock_upper_"))
+        pin = upper.findITerm("A")
         box = pin.getBBox()
         x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
         add_path(pin.getNet(), tech.findLayer("M5"), [(x, y), (x, y + 10 * units)])

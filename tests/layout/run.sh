@@ -49,8 +49,8 @@ declare -A expected=(
   [band-strap]="^FAIL  M7 band straps: [1-9]"
   [utilization]="^FAIL  utilization:"
   [slvt]="^FAIL  SLVT share:"
-  [clock-layer]="^FAIL  clock layers: .* [1-9][0-9]* shapes below M5 away from pins"
-  [legal]="^PASS  M7 band wires: 0 .*|^[A-Z]+  clock layers: .* 0 shapes below M5 away from pins"
+  [clock-layer]="^FAIL  clock layers: .* [1-9][0-9]* shapes below M5 away from pins above the leaves"
+  [legal]="^PASS  M7 band wires: 0 .*|^[A-Z]+  clock layers: .* 0 shapes below M5 away from pins above the leaves"
 )
 check "$database" > "$work/input.log"
 status=0
