@@ -81,7 +81,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
-# Setup, hold and shift-mode hold are repaired in three sessions, each with its own corner and
+# Slew, setup, hold and shift-mode hold are repaired in four sessions, each with its own corner and
 # constraints (flow/eco.tcl), and one detailed route follows them. A routing round that stops with
 # DRT-1231 lists its pins, and the next round starts again from the repaired database with their cells'
 # wires removed (flow/eco_route.tcl).
@@ -94,9 +94,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # nets that it changes without their new wires (run 20: +5.1 ps in its setup session, -0.3 ps at SS in
 # sign-off). A pass with nothing to repair copies its database and routes nothing. A pin that stopped
 # the first pass's route has its cell's wires removed ahead of the second.
-# The setup session reads sign-off's functional constraints. The flow's own leave the scan inputs'
-# setup untimed, while sign-off times scan_in to the first register's SI in functional mode at 0.8 ns
-# (run 24: -10.2 ps at SS on scan_in[14], a path that no repair session had seen).
+# Slew and capacitance are repaired in a session before setup, under the flow's constraints, and the
+# setup session reads sign-off's functional constraints. The flow's own leave the scan inputs' setup
+# untimed, while sign-off times scan_in to the first register's SI in functional mode at 0.8 ns (run
+# 24: -10.2 ps at SS on scan_in[14], a path that no repair session had seen). Under sign-off's,
+# test_mode is a constant whose nets repair_design leaves alone (flow/eco.tcl).
 ECO_PASSES = 2
 ECO_SETUP_MODE = func
 ECO_SHIFT_HOLD_LIMIT = 600
@@ -106,8 +108,10 @@ ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # $(1) pass, $(2) routed input, $(3) routed output
 define eco_pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco$(1)_extract OTX_ECO_INPUT=$(2)
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max SIGNOFF_MODE=$(ECO_SETUP_MODE) \
-		OTX_ECO_INPUT=$(2) OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_slew CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=slew \
+		OTX_ECO_INPUT=$(2) OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_slew
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=setup \
+		SIGNOFF_MODE=$(ECO_SETUP_MODE) OTX_ECO_INPUT=5_eco$(1)_slew OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_hold CORNERS=fast OTX_ECO_DELAY=min OTX_ECO_HOLD_MARGIN=0 \
 		OTX_ECO_INPUT=5_eco$(1)_setup OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_hold
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_shift_hold CORNERS=fast OTX_ECO_DELAY=min \

@@ -8,8 +8,9 @@ below with the case that fails under the first plan. OTX plan holds every fix.
 Rows DR-29 to DR-38 come from reading the results of the first full pass in the
 same way, rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO,
 DR-43 from the reset rule written since, DR-44 to DR-46 from the ECO stage of
-runs 17 and 18, DR-47 from run 19, and DR-48 from run 20's clock report. A row stays open until the test or run named in it has passed,
-and its state names the commit or run that passed.
+runs 17 and 18, DR-47 from run 19, DR-48 from run 20's clock report, and
+DR-49 and DR-50 from run 24. A row stays open until the test or run named in it
+has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -529,6 +530,32 @@ by their plusargs.
        routed layout (run 24)
      - passed: the clock report on the routed layout of run 24, at SS and FF
        (46.9 ps clk_host to clk_line at SS)
+   * - DR-49
+     - high
+     - In run 24 one path, ``scan_in[14]`` to the SI pin of a request register,
+       missed func setup at SS by 10.2 ps after both ECO passes. The flow's
+       constraints leave every SI pin's setup untimed, while sign-off's
+       functional constraints time it at 0.8 ns, so no repair session had seen
+       the path.
+     - The ECO's setup session reads sign-off's functional constraints
+       (``291552e``). On run 24's first-pass route it read the path at
+       -10.2 ps, as sign-off did, and repaired it to +5.7 ps.
+     - slack check of run 25
+     - RUN25_SLACK
+   * - DR-50
+     - medium
+     - In run 24, 17 clock nets above the leaves ran partly on M3 and M4 (the
+       net after the clk_host repeater 100 um of its 115 um). Each had a cell
+       that the global-route stage's repair had moved a site or two; the
+       incremental route of those nets ignores the clock layer range, which
+       the first global route of the same placement kept. The layout check
+       also held the leaf nets to M5, which the plan leaves on the signal
+       layers.
+     - The tree's cells are fixed before global routing (``291552e``). The
+       layout check holds the nets above the leaves to M5 to M7 and measures
+       the leaf nets.
+     - routed layout check of run 25
+     - RUN25_LAYERS
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_constraints.tcl]
 file delete -force $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 set delay $::env(OTX_ECO_DELAY)
+set step [expr {$delay eq "min" ? "hold" : $::env(OTX_ECO_STEP)}]
 
 puts [format "ECO input: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 report_tns
@@ -18,11 +19,13 @@ if {$failing > $limit} {
 
 # SLEW
 # Detailed routing lengthens some nets past what global routing estimated (run 16: 439 pins over the
-# 320 ps slew limit at SS, the worst a 38 fF wire from an input buffer at the pin), so the setup session
-# repairs slew and capacitance from the extraction before it repairs setup.
+# 320 ps slew limit at SS, the worst a 38 fF wire from an input buffer at the pin), so a session of its
+# own repairs slew and capacitance from the extraction before the setup session. It reads the flow's
+# constraints: under sign-off's, test_mode is a constant and repair_design leaves its nets alone, while
+# sign-off still limits their slew (run 25: 78 clock gate SE pins at 380 ps at SS).
 set slew_pins 0
 set cap_pins 0
-if {$delay eq "max"} {
+if {$step eq "slew"} {
   set slew_pins [sta::max_slew_violation_count]
   set cap_pins [sta::max_capacitance_violation_count]
   puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
@@ -30,7 +33,12 @@ if {$delay eq "max"} {
 
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
-if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
+if {$step eq "slew"} {
+  set needed [expr {$slew_pins > 0 || $cap_pins > 0}]
+} else {
+  set needed [expr {$failing > 0}]
+}
+if {$needed && $failing <= $limit} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -43,7 +51,7 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
   set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   global_route -start_incremental
-  if {$delay eq "max"} {
+  if {$step eq "slew"} {
     repair_design -slew_margin 5 -cap_margin 5 -verbose
 
     # LONG ROUTED WIRES
@@ -107,7 +115,7 @@ if {($failing > 0 || $slew_pins > 0 || $cap_pins > 0) && $failing <= $limit} {
       incr wire_buffers
     }
     puts "ECO: [dict size $slew_nets] nets over their slew limit after repair_design, $wire_buffers buffers added"
-
+  } elseif {$step eq "setup"} {
     # Only sizing, threshold swaps and pin swaps repair setup here. A new net has no parasitics in this
     # session (EST-0027, a wire-load model without wire), so a clone or buffer is timed as if its wire
     # were free (run 19: a clone that drove 24.7 fF of routed wire left func setup at -68.5 ps at SS).

@@ -1,7 +1,8 @@
 # The database and one set of constraints. Setup is repaired in a session with only the slow corner
 # loaded and hold in one with only the fast corner, because with both loaded the divided clocks carry the
-# slow latency into fast-corner hold checks. The setup session reads sign-off's functional constraints,
-# because the flow's own leave the scan inputs' setup untimed. The functional hold session reads the
+# slow latency into fast-corner hold checks. The slew session reads the flow's constraints and the setup
+# session sign-off's functional ones, because the flow's own leave the scan inputs' setup untimed, and
+# sign-off's make test_mode a constant whose slew repair_design skips. The functional hold session reads the
 # flow's constraints, with scan_en and test_mode free so that shift paths are repaired too. Shift-mode
 # hold is repaired under the sign-off constraints of that mode, because with scan_en and test_mode free
 # the divided clocks' gates pass no edge in test and those registers go untimed. Only one set is read:
@@ -21,7 +22,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # with sign-off's to 0.5 ps (162.5 ps at the reference register, 247.5 ps at the request register). Extraction
 # reorders the wires of the database in memory and drops the router's patches, so it runs in a session
 # of its own (flow/eco_extract.tcl); the database written by a repair session then keeps every wire that
-# the repair does not touch. The three repair sessions share one detailed route, so the hold sessions
+# the repair does not touch. The four repair sessions share one detailed route, so the later sessions
 # read the extraction of the routed database: a net that an earlier session changed has no wire yet and
 # keeps the parasitics of its old name, or none if it is new.
 proc eco_read_spef {} {
