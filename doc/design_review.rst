@@ -541,7 +541,7 @@ by their plusargs.
        (``291552e``). On run 24's first-pass route it read the path at
        -10.2 ps, as sign-off did, and repaired it to +5.7 ps.
      - slack check of run 25
-     - RUN25_SLACK
+     - passed: func setup +3.3 ps at SS in run 25b (42b1e52), SIGNOFF PASS
    * - DR-50
      - medium
      - In run 24, 17 clock nets above the leaves ran partly on M3 and M4 (the
@@ -555,7 +555,7 @@ by their plusargs.
        layout check holds the nets above the leaves to M5 to M7 and measures
        the leaf nets.
      - routed layout check of run 25
-     - RUN25_LAYERS
+     - open: 45 shapes (27.1 um) below M5 on the nets above the leaves in run 25b, against 100 um on one net in run 24
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -9,9 +9,9 @@ divided on the block, and on a 100 MHz APB clock. The block `otx` is one flat
 level in ASAP7, about 55,400 cells after synthesis at `QUEUE_DEPTH` 3, to be
 signed off in the functional and scan-shift modes at the SS and FF corners.
 
-![Routed layout of run 24](runs/24-routed.png)
+![Routed layout of run 25b](runs/25-routed.png)
 
-The layout of run 24 with its clock nets: the nine memories in light
+The layout of run 25b with its clock nets: the nine memories in light
 green, port 0's group in green and port 1's in yellow in the east band.
 
 The specification is in `doc/` (OTX interface for the ports, registers, tables
@@ -28,23 +28,14 @@ freeze).
 
 ## Sign-off state
 
-Run 22 is one `make signoff NUM_CORES=12` from a fresh clone of commit
-`5d82b77` with an empty `build/`, 171 minutes (runs/22-signoff-run.rst). It
-gave `SIGNOFF PASS otx: 29 passed` in both modes at SS, TT and FF, with the
-second ECO pass that the Makefile has had since `8201eea`. Of the project's own
-checks, the scan-shift simulation and the four-state run pass. **The block is
-not signed off by the project's own terms**: the clock report fails on skew at
-the crossing pairs (105.3 ps at SS against 80), and the routed layout check
-fails on clock layers.
-
-Run 24 is the same from a fresh clone of `701ccbb`, whose clock tree answers
-the crossing skew (Design review, DR-48; runs/24-clock-tree-run.rst). Its
-clock report passes at SS and FF (46.9 ps at the worst crossing pair at SS),
-and the scan-shift simulation passes, but sign-off gave `SIGNOFF FAIL otx (not
-signed off): 28 passed; failed: slack`: one endpoint, `scan_in[14]` to a request
-register's SI pin in func mode, misses setup at SS by 10.2 ps after the second
-ECO pass. No run has yet passed sign-off and the project's own checks
-together.
+Run 25b is a fresh clone of `291552e` (run 25) with the ECO stage and all after
+it rerun at `42b1e52`, whose only change is in the ECO stage
+(runs/25-signoff-run.rst). It gave `SIGNOFF PASS otx: 29 passed` in both modes
+at SS, TT and FF (func setup +3.3 ps at SS, hold +4.2 ps). The scan-shift
+simulation, the four-state run and the clock report at SS and FF pass
+(37.2 ps at the worst crossing pair at SS). **The block is not signed off by
+the project's own terms**: the routed layout check fails on clock layers (45
+short shapes below M5 on the nets above the leaves).
 
 Release 1.0 is commit `b853313`, built by run 20 (runs/20-release-run.rst). It
 gave `SIGNOFF FAIL`, with func setup at SS 0.3 ps short on one endpoint. No
