@@ -453,12 +453,14 @@ by their plusargs.
        XLGMII ports change between the line edges of the phase from before the
        fall, and port 1's frame ends after 128 bytes with no Terminate or Error
        word on that phase.
-     - Needs an RTL change in the divider or the encoders. Not made, because
-       the RTL is frozen and the release layout was already under way.
-     - ``test=divider_reset`` (the items met) and ``test=divider_reset_line``
-       (the two missed, run by ``tests/resets/run.sh`` outside the sign-off
-       lists so that coverage and mutants stay measurable)
-     - open: ``test=divider_reset_line`` fails
+     - Post-freeze RTL change in ``otx_clocks``: the phase counter runs on for
+       eight ``clk_fast`` edges after the synchroniser output falls and only
+       then rests at 3, and the phase outputs are cleared by the synchroniser
+       output. The encoders then cut their frames on the old line phase.
+     - ``test=divider_reset_line`` in the sign-off bench list; the four-state
+       run's check that the divided clocks open eight edges after the
+       synchroniser output falls
+     - open until a layout of the change signs off: both runs pass on the RTL
    * - DR-44
      - high
      - The ECO stage left no clean layout in run 17: its detailed route stopped

@@ -835,7 +835,8 @@ before the fall, where a frame being sent ends with its Terminate word or an Err
 word within 10 ``clk_fast`` cycles, then Idle. Phase 0 starts at the second
 ``clk_fast`` edge after the first edge that samples ``div_rst_n`` high, and with
 ``rst_n`` high the core leaves reset at the next ``clk_host`` edge and
-``fill_ready`` rises one host cycle later.
+``fill_ready`` rises one host cycle later. ``div_rst_n`` must be low for at least
+16 ``clk_fast`` cycles, as ``rst_n``.
 
 A request, fill or APB access in the first cycle in which its ready is high, or
 its first cycle after ``presetn`` rises, is handled as any other.

@@ -270,13 +270,18 @@ the ``rst_n`` edge. When the first stage resolves late it is the third, which is
 past the interface's bound for the memories by up to one cycle. That bound holds
 only when ``rst_n`` meets the setup time of the first stage.
 
-``div_rst_n`` takes the same path, and also holds the phase counter at 3 while
-its synchroniser output is low. Both divider gates are then open, so the line and
-host domains are clocked at the ``clk_fast`` rate during the reset, and every
-synchronous reset acts within a few fast cycles. All three phase outputs are low
-meanwhile. If D is the edge at which the first stage takes ``div_rst_n`` high,
+``div_rst_n`` takes the same path. With A now the edge at which the first stage
+takes ``div_rst_n`` low, the core reset is high at A + 2 as above, and the phase
+outputs are low from A + 2. The counter runs on until A + 9, so that the domains
+take their reset on their own phase and an encoder that was sending puts out its
+Error word and then Idle on the line edges from before the fall (DR-43). From
+A + 10 the counter rests at 3 while the synchroniser output stays low. Both
+divider gates are then open, so from A + 11 the line and host domains are
+clocked at the ``clk_fast`` rate, and every synchronous reset acts within a few
+fast cycles. If D is the edge at which the first stage takes ``div_rst_n`` high,
 phase 0 starts at D + 2, and the core reset falls at that same edge when
-``rst_n`` is already high.
+``rst_n`` is already high. A pulse shorter than the minimum width below may end
+before the counter rests, and phase 0 then does not restart at D + 2.
 
 In scan mode (``test_mode`` high) the domain resets and ``quiet`` follow the pins
 directly and the synchronisers are bypassed.

@@ -36,8 +36,18 @@ module otx_clocks (
   logic pin_reset;
   logic divider_reset;
 
-  assign pin_reset     = ~(rst_n & div_rst_n);
-  assign divider_reset = test_mode ? ~div_rst_n : ~divider_released;
+  assign pin_reset = ~(rst_n & div_rst_n);
+
+  // DIVIDER HOLD
+  // The counter runs on for 8 cycles after div_rst_n is seen low, so that the
+  // encoders cut their frames on the line phase from before the fall.
+  logic [7:0] divider_held;
+
+  always_ff @(posedge clk_fast) begin
+    divider_held <= {divider_held[6:0], ~divider_released};
+  end
+
+  assign divider_reset = test_mode ? ~div_rst_n : ~divider_released & divider_held[7];
 
   // PHASE COUNTER
   // The counter rests at 3 in divider reset, so both gates stay open and every
@@ -110,9 +120,9 @@ module otx_clocks (
   (* keep *) logic phase_tx_flop;
 
   always_ff @(posedge clk_fast) begin
-    phase_req_flop  <= phase_next == 2'd0;
-    phase_fill_flop <= phase_next == 2'd0;
-    phase_tx_flop   <= ~phase_next[0];
+    phase_req_flop  <= divider_released & (phase_next == 2'd0);
+    phase_fill_flop <= divider_released & (phase_next == 2'd0);
+    phase_tx_flop   <= divider_released & ~phase_next[0];
   end
 
   assign phase_req  = phase_req_flop;

@@ -64,7 +64,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "otx_tb"
 files = ["tb/otx_tb_pkg.sv", "tb/otx_tb.sv"]
-plusargs = ["+test=saturate", "+test=copy_idle", "+test=slow_refill", "+test=slow_refill_plain", "+test=cross_port", "+test=apb_preset_write", "+test=divider_reset", "+test=apb_starvation"]
+plusargs = ["+test=saturate", "+test=copy_idle", "+test=slow_refill", "+test=slow_refill_plain", "+test=cross_port", "+test=apb_preset_write", "+test=divider_reset_line", "+test=apb_starvation"]
 timescale = "1ns/1ps"
 
 # STRUCTURE

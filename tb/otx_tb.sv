@@ -2816,8 +2816,7 @@ module otx_tb;
   // DIVIDER RESET IN TRAFFIC
   // div_rst_n falls with frames on both ports, fills waiting and a table command waiting for the core.
   // test=divider_reset_line runs the same pulse and also reads the XLGMII outputs during the hold on
-  // the clk_line phase from before the fall. It fails on the RTL, so it is kept out of the sign-off
-  // bench lists, where it would stop the coverage and mutant checks.
+  // the clk_line phase from before the fall.
   // Rows that traffic was writing may hold either value, so every row in use is loaded again, and
   // the fill taken in the first fill_ready cycle goes to a row that no traffic writes.
   task automatic divider_assert();

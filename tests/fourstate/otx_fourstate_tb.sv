@@ -109,6 +109,7 @@ module otx_fourstate_tb;
   // divider is in reset.
   int   phase_start = -1;
   int   divider_quiet_from = -1;
+  int   divider_open_from = -1;
   int   phase_checks = 0;
   int   release_edge [$];
   logic core_reset_seen = 1'b1;
@@ -125,7 +126,9 @@ module otx_fourstate_tb;
       if (line_pulse !== (position % 2 == 0)) fail($sformatf("clk_line pulse %b at edge %0d", line_pulse, fast_edge));
     end else if (divider_quiet_from >= 0 && fast_edge >= divider_quiet_from) begin
       if ({phase_req, phase_fill, phase_tx} !== 3'b000) fail($sformatf("phase output high in divider reset at edge %0d", fast_edge));
-      if ({host_pulse, line_pulse} !== 2'b11) fail($sformatf("divided clocks gated in divider reset at edge %0d", fast_edge));
+      if (fast_edge >= divider_open_from && {host_pulse, line_pulse} !== 2'b11) begin
+        fail($sformatf("divided clocks gated in divider reset at edge %0d", fast_edge));
+      end
     end
 
     if (core_reset_seen === 1'b1 && dut.reset_fast === 1'b0) begin
@@ -225,6 +228,8 @@ module otx_fourstate_tb;
     div_rst_n = 1'b0;
     phase_start = -1;
     divider_quiet_from = fast_edge + 4;
+    // The counter runs on for 8 edges after the synchroniser output falls.
+    divider_open_from = fast_edge + 12;
   endtask
 
   // APB
@@ -314,6 +319,7 @@ module otx_fourstate_tb;
     end else begin
       div_rst_n = 1'b0;
       divider_quiet_from = 32;
+      divider_open_from = 32;
     end
     rst_n = 1'b0;
     presetn = 1'b0;

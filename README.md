@@ -113,9 +113,9 @@ Open, each with its figure in `signoff/pending`:
 - clock wire layers: 66.9% of the clock wire is on M2 and M3, on the leaf nets.
   Global routing applies its clock layer range only to the clock nets above the
   leaves;
-- `test=divider_reset_line` fails on the RTL: during a `div_rst_n` hold the
-  XLGMII outputs change at the `clk_fast` rate, and a frame can end without
-  Terminate or Error (DR-43, `tests/resets/run.sh`); the fix is an RTL change;
+- DR-43: the divider now runs on for eight `clk_fast` edges after `div_rst_n`
+  is seen low, so `test=divider_reset_line` passes on the RTL, but no layout of
+  this RTL has been signed off yet;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
 - weaknesses known and not answered: the tree stage's hold sessions still read
   the stock register libraries, so shift-mode hold is first seen after routing
@@ -156,7 +156,6 @@ No package was substituted.
 | `make grt-clock` | the clock report on the global route's parasitics, to judge a tree before detailed routing |
 | `make picture`, `make picture-routed` | layout pictures |
 | `tests/scan/run.sh`, `tests/layout/run.sh`, `tests/clock/run.sh`, `tests/views/run.sh` | own checks (each with `--self-test` or a bad input that must fail) |
-| `tests/resets/run.sh` | bench runs outside the sign-off lists, by default `test=divider_reset_line` (a listed miss) |
 | `make model` | the Murphi models of the pipeline and the APB crossing |
 | `tests/fourstate/run.sh` | the four-state reset run |
 
