@@ -126,7 +126,7 @@ Sign-off figures
      - met
      - 78 pins over 320 ps, worst 380.1 ps
    * - verdict
-     - +17.8 / +14.5 / +4.2 psORT
+     - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF FAIL``, 27 passed; failed: slack (only the stale pending row
        ``otx:slack``), electrical
 

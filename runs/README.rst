@@ -273,6 +273,24 @@ memories, over the core.
      - no overflow, 29.0%
      - 0 router markers; DRC, LVS and equiv clean; slew met
      - 18,770, 54.1%
+   * - `25 <25-signoff-run.rst>`_ sign-off run with the ECO setup under sign-off constraints
+     - ``ec3c7ff``
+     - fresh clone of ``291552e``, ``make grt`` then ``make signoff`` at 12 threads; 27 checks pass, electrical fails (78 clock gate SE pins over slew)
+     - +6.3 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+4.5 shift at FF)
+     - no overflow, 29.0%
+     - 0 router markers; DRC, LVS and equiv clean
+     - not recorded
+   * - `25b <25-signoff-run.rst>`_ ECO stage onward again at ``42b1e52`` in run 25's checkout
+     - ``ec3c7ff``
+     - ECO, GDS, views, ``make signoff``; ``SIGNOFF PASS`` (29 checks); own clock report passes, clock layers fail
+     - +3.3 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+4.2 shift at FF)
+     - no overflow, 29.0%
+     - 0 router markers; DRC, LVS and equiv clean; slew met
+     - 18,939, 54.1%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

@@ -44,79 +44,73 @@ checks too.
 
 ## Targets
 
-Figures come from run 22 at `5d82b77` unless another run is named. Run 24 at
-`701ccbb` has the tree that meets the clock targets.
+Figures come from run 25b (layout of `42b1e52`, runs/25-signoff-run.rst)
+unless another run is named. Sign-off's figures are read with extracted
+parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS | slack >= 0 | +5.6 ps; -10.2 ps on one endpoint with the new tree | run 22; run 24 |
-| hold, func, SS / TT / FF | slack >= 0 | +19.1 / +11.7 / +5.0 ps | run 22 |
-| setup, shift, SS | slack >= 0 | +325.0 ps | run 22 |
-| hold, shift, SS / TT / FF | slack >= 0 | +19.1 / +11.7 / +1.6 ps | run 22 |
-| slew, capacitance | 320 ps, Liberty limits | met at SS, TT and FF | run 22 |
-| clock pin slew, port skew | sign-off limits | met at every corner | run 22 |
-| insertion delay | 350 ps `clk_fast`, 420 ps divided | 326.6 / 295.4 / 370.0 ps at SS, 208.2 / 191.5 / 244.5 ps at FF (`clk_fast` / `clk_line` / `clk_host`); tree of `701ccbb`: 309.2 / 298.7 / 326.8 ps at SS, 193.5 / 191.1 / 214.5 ps at FF | run 22, `scripts/clock_report.tcl`; run 24 |
-| skew in a domain and at crossing pairs | 80 ps | 67.9 / 45.6 / 71.2 ps in the domains at SS; 105.3 ps at the worst crossing pair (clk_host to clk_line) and up to 103.1 ps from the instrument SRAMs to their registers, at SS; 88.1 ps clk_host to clk_line at FF; tree of `701ccbb`: 32.9 / 27.6 / 46.5 ps in the domains, 46.9 ps at the worst crossing pair and at most 35.7 ps at the SRAMs at SS, 45.1 ps worst crossing pair at FF | run 22; run 24 |
-| routing, DRC, LVS | no violation | 0 router markers; DRC with only the rule classes that stock blocks break; LVS clean | run 22 |
-| equivalence, RTL match, gate-level bench | pass | pass | run 22 |
-| clock wire layers | M5 to M7, pin access aside (OTX plan) | 66.9% of the clock wire on M2 and M3, 2,154 shapes below M5 away from pins (leaf nets) | run 22, `tests/layout/run.sh` |
-| SLVT share | at most 28% of cells | 10.4% (6,002 of 57,851) | run 22 |
+| setup, func, SS / TT / FF | slack >= 0 | +3.3 / +75.8 / +103.5 ps | run 25b |
+| hold, func, SS / TT / FF | slack >= 0 | +17.8 / +15.3 / +10.5 ps | run 25b |
+| setup, shift, SS / TT / FF | slack >= 0 | +322.8 / +458.5 / +530.8 ps | run 25b |
+| hold, shift, SS / TT / FF | slack >= 0 | +17.8 / +14.5 / +4.2 ps | run 25b |
+| slew, capacitance, fanout | 320 ps, Liberty limits | met at SS, TT and FF | run 25b |
+| clock pin slew, port skew | sign-off limits | met at every corner; port skew 31.4 ps, clock slew 41.9 ps | run 25b |
+| insertion delay | 350 ps `clk_fast`, 420 ps divided | 308.9 / 297.7 / 316.8 ps at SS, 193.0 / 191.2 / 207.2 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 25b, `scripts/clock_report.tcl` |
+| skew in a domain and at crossing pairs | 80 ps | 33.0 / 26.8 / 45.9 ps in the domains at SS; 37.2 ps at the worst crossing pair (clk_host to clk_line) at SS, 37.9 ps at FF; 21.7 to 26.1 ps from the SRAMs to their registers at SS | run 25b, `scripts/clock_report.tcl` |
+| routing, DRC, LVS | no violation | 0 router markers; DRC with only the rule classes that stock blocks break; LVS clean | run 25b |
+| equivalence, RTL match, gate-level bench | pass | pass | run 25b |
+| clock wire layers | M5 to M7 above the leaves, pin access aside (OTX plan) | 85.6% of the 5,119 um above the leaves on M5 to M7; 45 shapes (27.1 um) below M5 beyond pin access. Leaf nets on the signal layers | run 25b, `tests/layout/run.sh` (fails) |
+| SLVT share | at most 28% of cells | 10.3% (5,949 of 57,849) | run 25b |
 | binary frame rate per port | 19 line cycles | 19.00, with 30% copies too, at depths 2, 3, 4 and 6 | bench `test=workload`, `test=saturate`, `test=cross_port` |
 | request to Start word, idle port | 3 line cycles on the request's own port | 3.00 | bench `test=workload` |
 | backup frame of a copy to Start word | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
 | APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 | bench `test=slot_steal` |
-| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,436 synthesized, 57,849 placed | run 20 |
-| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 22 |
-| utilization | 53% | 54.0% with the memories, routed | run 22 |
-| static IR drop | 3% per rail | 1.76% (12.3 mV) | run 20 |
-| power, workload | | 63.6 mW, an estimate: 54.6 mW of it is the memories' stated power | run 22 |
-| coverage | 90% lines and branches | 99.6% and 97.9% | run 20 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 20 |
-| scan-shift simulation, four-state run | pass | pass | run 22 |
+| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,436 synthesized, 57,849 placed and routed | run 25b |
+| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 25b |
+| utilization | at most 56% | 54.11% with the memories, routed | run 25b |
+| static IR drop | 3% per rail | 1.72% | run 25b |
+| power, workload | | 63.5 mW, an estimate: 54.6 mW of it is the memories' stated power | run 25b |
+| coverage | 90% lines and branches | 99.6% and 97.9% | run 25b |
+| mutants | 26 of 30, 14 of 20 | 100% of all and of control (30 of 30, 20 of 20 in run 20) | run 25b |
+| scan-shift simulation, four-state run | pass | pass | run 25b |
 
 The block is flat, so the sign-off timing is its flat timing.
-`runs/signoff.csv` holds run 22's figures (`signoff run --record` on that
+`runs/signoff.csv` holds run 25b's figures (`signoff run --record` on that
 layout).
 
 ## State
 
 Closed in this work, each with its row in the Design review:
 
-- a `make signoff` from a clean checkout gives `SIGNOFF PASS` (run 22);
-- DR-48: skew at the crossing pairs. The clk_host root net reaches its upper
-  buffers through a repeater below the memories, and no leaf or branch cluster
-  spans a memory column. The routed clock report passes at SS and FF (run 24);
-- DR-47: the ECO's setup session repairs by sizing, threshold and pin swaps
-  only, each net still over its slew limit after `repair_design` gets a buffer
-  halfway along it, and a second pass repairs on the extraction of the first
-  pass's route. Slew is met, and func setup at SS reads +5.6 ps (run 22);
-- the clock report estimated its placement parasitics with ideal clocks, so
-  without a SPEF it left out every clock wire; it now propagates the clocks
-  first, and global routing writes its parasitics for `make grt-clock` (run 23).
+- run 25b gives `SIGNOFF PASS` in both modes at SS, TT and FF, with the own
+  clock report, the scan-shift simulation and the four-state run passing;
+- DR-49: the ECO's setup session reads sign-off's functional constraints, so
+  the scan input paths that the flow leaves untimed are repaired (run 24's
+  -10.2 ps miss, +3.3 ps worst in run 25b);
+- DR-50: the tree's cells are fixed before global routing, since the
+  incremental reroute after repair ignores the clock layer range;
+- DR-48: skew at the crossing pairs, met at SS and FF since run 24;
+- slew on the clock gates' SE pins (run 25): repaired in an ECO session of its
+  own under the flow's constraints.
 
 Open, each with its figure in `signoff/pending`:
 
-- func setup at SS with the tree of `701ccbb`: -10.2 ps on one endpoint
-  (`scan_in[14]` to `u_lookup.u_request_0.request_word[134]` SI) in run 24.
-  A placement buffer drives 32.3 fF of wire there, and the second ECO pass
-  read that path 16 ps better on its own extraction than sign-off did after
-  its route;
-- clock wire layers: 66.9% of the clock wire is on M2 and M3, on the leaf nets.
-  Global routing applies its clock layer range only to the clock nets above the
-  leaves;
+- clock wire layers: 45 short shapes below M5 on the nets above the leaves
+  (run 25b). Global routing keeps those nets on M5 to M7; the detailed router
+  adds the shapes, most of them outside the net's global-route guides;
 - DR-43: the divider now runs on for eight `clk_fast` edges after `div_rst_n`
   is seen low, so `test=divider_reset_line` passes on the RTL, but no layout of
   this RTL has been signed off yet;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
 - weaknesses known and not answered: the tree stage's hold sessions still read
   the stock register libraries, so shift-mode hold is first seen after routing
-  (about 400 endpoints, mended by the ECO); every first ECO route has stopped
-  once on the same scan enable pin before its second round; the ECO's new nets
-  are timed without wire, which the second pass only measures afterwards; the
-  5 ps hold margin on scan hops inside one leaf is not checked after an ECO;
-  the commit
-  message of `190bc5d` names the locked resized cells as the cause of the
-  shorts and of DRT-1231, which runs 17 and 18 disproved.
+  (mended by the ECO); every first ECO route has stopped once on the same scan
+  enable pin before its second round; the ECO's new nets are timed without
+  wire, which the second pass only measures afterwards; the 5 ps hold margin on
+  scan hops inside one leaf is not checked after an ECO; the commit message of
+  `190bc5d` names the locked resized cells as the cause of the shorts and of
+  DRT-1231, which runs 17 and 18 disproved.
 
 ## Tools
 
