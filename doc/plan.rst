@@ -169,10 +169,10 @@ these ways:
   strong leaf buffer of its own. A leaf cluster holds at most 16 registers,
   spans at most 24 um, and is split while one of its registers lies more than
   18 um of wire from its centre, where the driver stands (DR-42).
-* No leaf or branch cluster has sinks beside a memory column on both sides.
-  Clock nets cross a column only on M6, which the request buses crowd, so such
-  a net goes round the column and arrives later than the balance measured it
-  (DR-48).
+* No leaf, branch or upper cluster has sinks beside a memory column on both
+  sides. Clock nets cross a column only on M6, which the request buses crowd,
+  so such a net goes round the column and arrives later than the balance
+  measured it (DR-48, DR-51).
 * The ``clk_host`` registers stand in the west band and the south strip, so its
   root net reaches its upper buffers through a BUFx24 repeater just below the
   memories, down channel CD and along the south strip (DR-48).
