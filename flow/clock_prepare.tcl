@@ -86,8 +86,9 @@ foreach gate $dividers {
 puts [format "Clock root at (%.1f, %.1f) um, %d registers." $root_x $root_y $sinks]
 
 # CLUSTERS
-# A cluster at any level with sinks beside a memory column on both sides is split at the column. An
-# upper net of run 26 ran 198 um of M5 round two columns to a branch 47 um away, 161 ps on that stage.
+# A cluster at any level with sinks beside a memory column on both sides is split at the column, and
+# an upper cluster spans at most what a branch cluster does. Run 26 had neither limit on its upper
+# level: one upper net ran 198 um of M5 round two columns to a branch 47 um away, 161 ps on that stage.
 # Beyond that, sinks are split in two along the longer side of their box until no part holds more
 # than the limit or spans more than the span, with the counts in proportion, so that the clusters of
 # a group are about the same size. A part is split too while one of its sinks lies more than the reach, in wire,
@@ -316,7 +317,7 @@ foreach {domain root} $domain_roots {
   }
   set branches [drive_clusters [split_sinks $leaves $branch_size $branch_span "" 1] BUFx8_ASAP7_75t_L clock_branch]
   lappend ::clock_branch_inputs {*}[lmap branch $branches {lindex $branch 2}]
-  set uppers [drive_clusters [split_sinks $branches $upper_size 1000 "" 1] BUFx16f_ASAP7_75t_L clock_upper]
+  set uppers [drive_clusters [split_sinks $branches $upper_size $branch_span "" 1] BUFx16f_ASAP7_75t_L clock_upper]
   move_sinks $uppers $root
   if {$domain eq "clk_host"} {
     reach_around $root $domain
