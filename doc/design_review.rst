@@ -9,7 +9,7 @@ Rows DR-29 to DR-38 come from reading the results of the first full pass in the
 same way, rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO,
 DR-43 from the reset rule written since, DR-44 to DR-46 from the ECO stage of
 runs 17 and 18, DR-47 from run 19, DR-48 from run 20's clock report, and
-DR-49 and DR-50 from run 24. A row stays open until the test or run named in it
+DR-49 and DR-50 from run 24, and DR-51 from run 26. A row stays open until the test or run named in it
 has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
@@ -557,7 +557,20 @@ by their plusargs.
        layout check holds the nets above the leaves to M5 to M7 and measures
        the leaf nets.
      - routed layout check of run 25
-     - open: 45 shapes (27.1 um) below M5 on the nets above the leaves in run 25b, against 100 um on one net in run 24
+     - open: 45 shapes (27.1 um) below M5 on the nets above the leaves in run 25b, against 100 um on one net in run 24. 36 of 47 lower-layer pieces lie outside their net's global-route guides, all from the first detailed route (run 26 record)
+   * - DR-51
+     - high
+     - In run 26 the divider change moved the placement, and two upper
+       clusters of the tree spanned the memory column from x 44.9 to 78.3 um.
+       Their nets went round it (198 um of M5 on one), so at global route the
+       ``clk_host`` skew read 136.0 ps and a crossing pair 171.1 ps at SS. The
+       upper level had no column split and no span limit.
+     - Upper clusters are split at the memory columns and span at most 60 um,
+       as branch clusters do (``ccdf71b``). Judged at global route on run 26's
+       placement: 66.2 ps of skew and 77.2 ps at the worst crossing pair, with
+       370.3 ps of ``clk_fast`` insertion at SS against 350.
+     - clock report of run 27
+     - open
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks
