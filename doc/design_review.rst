@@ -565,10 +565,11 @@ by their plusargs.
        Their nets went round it (198 um of M5 on one), so at global route the
        ``clk_host`` skew read 136.0 ps and a crossing pair 171.1 ps at SS. The
        upper level had no column split and no span limit.
-     - Upper clusters are split at the memory columns and span at most 60 um,
-       as branch clusters do (``ccdf71b``). Judged at global route on run 26's
-       placement: 66.2 ps of skew and 77.2 ps at the worst crossing pair, with
-       370.3 ps of ``clk_fast`` insertion at SS against 350.
+     - Upper clusters are split at the memory columns, span at most 60 um as
+       branch clusters do, and hold up to six branches. Judged at global route
+       on run 26's placement: 342.1 ps of ``clk_fast`` insertion, 59.1 ps of
+       skew and 47.8 ps at the worst crossing pair at SS (four branches:
+       370.3 ps of insertion).
      - clock report of run 27
      - open
 

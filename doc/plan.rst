@@ -172,7 +172,8 @@ these ways:
 * No leaf, branch or upper cluster has sinks beside a memory column on both
   sides. Clock nets cross a column only on M6, which the request buses crowd,
   so such a net goes round the column and arrives later than the balance
-  measured it. Branch and upper clusters span at most 60 um (DR-48, DR-51).
+  measured it. Branch and upper clusters span at most 60 um, and an upper
+  buffer drives up to six branches (DR-48, DR-51).
 * The ``clk_host`` registers stand in the west band and the south strip, so its
   root net reaches its upper buffers through a BUFx24 repeater just below the
   memories, down channel CD and along the south strip (DR-48).

@@ -89,6 +89,8 @@ puts [format "Clock root at (%.1f, %.1f) um, %d registers." $root_x $root_y $sin
 # A cluster at any level with sinks beside a memory column on both sides is split at the column, and
 # an upper cluster spans at most what a branch cluster does. Run 26 had neither limit on its upper
 # level: one upper net ran 198 um of M5 round two columns to a branch 47 um away, 161 ps on that stage.
+# An upper buffer takes up to six branches, which leaves the root net fewer and nearer loads (run 26
+# trials: 342.1 ps of clk_fast insertion at SS on global-route parasitics, 370.3 ps with four).
 # Beyond that, sinks are split in two along the longer side of their box until no part holds more
 # than the limit or spans more than the span, with the counts in proportion, so that the clusters of
 # a group are about the same size. A part is split too while one of its sinks lies more than the reach, in wire,
@@ -272,7 +274,7 @@ set leaf_span 24
 set ::leaf_reach 18
 set branch_size 8
 set branch_span 60
-set upper_size 4
+set upper_size 6
 set copy_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set ::clock_cells 0
 set ::clock_leaf_inputs {}
