@@ -83,6 +83,13 @@ on the global-route parasitics. Figures are at SS unless marked.
      - 34.7 ps
      - 242.1 ps
      - -77.0 ps
+   * - 60 um, up to six branches an upper buffer (``7afa6cb``)
+     - 13
+     - 342.1 ps
+     - 59.1 ps
+     - 47.7 ps
+     - 47.8 ps (clk_host to clk_fast); every FF figure passes
+     - +0.129 ps
 
 With the column split alone, an upper cluster whose two southern branches lie
 below the memories does not count as beside the column, and its driver, put at
@@ -92,13 +99,19 @@ the cluster's centre inside the column, was legalized 20 um west of it
 40 um the root net drives 18 upper buffers across the die, and its far ends
 arrive far later than the placement estimate.
 
-With the 60 um span the latest ``clk_fast`` register sits behind a branch that
-the balance judged early by about 90 ps and padded with three BUFx4. Its upper
-buffer drives only that branch, and the root net's wire to it read about 30 ps
-later at global route than at placement. In run 25 the routed insertion came
-out 19 ps below the global-route figure (308.9 against 328.0 ps), so the 60 um
-tree was taken into the next full run, run 27, with its insertion expected
-near the 350 ps limit.
+With the 60 um span and four branches an upper buffer, the latest ``clk_fast``
+register sits behind a branch that the balance judged early by about 90 ps and
+padded with three BUFx4. Its upper buffer drives only that branch, and the
+root net's wire to it, one of 14 upper buffers across the die, read about
+30 ps later at global route than at placement. With up to six branches an upper
+buffer, the root net drives 13 of them in ``clk_fast`` and ``clk_line`` has 7
+in place of 10. The balance target fell from 340.7 to 326.2 ps and the clock
+report passes at both corners on global-route parasitics. The full run of the
+60 um tree with four branches (run 27, a fresh clone of ``ccdf71b`` at 12
+threads) repeated that trial's tree and global route exactly, figure for
+figure, and was stopped in detailed routing. Its detailed route and everything
+after it were started again on the six-branch tree (run 27b,
+runs/27-signoff-run.rst).
 
 Clock layers
 ------------
@@ -117,4 +130,6 @@ Not done
 --------
 
 - Run 26 was not routed, so it gives no sign-off figure.
-- The trials ran the tree at 3 or 6 threads; the full run repeats it at 12.
+- The trials ran the tree and global route at 3 or 6 threads. The four-branch
+  trial at 6 threads and run 27 at 12 gave the same tree (478 delay buffers)
+  and the same clock report to 0.1 ps.
