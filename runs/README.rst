@@ -291,6 +291,24 @@ memories, over the core.
      - no overflow, 29.0%
      - 0 router markers; DRC, LVS and equiv clean; slew met
      - 18,939, 54.1%
+   * - `26 <26-tree-trials.rst>`_ first run of the divider change, and tree trials on its placement
+     - ``ad67c72``
+     - fresh clone of ``32e9555`` at 12 threads, stopped in detailed routing: the clock report fails at global route (clk_host skew 136.0 ps at SS); four tree trials to global route
+     - +0.06 at global route, flow constraints
+     - not judged
+     - not judged
+     - no overflow, 30.8%
+     - not routed
+     - not judged
+   * - `27 <26-tree-trials.rst>`_ upper clusters at most 60 um
+     - ``ad67c72``
+     - fresh clone of ``ccdf71b`` at 12 threads, stopped in detailed routing: clk_fast insertion 370.3 ps at SS at global route
+     - -0.37 at global route, flow constraints
+     - not judged
+     - not judged
+     - no overflow, 30.8%
+     - not routed
+     - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
