@@ -37,6 +37,14 @@ simulation, the four-state run and the clock report at SS and FF pass
 the project's own terms**: the routed layout check fails on clock layers (45
 short shapes below M5 on the nets above the leaves).
 
+Two changes came after run 25b, so no routed layout of the current commit has
+been signed off yet: the divider change of DR-43 (RTL) and the upper level of
+the clock tree (DR-51). The first run of the divider change (run 26) failed the
+clock report at global route, because its upper clock clusters crossed a
+memory column. The tree of `7afa6cb` passes the clock report at SS and FF on
+that placement's global-route parasitics (runs/26-tree-trials.rst). Its full
+run, run 27b, had not finished when these figures were written.
+
 Release 1.0 is commit `b853313`, built by run 20 (runs/20-release-run.rst). It
 gave `SIGNOFF FAIL`, with func setup at SS 0.3 ps short on one endpoint. No
 later release has been made, because no run has passed the project's own
@@ -102,6 +110,10 @@ Open, each with its figure in `signoff/pending`:
 - DR-43: the divider now runs on for eight `clk_fast` edges after `div_rst_n`
   is seen low, so `test=divider_reset_line` passes on the RTL, but no layout of
   this RTL has been signed off yet;
+- DR-51: upper clock clusters are split at the memory columns, span at most
+  60 um and hold up to six branches. The clock report passes at global route
+  on run 26's placement (342.1 ps of `clk_fast` insertion at SS), with no
+  routed layout yet;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
 - weaknesses known and not answered: the tree stage's hold sessions still read
   the stock register libraries, so shift-mode hold is first seen after routing
