@@ -570,8 +570,8 @@ by their plusargs.
        on run 26's placement: 342.1 ps of ``clk_fast`` insertion, 59.1 ps of
        skew and 47.8 ps at the worst crossing pair at SS (four branches:
        370.3 ps of insertion).
-     - clock report of run 27
-     - open
+     - clock report of run 27b
+     - passed in run 27b at SS and FF (316.1 ps clk_fast insertion, 43.0 ps worst crossing pair at SS)
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

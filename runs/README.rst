@@ -309,6 +309,15 @@ memories, over the core.
      - no overflow, 30.8%
      - not routed
      - not judged
+   * - `27b <27-signoff-run.rst>`_ six-branch tree, run 27's checkout from detailed routing at ``7afa6cb``
+     - ``ad67c72``
+     - detailed route, ECO, GDS, views, ``make signoff``; 27 checks pass, slack and record fail; own clock report passes, clock layers fail
+     - -33.6 func at SS, sign-off (scan_out[0]); -3.8 on one register
+     - -37.4
+     - met in both modes at SS, TT and FF (+4.6 shift at FF)
+     - no overflow, 30.8%
+     - 0 router violations; DRC, LVS and equiv clean; slew met
+     - 54.3%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

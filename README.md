@@ -37,13 +37,17 @@ simulation, the four-state run and the clock report at SS and FF pass
 the project's own terms**: the routed layout check fails on clock layers (45
 short shapes below M5 on the nets above the leaves).
 
-Two changes came after run 25b, so no routed layout of the current commit has
-been signed off yet: the divider change of DR-43 (RTL) and the upper level of
-the clock tree (DR-51). The first run of the divider change (run 26) failed the
-clock report at global route, because its upper clock clusters crossed a
-memory column. The tree of `7afa6cb` passes the clock report at SS and FF on
-that placement's global-route parasitics (runs/26-tree-trials.rst). Its full
-run, run 27b, had not finished when these figures were written.
+Two changes came after run 25b: the divider change of DR-43 (RTL) and the
+upper level of the clock tree (DR-51). Run 27b is the layout of `7afa6cb`
+(run 27's fresh clone of `ccdf71b` through global routing, the six-branch tree
+copied in, detailed routing onward at 12 threads; runs/27-signoff-run.rst). It
+gave `SIGNOFF FAIL otx (not signed off): 27 passed; failed: slack, record`:
+func setup at SS misses by 33.6 ps from a register to `scan_out[0]` and by
+3.8 ps from `scan_in[14]` to one SI pin. Its own clock report passes at SS and
+FF (316.1 ps `clk_fast` insertion, 43.0 ps at the worst crossing pair at SS),
+the scan-shift simulation and the four-state run pass, and the layout check
+fails on clock layers (82 shapes, 54.5 um). The current commit's layout
+therefore is not signed off; the targets table below still gives run 25b.
 
 Release 1.0 is commit `b853313`, built by run 20 (runs/20-release-run.rst). It
 gave `SIGNOFF FAIL`, with func setup at SS 0.3 ps short on one endpoint. No
@@ -110,10 +114,10 @@ Open, each with its figure in `signoff/pending`:
 - DR-43: the divider now runs on for eight `clk_fast` edges after `div_rst_n`
   is seen low, so `test=divider_reset_line` passes on the RTL, but no layout of
   this RTL has been signed off yet;
-- DR-51: upper clock clusters are split at the memory columns, span at most
-  60 um and hold up to six branches. The clock report passes at global route
-  on run 26's placement (342.1 ps of `clk_fast` insertion at SS), with no
-  routed layout yet;
+- DR-51 (closed by run 27b): upper clock clusters are split at the memory
+  columns, span at most 60 um and hold up to six branches. The clock report passes at global route
+  on run 26's placement and on run 27b's routed layout;
+- func setup at SS in run 27b: two scan paths (pending `otx:slack`);
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
 - weaknesses known and not answered: the tree stage's hold sessions still read
   the stock register libraries, so shift-mode hold is first seen after routing
