@@ -95,6 +95,9 @@ layout).
 
 Closed in this work, each with its row in the Design review:
 
+- DR-51: upper clock clusters are split at the memory columns, span at most
+  60 um and hold up to six branches; the clock report passes on run 27b's
+  routed layout at SS and FF;
 - run 25b gives `SIGNOFF PASS` in both modes at SS, TT and FF, with the own
   clock report, the scan-shift simulation and the four-state run passing;
 - DR-49: the ECO's setup session reads sign-off's functional constraints, so
@@ -109,14 +112,11 @@ Closed in this work, each with its row in the Design review:
 Open, each with its figure in `signoff/pending`:
 
 - clock wire layers: 45 short shapes below M5 on the nets above the leaves
-  (run 25b). Global routing keeps those nets on M5 to M7; the detailed router
+  (run 25b), 82 in run 27b. Global routing keeps those nets on M5 to M7; the detailed router
   adds the shapes, most of them outside the net's global-route guides;
 - DR-43: the divider now runs on for eight `clk_fast` edges after `div_rst_n`
   is seen low, so `test=divider_reset_line` passes on the RTL, but no layout of
   this RTL has been signed off yet;
-- DR-51 (closed by run 27b): upper clock clusters are split at the memory
-  columns, span at most 60 um and hold up to six branches. The clock report passes at global route
-  on run 26's placement and on run 27b's routed layout;
 - func setup at SS in run 27b: two scan paths (pending `otx:slack`);
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3;
 - weaknesses known and not answered: the tree stage's hold sessions still read
