@@ -9,7 +9,7 @@ Rows DR-29 to DR-38 come from reading the results of the first full pass in the
 same way, rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO,
 DR-43 from the reset rule written since, DR-44 to DR-46 from the ECO stage of
 runs 17 and 18, DR-47 from run 19, DR-48 from run 20's clock report, and
-DR-49 and DR-50 from run 24, and DR-51 from run 26. A row stays open until the test or run named in it
+DR-49 and DR-50 from run 24, DR-51 from run 26, and DR-52 from run 27b. A row stays open until the test or run named in it
 has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
@@ -572,6 +572,25 @@ by their plusargs.
        370.3 ps of insertion).
      - clock report of run 27b
      - passed in run 27b at SS and FF (316.1 ps clk_fast insertion, 43.0 ps worst crossing pair at SS)
+   * - DR-52
+     - high
+     - In run 27b two scan port paths missed func setup at SS: scan_in[14]
+       to the first register of the ``clk_host`` chain (-3.8 ps after the ECO),
+       and the last register of chain 0 to ``scan_out[0]`` (-33.6 ps). Every
+       scan port stands on the north edge, but the chains were cut from one
+       serpentine through each domain, so their first and last registers lay
+       anywhere: 84 to 274 um from the ports on run 27b's tree (scan_in[14]:
+       263 um). The ECO's shift-mode hold session then put the scan_out[0]
+       branch behind two hold buffers that the register's functional loads
+       needed.
+     - Each chain runs out from its ports and back: the domain's leaves are
+       swept by bearing from the ports and cut into one sector a chain, and
+       the chain joins its ports at the port or a buffer beside it. On run
+       27b's tree the ends lie 12 to 206 um from the ports (scan_in[14]:
+       112 um), with 680 hops between leaves against 679 and 23,763 um of
+       register-to-register scan wire against 22,915 um.
+     - slack check of the next fresh-clone sign-off run
+     - open
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -187,7 +187,9 @@ The trunk, root, upper and branch nets are routed with double spacing
 on M5 to M7. Global routing keeps the clock nets above the leaves on M5 and
 above; leaf nets take the signal layers, mostly M2 and M3 (run 16). Before the
 first hold repair the scan chains are stitched again leaf by leaf along this
-tree, so that a scan hop rarely joins two leaves (run 13). Hold is repaired one
+tree, so that a scan hop rarely joins two leaves (run 13), and each chain runs
+out from its ports on the north edge and back, so that its first and last
+registers are the nearest of its sector (DR-52). Hold is repaired one
 corner a session, because with both corners loaded the divided clocks carry
 the slow corner's latency into the fast corner's hold checks (run 13).
 

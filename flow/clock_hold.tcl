@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 # SCAN ORDER ALONG THE TREE
 # The chains are stitched by location before the tree exists, and two thirds of their hops joined
 # registers on different leaves, whose skew drew most of the hold buffers on SI pins. Before the
-# first hold repair the chains of each clock tree are stitched again, leaf by leaf. A chain keeps its
-# ports, its tree and its length to within one synchroniser.
+# first hold repair the chains of each clock tree are stitched again, leaf by leaf, each running out
+# from its ports and back. A chain keeps its ports, its tree and its length to within one
+# synchroniser.
 proc scan_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
@@ -75,6 +76,67 @@ proc scan_out_load {port} {
     }
     if {![plain_buffer $inst]} {
       error "scan_out port [$port getName] driven by [[$inst getMaster] getName]"
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+}
+
+# A scan port's chain joins at the port or at a buffer beside it, so that the port's wire goes to the
+# register that the chain now starts or ends with, and the buffers that led to the old one drop out.
+set port_reach 10.0
+
+proc beside_port {inst port} {
+  set box [$port getBBox]
+  lassign [$inst getLocation] x y
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $unit}]
+  expr {$distance <= $::port_reach}
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  concat $sinks [$net getBTerms]
+}
+
+# The net that a chain's first SI pin joins: the scan_in port's, or the output of the buffers beside it.
+proc port_side_net {port} {
+  set net [$port getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![plain_buffer $inst] || ![beside_port $inst $port]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# The pin that a chain's last QN drives: the scan_out port, or the input of the buffers beside it.
+proc port_side_load {port} {
+  set load $port
+  set net [$port getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [net_sinks $net]] != 1} {
+      return $load
+    }
+    set inst [$driver getInst]
+    if {![plain_buffer $inst] || ![beside_port $inst $port]} {
+      return $load
     }
     set load [$inst findITerm A]
     set net [$load getNet]
@@ -152,8 +214,9 @@ proc reorder_scan_chains {block} {
       error "chain $index does not end at its scan_out port"
     }
     set head [lindex $sequence 0]
-    dict set chains $index [dict create flops $sequence head_net [[$head findITerm SI] getNet] \
-      tail_load $tail_load domain [clock_domain $head]]
+    dict set chains $index [dict create flops $sequence \
+      head_net [port_side_net [$block findBTerm "scan_in\[$index\]"]] \
+      tail_load [port_side_load [$block findBTerm "scan_out\[$index\]"]] domain [clock_domain $head]]
     incr index
   }
   set stitched 0
@@ -166,7 +229,6 @@ proc reorder_scan_chains {block} {
 
   # UNITS AND LEAVES
   # A synchroniser's stages stay consecutive, first stage first, as stitched.
-  set core [$block getCoreArea]
   set hops_before 0
   set hops_after 0
   foreach domain [lsort -unique [dict values [dict map {index chain} $chains {dict get $chain domain}]]] {
@@ -200,52 +262,176 @@ proc reorder_scan_chains {block} {
       dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
     }
 
-    # Leaves are visited in horizontal stripes, alternately west to east and east to west, and the
-    # units of a leaf nearest neighbour first.
-    set stripes [expr {2 * [llength $members]}]
-    set stripe_height [expr {double([$core dy]) / $stripes}]
-    set keyed {}
+    # Every scan port stands on one edge, and a chain whose first or last register lies across the die
+    # from its ports spends its one-cycle functional budget on that wire (run 27b: scan_in[14] ran
+    # 266 um to its first register, -3.8 ps at SS, and the last register of chain 0 stood 252 um from
+    # scan_out[0], -33.6 ps). So each chain runs out from its ports and back. The domain's leaves are
+    # swept by their bearing from the ports and cut into one sector a chain; a chain visits one part of
+    # its sector outwards and the other inwards, each leaf as a whole and the units of a leaf nearest
+    # neighbour first, so that its first and last registers are the nearest of each part.
+    set origin_x 0.0
+    set origin_y 0.0
+    set port_x {}
+    foreach index $members {
+      set sum_x 0.0
+      foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set box [[$block findBTerm $name] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set origin_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set origin_x [expr {$origin_x + $sum_x}]
+      lappend port_x [list $index [expr {$sum_x / 2.0}]]
+    }
+    set origin_x [expr {$origin_x / (2.0 * [llength $members])}]
+    set origin_y [expr {$origin_y / (2.0 * [llength $members])}]
+
+    set bearings {}
     dict for {leaf group} $leaves {
       set x 0.0
       set y 0.0
+      set count 0
       foreach unit $group {
         lassign [[lindex $unit 0] getLocation] ux uy
         set x [expr {$x + $ux}]
         set y [expr {$y + $uy}]
+        incr count [llength $unit]
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      set stripe [expr {max(0, min($stripes - 1, int(($y - [$core yMin]) / $stripe_height)))}]
-      lappend keyed [list $stripe [expr {$stripe % 2 ? -$x : $x}] $group]
+      set bearing [expr {atan2($y - $origin_y, $x - $origin_x)}]
+      set reach [expr {abs($x - $origin_x) + abs($y - $origin_y)}]
+      lappend bearings [list $bearing $reach $count $group]
     }
-    set sequence {}
-    lassign [[lindex $units 0 0] getLocation] here_x here_y
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      set group [lindex $entry 2]
-      while {[llength $group] > 0} {
-        set best 0
-        set best_distance ""
-        set position 0
-        foreach unit $group {
-          lassign [[lindex $unit 0] getLocation] ux uy
-          set distance [expr {abs($ux - $here_x) + abs($uy - $here_y)}]
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best $position
-            set best_distance $distance
-          }
-          incr position
-        }
-        set unit [lindex $group $best]
-        set group [lreplace $group $best $best]
-        lappend sequence $unit
-        lassign [[lindex $unit end] getLocation] here_x here_y
+    # The sweep starts after the widest empty angle, so no sector straddles the side away from the die.
+    set bearings [lsort -real -index 0 $bearings]
+    set widest -1.0
+    set start 0
+    set total_leaves [llength $bearings]
+    for {set i 0} {$i < $total_leaves} {incr i} {
+      set a [lindex $bearings $i 0]
+      set b [lindex $bearings [expr {($i + 1) % $total_leaves}] 0]
+      set gap [expr {$b - $a}]
+      if {$gap <= 0} {
+        set gap [expr {$gap + 2 * acos(-1)}]
+      }
+      if {$gap > $widest} {
+        set widest $gap
+        set start [expr {($i + 1) % $total_leaves}]
       }
     }
+    set bearings [concat [lrange $bearings $start end] [lrange $bearings 0 [expr {$start - 1}]]]
+    # A sweep that turns clockwise starts in the east, and chains then follow their ports east to west.
+    set first_x [expr {cos([lindex $bearings 0 0])}]
+    set last_x [expr {cos([lindex $bearings end 0])}]
+    set port_order [lsort -real -index 1 $port_x]
+    if {$first_x > $last_x} {
+      set port_order [lreverse $port_order]
+    }
 
+    # Chains take their sectors in the order of their ports along the edge.
+    set members_by_port {}
+    foreach entry $port_order {
+      lappend members_by_port [lindex $entry 0]
+    }
+    set lengths_by_port {}
+    foreach index $members_by_port {
+      lappend lengths_by_port [llength [dict get $chains $index flops]]
+    }
+
+    # Sectors end where the swept registers reach each chain's share, whole leaves at a time.
+    set sectors {}
+    set sector {}
+    set swept 0
+    set share 0
+    set bounds {}
+    foreach length [lrange $lengths_by_port 0 end-1] {
+      incr share $length
+      lappend bounds $share
+    }
+    foreach entry $bearings {
+      lappend sector $entry
+      incr swept [lindex $entry 2]
+      if {[llength $bounds] > 0 && $swept >= [lindex $bounds 0]} {
+        lappend sectors $sector
+        set sector {}
+        set bounds [lrange $bounds 1 end]
+      }
+    }
+    lappend sectors $sector
+    while {[llength $sectors] < [llength $members]} {
+      lappend sectors {}
+    }
+
+    set sequence {}
+    foreach sector $sectors {
+      set count 0
+      foreach entry $sector {
+        incr count [lindex $entry 2]
+      }
+      # The sector is split where the nearest leaves of its two parts lie closest to the ports, with
+      # each part holding a quarter of its registers at least, and the nearest leaf of all goes
+      # outwards: it takes the chain's first register, whose scan_in path has the least time when it
+      # is a divided clock's.
+      set split [llength $sector]
+      set best_cost ""
+      set swept 0
+      for {set k 1} {$k < [llength $sector]} {incr k} {
+        incr swept [lindex $sector [expr {$k - 1}] 2]
+        if {4 * $swept < $count || 4 * $swept > 3 * $count} {
+          continue
+        }
+        set near_out [lindex [lsort -real [lmap entry [lrange $sector 0 [expr {$k - 1}]] {lindex $entry 1}]] 0]
+        set near_in [lindex [lsort -real [lmap entry [lrange $sector $k end] {lindex $entry 1}]] 0]
+        set cost [expr {$near_out + $near_in}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost $cost
+          set split $k
+        }
+      }
+      if {$best_cost eq ""} {
+        set swept 0
+        set split 0
+        foreach entry $sector {
+          if {$split > 0 && 2 * $swept >= $count} {
+            break
+          }
+          incr swept [lindex $entry 2]
+          incr split
+        }
+      }
+      set outward [lrange $sector 0 [expr {$split - 1}]]
+      set inward [lrange $sector $split end]
+      if {[llength $inward] > 0 && [lindex [lsort -real -index 1 $inward] 0 1] < [lindex [lsort -real -index 1 $outward] 0 1]} {
+        lassign [list $inward $outward] outward inward
+      }
+      set here_x $origin_x
+      set here_y $origin_y
+      foreach entry [concat [lsort -real -index 1 $outward] [lsort -real -decreasing -index 1 $inward]] {
+        set group [lindex $entry 3]
+        while {[llength $group] > 0} {
+          set best 0
+          set best_distance ""
+          set position 0
+          foreach unit $group {
+            lassign [[lindex $unit 0] getLocation] ux uy
+            set distance [expr {abs($ux - $here_x) + abs($uy - $here_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+              set best $position
+              set best_distance $distance
+            }
+            incr position
+          }
+          set unit [lindex $group $best]
+          set group [lreplace $group $best $best]
+          lappend sequence $unit
+          lassign [[lindex $unit end] getLocation] here_x here_y
+        }
+      }
+    }
     # CUT AND STITCH
     set cuts {}
     set total 0
-    foreach length [lrange $lengths 0 end-1] {
+    foreach length [lrange $lengths_by_port 0 end-1] {
       incr total $length
       lappend cuts $total
     }
@@ -271,7 +457,7 @@ proc reorder_scan_chains {block} {
         [$flop findITerm SI] disconnect
       }
     }
-    foreach index $members sequence $chain_flops {
+    foreach index $members_by_port sequence $chain_flops {
       set net [dict get $chains $index head_net]
       foreach flop $sequence {
         [$flop findITerm SI] connect $net
@@ -289,18 +475,26 @@ proc reorder_scan_chains {block} {
     }
   }
 
-  # Buffers left without a load behind the old order are removed.
+  # Buffers left without a load behind the old order are removed, and then the buffers that fed only
+  # them.
   set removed 0
-  foreach inst [$block getInsts] {
-    if {![plain_buffer $inst]} {
-      continue
+  while {1} {
+    set orphans 0
+    foreach inst [$block getInsts] {
+      if {![plain_buffer $inst]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr orphans
+      }
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
+    if {$orphans == 0} {
+      break
     }
+    incr removed $orphans
   }
   puts "Scan order: hops between leaves $hops_before before, $hops_after after, $removed buffers removed."
 }
