@@ -82,65 +82,45 @@ proc scan_out_load {port} {
   }
 }
 
-# A scan port's chain joins at the port or at a buffer beside it, so that the port's wire goes to the
-# register that the chain now starts or ends with, and the buffers that led to the old one drop out.
-set port_reach 10.0
-
-proc beside_port {inst port} {
+# Each scan port keeps the buffer that the flow put on it, moved beside the port, and the chain joins
+# that buffer: the port's wire then runs to the register that the chain starts or ends with, and the
+# buffers that led to the old one drop out. In run 28 a chain joined its port directly wherever the
+# port's buffer had been placed more than 10 um away, and sign-off found six scan ports meeting logic
+# with no buffer between.
+proc move_beside_port {inst port} {
+  set block [ord::get_db_block]
   set box [$port getBBox]
-  lassign [$inst getLocation] x y
-  set unit [[ord::get_db_block] getDbUnitsPerMicron]
-  set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $unit}]
-  expr {$distance <= $::port_reach}
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $x $y
 }
 
-proc net_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
+# A scan_in port's buffer: the one load on the port's net.
+proc port_buffer_in {port} {
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      lappend loads $iterm
     }
   }
-  concat $sinks [$net getBTerms]
+  if {[llength $loads] != 1 || ![plain_buffer [[lindex $loads 0] getInst]]} {
+    error "[$port getName] does not drive one buffer"
+  }
+  return [[lindex $loads 0] getInst]
 }
 
-# The net that a chain's first SI pin joins: the scan_in port's, or the output of the buffers beside it.
-proc port_side_net {port} {
+# A scan_out port's buffer: the driver of the port's net, which drives nothing else.
+proc port_buffer_out {port} {
   set net [$port getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![plain_buffer $inst] || ![beside_port $inst $port]} {
-      return $net
-    }
-    set net [[$inst findITerm Y] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![plain_buffer [$driver getInst]] || [llength [$net getITerms]] != 1} {
+    error "[$port getName] is not driven by a buffer of its own"
   }
-}
-
-# The pin that a chain's last QN drives: the scan_out port, or the input of the buffers beside it.
-proc port_side_load {port} {
-  set load $port
-  set net [$port getNet]
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [llength [net_sinks $net]] != 1} {
-      return $load
-    }
-    set inst [$driver getInst]
-    if {![plain_buffer $inst] || ![beside_port $inst $port]} {
-      return $load
-    }
-    set load [$inst findITerm A]
-    set net [$load getNet]
-  }
+  return [$driver getInst]
 }
 
 proc clock_domain {inst} {
@@ -214,9 +194,14 @@ proc reorder_scan_chains {block} {
       error "chain $index does not end at its scan_out port"
     }
     set head [lindex $sequence 0]
-    dict set chains $index [dict create flops $sequence \
-      head_net [port_side_net [$block findBTerm "scan_in\[$index\]"]] \
-      tail_load [port_side_load [$block findBTerm "scan_out\[$index\]"]] domain [clock_domain $head]]
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set in_buffer [port_buffer_in $in_port]
+    set out_buffer [port_buffer_out $out_port]
+    move_beside_port $in_buffer $in_port
+    move_beside_port $out_buffer $out_port
+    dict set chains $index [dict create flops $sequence head_net [[$in_buffer findITerm Y] getNet] \
+      tail_load [$out_buffer findITerm A] domain [clock_domain $head]]
     incr index
   }
   set stitched 0
