@@ -28,13 +28,16 @@ set cap_pins 0
 if {$step eq "slew"} {
   set slew_pins [sta::max_slew_violation_count]
   set cap_pins [sta::max_capacitance_violation_count]
+  set slew_room [sta::max_slew_check_slack_limit]
   puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
+  puts [format "ECO input: the tightest pin keeps %.1f%% of its slew limit" [expr {100.0 * $slew_room}]]
 }
+set slew_margin 10
 
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
 if {$step eq "slew"} {
-  set needed [expr {$slew_pins > 0 || $cap_pins > 0}]
+  set needed [expr {$slew_pins > 0 || $cap_pins > 0 || $slew_room < $slew_margin / 100.0}]
 } else {
   set needed [expr {$failing > 0}]
 }
@@ -52,7 +55,11 @@ if {$needed && $failing <= $limit} {
   remove_fillers
   global_route -start_incremental
   if {$step eq "slew"} {
-    repair_design -slew_margin 5 -cap_margin 5 -verbose
+    # The session times the slow corner, but the fast corner's input pins load a net more, at the same
+    # wire capacitance: in run 28 a 162-load net read 160.6 fF at FF against 139.7 fF at SS, and its
+    # far pins 324.3 ps of slew at FF against 300.4 ps at SS, over the 320 ps limit at FF alone. The
+    # slew margin of 10% covers that difference, and a pin inside it is repaired even when none is over.
+    repair_design -slew_margin $slew_margin -cap_margin 5 -verbose
 
     # LONG ROUTED WIRES
     # repair_design places buffers by its own estimate of a net's wire, which on some long routed nets
