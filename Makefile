@@ -94,7 +94,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # nets that it changes without their new wires (run 20: +5.1 ps in its setup session, -0.3 ps at SS in
 # sign-off). A pass with nothing to repair copies its database and routes nothing. A pin that stopped
 # the first pass's route has its cell's wires removed ahead of the second.
-# Slew and capacitance are repaired in a session before setup, under the flow's constraints, and the
+# Slew and capacitance are repaired in a session before setup, with both corners loaded (run 28: 21 pins
+# over the limit at FF alone), under the flow's constraints, and the
 # setup session reads sign-off's functional constraints. The flow's own leave the scan inputs' setup
 # untimed, while sign-off times scan_in to the first register's SI in functional mode at 0.8 ns (run
 # 24: -10.2 ps at SS on scan_in[14], a path that no repair session had seen). Under sign-off's,
@@ -108,7 +109,7 @@ ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # $(1) pass, $(2) routed input, $(3) routed output
 define eco_pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco$(1)_extract OTX_ECO_INPUT=$(2)
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_slew CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=slew \
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_slew CORNERS="slow fast" OTX_ECO_DELAY=max OTX_ECO_STEP=slew \
 		OTX_ECO_INPUT=$(2) OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_slew
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=setup \
 		SIGNOFF_MODE=$(ECO_SETUP_MODE) OTX_ECO_INPUT=5_eco$(1)_slew OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup

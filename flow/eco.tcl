@@ -32,7 +32,7 @@ if {$step eq "slew"} {
   puts "ECO input: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit"
   puts [format "ECO input: the tightest pin keeps %.1f%% of its slew limit" [expr {100.0 * $slew_room}]]
 }
-set slew_margin 10
+set slew_margin 5
 
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
@@ -55,10 +55,11 @@ if {$needed && $failing <= $limit} {
   remove_fillers
   global_route -start_incremental
   if {$step eq "slew"} {
-    # The session times the slow corner, but the fast corner's input pins load a net more, at the same
-    # wire capacitance: in run 28 a 162-load net read 160.6 fF at FF against 139.7 fF at SS, and its
-    # far pins 324.3 ps of slew at FF against 300.4 ps at SS, over the 320 ps limit at FF alone. The
-    # slew margin of 10% covers that difference, and a pin inside it is repaired even when none is over.
+    # The session loads both corners, because the fast corner's input pins load a net more at the same
+    # wire capacitance: in run 28 a 162-load net read 160.6 fF at FF against 139.7 fF at SS in
+    # sign-off, and its far pins 324.3 ps of slew at FF against 300.4 ps at SS, over the 320 ps limit at
+    # FF alone, which a slow-corner session did not see. A pin inside the margin is repaired even when
+    # none is over the limit.
     repair_design -slew_margin $slew_margin -cap_margin 5 -verbose
 
     # LONG ROUTED WIRES

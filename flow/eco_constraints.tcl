@@ -1,6 +1,7 @@
 # The database and one set of constraints. Setup is repaired in a session with only the slow corner
 # loaded and hold in one with only the fast corner, because with both loaded the divided clocks carry the
-# slow latency into fast-corner hold checks. The slew session reads the flow's constraints and the setup
+# slow latency into fast-corner hold checks; the slew session, which repairs no path's timing, loads both corners.
+# The slew session reads the flow's constraints and the setup
 # session sign-off's functional ones, because the flow's own leave the scan inputs' setup untimed, and
 # sign-off's make test_mode a constant whose slew repair_design skips. The functional hold session reads the
 # flow's constraints, with scan_en and test_mode free so that shift paths are repaired too. Shift-mode
