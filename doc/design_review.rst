@@ -9,7 +9,7 @@ Rows DR-29 to DR-38 come from reading the results of the first full pass in the
 same way, rows DR-39 to DR-42 from the sign-off run of run 16 before its ECO,
 DR-43 from the reset rule written since, DR-44 to DR-46 from the ECO stage of
 runs 17 and 18, DR-47 from run 19, DR-48 from run 20's clock report, and
-DR-49 and DR-50 from run 24, DR-51 from run 26, and DR-52 from run 27b. A row stays open until the test or run named in it
+DR-49 and DR-50 from run 24, DR-51 from run 26, DR-52 from run 27b, and DR-53 and DR-54 from run 28. A row stays open until the test or run named in it
 has passed, and its state names the commit or run that passed.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
@@ -589,7 +589,37 @@ by their plusargs.
        27b's tree the ends lie 12 to 206 um from the ports (scan_in[14]:
        112 um), with 680 hops between leaves against 679 and 23,763 um of
        register-to-register scan wire against 22,915 um.
-     - slack check of the next fresh-clone sign-off run
+     - slack and electrical checks of a fresh-clone sign-off run
+     - open: in run 28 (fresh clone of ``11273ae``) no scan port path missed,
+       but sign-off failed port_buffers on six scan ports, because a chain
+       joined its port directly where the port's buffer stood over 10 um away.
+       Each port now keeps its buffer, moved beside it (``69de83e``), not yet
+       run
+   * - DR-53
+     - medium
+     - In run 28 sign-off failed slew at FF on 21 loads of one 162-load net:
+       324.3 ps at FF against 300.4 ps at SS, with a 320 ps limit. The fast
+       corner's input pins load the net more (160.6 fF against 139.7 fF, the
+       same wire capacitance at every corner). The ECO's slew session times the
+       slow corner alone, with a 5% margin, and ran only when a pin was over
+       the limit.
+     - The slew session loads both corners and repairs when a pin is inside
+       its 5% margin (``4e62e6a``). On run 28's final database it found the
+       21 pins and left none over the limit.
+     - electrical check of a fresh-clone sign-off run
+     - open: not yet run
+   * - DR-54
+     - medium
+     - In run 28 the one setup miss (-3.6 ps at SS) runs from
+       ``u_apb.table_wdata[39]`` through a hold buffer (``HB4xp67``, 158.0 ps
+       at SS) to an inverter whose loads are the memory write data, which
+       needs the hold delay, and the functional path to
+       ``u_session.writeback_sequence_data[39]``, which does not. Run 27b's
+       port miss had the same form. The hold repair pads the register's
+       output ahead of the shared cell, and the ECO's setup session only sizes.
+     - None yet. One way is to give the memory pins a driver of their own
+       before the hold repair.
+     - slack check of a fresh-clone sign-off run
      - open
 
 The first plan was also found sound on these points, which need no row: the slot

@@ -318,6 +318,15 @@ memories, over the core.
      - no overflow, 30.8%
      - 0 router violations; DRC, LVS and equiv clean; slew met
      - 54.3%
+   * - `28 <28-signoff-run.rst>`_ scan chains out from their ports and back (DR-52)
+     - ``ad67c72``
+     - fresh clone of ``11273ae`` at 12 threads, ``make signoff``; 26 checks pass, electrical and record fail, slack open; own clock report passes (clk_fast 344.3 ps at SS), clock layers fail
+     - -3.6 func at SS, sign-off (behind a memory data hold buffer)
+     - -3.6
+     - met in both modes at SS, TT and FF (+3.8 shift at FF)
+     - no overflow, 29.8%
+     - 0 router violations; DRC, LVS and equiv clean; slew over at FF on 21 pins, 6 scan ports without a buffer
+     - 54.2%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
