@@ -593,8 +593,9 @@ by their plusargs.
      - open: in run 28 (fresh clone of ``11273ae``) no scan port path missed,
        but sign-off failed port_buffers on six scan ports, because a chain
        joined its port directly where the port's buffer stood over 10 um away.
-       Each port now keeps its buffer, moved beside it (``69de83e``), not yet
-       run
+       Each port now keeps its buffer, moved beside it (``69de83e``); run 29
+       took that to global route, where every scan port reaches its buffer,
+       not yet routed
    * - DR-53
      - medium
      - In run 28 sign-off failed slew at FF on 21 loads of one 162-load net:

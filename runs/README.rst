@@ -327,6 +327,15 @@ memories, over the core.
      - no overflow, 29.8%
      - 0 router violations; DRC, LVS and equiv clean; slew over at FF on 21 pins, 6 scan ports without a buffer
      - 54.2%
+   * - `29 <29-port-buffers-grt.rst>`_ scan ports keep their buffers
+     - ``ad67c72``
+     - clone of ``8aaa88b`` at 12 threads, ``make grt`` from synthesis; clock report passes at global route (346.1 ps at SS); not routed
+     - -25.5 at global route, sign-off constraints, placement parasitics (-4.0 with the flow's)
+     - not judged
+     - not judged
+     - no overflow, 29.7%
+     - not routed
+     - not judged
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

@@ -49,7 +49,9 @@ clock layers (62 shapes, 34.2 um).
 
 After run 28 the scan ports keep their own buffers (`69de83e`) and the ECO's
 slew session loads both corners (`4e62e6a`). Neither has been through a full
-run. The last layout with `SIGNOFF PASS` is run 25b, at `42b1e52`, before the
+run. Run 29 took `8aaa88b` to global route only (runs/29-port-buffers-grt.rst):
+every scan port reaches its own buffer, `scan_in[14]` meets its path by
++10.8 ps there, and the clock report passes at SS and FF (346.1 ps). The last layout with `SIGNOFF PASS` is run 25b, at `42b1e52`, before the
 divider change (runs/25-signoff-run.rst).
 
 Release 1.0 is commit `b853313`, built by run 20 (runs/20-release-run.rst). It
