@@ -11,7 +11,7 @@ Placement and tree came out as in run 28 (459 delay buffers, target 326.2 ps).
 The scan order gave 680 hops between leaves again and removed 24 buffers (55
 in run 28, where the port buffers went too). Hold repair put 601 and 1,491
 buffers at SS and FF. Every scan port now reaches its own buffer within 6 um:
-at 13 of the 16 ``scan_in`` ports the hold repair put a delay cell between the
+at 12 of the 16 ``scan_in`` ports the hold repair put a delay cell between the
 port and that buffer, beside the port, so the long wire is driven by the port
 buffer and not by a delay cell.
 
