@@ -157,4 +157,8 @@ Open after this run
 - Clock layers (pending ``clock_layers``).
 - The clk_fast insertion delay at SS has 5.7 ps left, and the global route's
   root net decides it.
-- The layout self-test was not run on this layout.
+- The layout self-test (``tests/layout/run.sh --self-test``) on run 28's
+  layout caught five of its faults (band wire, band via, band strap,
+  utilization at 56.01%, SLVT at 29.0%) and ended ``SELF-TEST FAIL``: the
+  clock-layer fault and the legal copy cannot be shown while the input itself
+  fails clock layers.
