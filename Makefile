@@ -114,10 +114,10 @@ define eco_pass
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=setup \
 		SIGNOFF_MODE=$(ECO_SETUP_MODE) OTX_ECO_INPUT=5_eco$(1)_slew OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_hold CORNERS=fast OTX_ECO_DELAY=min OTX_ECO_HOLD_MARGIN=0 \
-		OTX_ECO_INPUT=5_eco$(1)_setup OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_hold
+		OTX_ECO_SETUP_NETS=5_eco$(1)_setup OTX_ECO_INPUT=5_eco$(1)_setup OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_hold
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_shift_hold CORNERS=fast OTX_ECO_DELAY=min \
 		SIGNOFF_MODE=shift OTX_ECO_LIMIT=$(ECO_SHIFT_HOLD_LIMIT) OTX_ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
-		OTX_ECO_INPUT=5_eco$(1)_hold OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_shift_hold
+		OTX_ECO_SETUP_NETS=5_eco$(1)_setup OTX_ECO_INPUT=5_eco$(1)_hold OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_shift_hold
 	for round in 1 2 3 4; do \
 		if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNERS=slow OTX_ECO_DELAY=max \
 			OTX_ECO_INPUT=5_eco$(1)_shift_hold OTX_ECO_OUTPUT=$(3) RUN_LOG_NAME_STEM=5_eco$(1)_route$$round; then \

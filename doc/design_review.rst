@@ -616,12 +616,25 @@ by their plusargs.
        at SS) to an inverter whose loads are the memory write data, which
        needs the hold delay, and the functional path to
        ``u_session.writeback_sequence_data[39]``, which does not. Run 27b's
-       port miss had the same form. The hold repair pads the register's
-       output ahead of the shared cell, and the ECO's setup session only sizes.
-     - None yet. One way is to give the memory pins a driver of their own
-       before the hold repair.
+       port miss had the same form. Reading the ECO's databases of run 28:
+       the first pass's shift-mode hold session put a ``HB4xp67`` on the
+       register's output, the second pass's setup session sized it down, and
+       its functional hold session put another ``HB4xp67`` ahead of it. Both
+       hold sessions load only the fast corner, where the path has 315 ps of
+       setup slack (its data delay at SS is 1.68 times that at FF), and
+       repair_timing buffers the first driver on a failing hold path whose
+       loads keep setup slack.
+     - The ECO's setup session, at SS under sign-off's functional
+       constraints, lists the nets whose driver has less than 180 ps of
+       setup slack; the hold sessions of both modes leave those nets alone,
+       and a failing hold endpoint on one first gets a buffer of its own.
+       On run 28's first ECO pass, with run 28's extraction, func setup at
+       SS after the two hold sessions is +5.1 ps with the list and -11.4 ps
+       (three endpoints, ``writeback_sequence_data[39]`` among them)
+       without it; ``table_wdata[39]`` drives its inverter directly, and the
+       shift-mode session still ends at +5.1 ps of hold.
      - slack check of a fresh-clone sign-off run
-     - open
+     - open: not yet routed
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_constraints.tcl]
 file delete -force $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 set delay $::env(OTX_ECO_DELAY)
+set block [ord::get_db_block]
 set step [expr {$delay eq "min" ? "hold" : $::env(OTX_ECO_STEP)}]
 
 puts [format "ECO input: %s slack %.1f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
@@ -34,6 +35,108 @@ if {$step eq "slew"} {
 }
 set slew_margin 5
 
+# SLOW-CORNER SETUP IN THE HOLD SESSIONS
+# Hold is repaired with only the fast corner loaded, in the functional mode and then in the shift
+# mode, so repair_timing cannot see the functional setup slack at SS when it picks a driver for a hold
+# buffer. It walks a failing hold path from its start and buffers the first driver whose hold-failing
+# loads keep fast-corner setup slack, so a register output that feeds both a memory pin and a
+# functional path took the delay for both: in run 28 the shift-mode session put a HB4xp67 between
+# u_apb.table_wdata[39] and the inverter that drives the table write data and a session register,
+# whose functional setup then missed by 3.6 ps at SS (the path has 315 ps of setup slack at FF, and
+# its data delay is 1.68 times the FF delay at SS). The setup session, which loads the slow corner
+# and sign-off's functional constraints, therefore lists every net whose driver has less than
+# hold_guard_ps of setup slack there: more than the 158 ps that one HB4xp67 took at SS in run 28.
+# The hold sessions mark those nets do-not-touch, so repair_timing passes over them; a failing hold
+# endpoint whose own net is on the list first gets a buffer of its own beside it, whose output net
+# can take the delay.
+set hold_guard_ps 180
+proc hold_guard_file {name} {
+  return $::env(RESULTS_DIR)/$name.setup_nets
+}
+proc hold_guard_write {block} {
+  set nets [dict create]
+  set drivers 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    incr drivers
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::hold_guard_ps} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    dict set nets [[sta::sta_to_db_net $net] getName] 1
+  }
+  if {$drivers == 0} {
+    error "ECO: no cell output pins found for the setup net list"
+  }
+  set file [open [hold_guard_file $::env(OTX_ECO_OUTPUT)] w]
+  foreach name [lsort [dict keys $nets]] {
+    puts $file $name
+  }
+  close $file
+  puts "ECO: [dict size $nets] nets of $drivers drivers have less than $::hold_guard_ps ps of setup slack at SS"
+}
+proc hold_guard_begin {block} {
+  set list [hold_guard_file $::env(OTX_ECO_SETUP_NETS)]
+  if {![file exists $list]} {
+    error "ECO: the setup session's net list $list is missing"
+  }
+  set file [open $list]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set held [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set held $name $net
+    }
+  }
+  # Failing hold endpoints on a listed net get a buffer of their own. A buffer's input loads the net
+  # less than the pin it replaces, which can speed up the net's other loads past the margin, so the
+  # search repeats until no failing endpoint is left on a listed net.
+  set split 0
+  set unit [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 10} {incr round} {
+    set found 0
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(OTX_ECO_HOLD_MARGIN) \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || ![dict exists $held [[sta::sta_to_db_net $net] getName]]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name $::env(OTX_ECO_OUTPUT)_split$split \
+        -net_name $::env(OTX_ECO_OUTPUT)_split_net$split
+      incr split
+      incr found
+    }
+    if {$found == 0} {
+      break
+    }
+  }
+  if {$found > 0} {
+    error "ECO: failing hold endpoints still on listed nets after $round rounds of buffers"
+  }
+  dict for {name net} $held {
+    $net setDoNotTouch 1
+  }
+  puts "ECO: [dict size $held] nets with less than $::hold_guard_ps ps of setup slack at SS held; $split failing hold endpoints on them given a buffer of their own"
+  return $held
+}
+proc hold_guard_end {held} {
+  dict for {name net} $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # REPAIR
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
 if {$step eq "slew"} {
@@ -42,7 +145,6 @@ if {$step eq "slew"} {
   set needed [expr {$failing > 0}]
 }
 if {$needed && $failing <= $limit} {
-  set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -131,7 +233,9 @@ if {$needed && $failing <= $limit} {
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   } else {
     unset_dont_use [get_lib_cells */HB*]
+    set held [hold_guard_begin $block]
     repair_timing -hold -hold_margin $::env(OTX_ECO_HOLD_MARGIN) -verbose
+    hold_guard_end $held
   }
   # A cell sized up in place overlaps its neighbours until it is legalized, so only cells that kept
   # their place and master are locked (run 17: five overlaps from resized cells left locked).
@@ -182,4 +286,7 @@ if {$needed && $failing <= $limit} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
 } else {
   file copy -force $::env(RESULTS_DIR)/$::env(OTX_ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(OTX_ECO_OUTPUT).odb
+}
+if {$step eq "setup"} {
+  hold_guard_write $block
 }
