@@ -93,7 +93,8 @@ proc hold_guard_begin {block} {
       dict set held $name $net
     }
   }
-  # Failing hold endpoints on a listed net get a buffer of their own. A buffer's input loads the net
+  # Failing hold endpoints on a listed net get a buffer of their own. Its name starts with a letter,
+  # since the netlist view is Verilog (run 30: names led by the session's "5_" failed its read-back). A buffer's input loads the net
   # less than the pin it replaces, which can speed up the net's other loads past the margin, so the
   # search repeats until no failing endpoint is left on a listed net.
   set split 0
@@ -113,8 +114,8 @@ proc hold_guard_begin {block} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
       insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-        -buffer_name $::env(OTX_ECO_OUTPUT)_split$split \
-        -net_name $::env(OTX_ECO_OUTPUT)_split_net$split
+        -buffer_name eco_split_$::env(OTX_ECO_OUTPUT)_$split \
+        -net_name eco_split_net_$::env(OTX_ECO_OUTPUT)_$split
       incr split
       incr found
     }
