@@ -49,7 +49,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$< flow/route.mk flow/route_layers.tcl flow/route_parasitics.tcl)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/gate_liberty.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES) $(ECO_SETUP_MODE) $(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
+	$(call digest,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_constraints.tcl flow/gate_liberty.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES) $(ECO_SETUP_MODE) $(ECO_SETUP_MARGIN) $(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_HOLD_MARGIN))
 
 $(STAMPS)/finish.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$< flow/stream_def.py)
@@ -102,6 +102,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # test_mode is a constant whose nets repair_design leaves alone (flow/eco.tcl).
 ECO_PASSES = 2
 ECO_SETUP_MODE = func
+ECO_SETUP_MARGIN = 20
 ECO_SHIFT_HOLD_LIMIT = 600
 ECO_SHIFT_HOLD_MARGIN = 5
 ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -112,7 +113,7 @@ define eco_pass
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_slew CORNERS="slow fast" OTX_ECO_DELAY=max OTX_ECO_STEP=slew \
 		OTX_ECO_INPUT=$(2) OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_slew
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_setup CORNERS=slow OTX_ECO_DELAY=max OTX_ECO_STEP=setup \
-		SIGNOFF_MODE=$(ECO_SETUP_MODE) OTX_ECO_INPUT=5_eco$(1)_slew OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
+		SIGNOFF_MODE=$(ECO_SETUP_MODE) OTX_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) OTX_ECO_INPUT=5_eco$(1)_slew OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_setup
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_hold CORNERS=fast OTX_ECO_DELAY=min OTX_ECO_HOLD_MARGIN=0 \
 		OTX_ECO_SETUP_NETS=5_eco$(1)_setup OTX_ECO_INPUT=5_eco$(1)_setup OTX_ECO_SPEF=$(2) OTX_ECO_OUTPUT=5_eco$(1)_hold
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=5_eco$(1)_shift_hold CORNERS=fast OTX_ECO_DELAY=min \

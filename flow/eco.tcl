@@ -142,6 +142,9 @@ proc hold_guard_end {held} {
 # Only moved, resized and new cells are placed again, and only their nets are routed again.
 if {$step eq "slew"} {
   set needed [expr {$slew_pins > 0 || $cap_pins > 0 || $slew_room < $slew_margin / 100.0}]
+} elseif {$step eq "setup"} {
+  # Setup is repaired whenever the worst path is inside the margin, failing or not.
+  set needed [expr {$failing > 0 || [sta::worst_slack_cmd max] * 1e12 < $::env(OTX_ECO_SETUP_MARGIN)}]
 } else {
   set needed [expr {$failing > 0}]
 }
@@ -230,8 +233,10 @@ if {$needed && $failing <= $limit} {
     # Only sizing, threshold swaps and pin swaps repair setup here. A new net has no parasitics in this
     # session (EST-0027, a wire-load model without wire), so a clone or buffer is timed as if its wire
     # were free (run 19: a clone that drove 24.7 fF of routed wire left func setup at -68.5 ps at SS).
-    # The margin covers the difference between this extraction and sign-off's, as for shift-mode hold.
-    repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+    # The margin covers what the route of the resized cells' nets and sign-off's extraction change:
+    # the second pass read +5.4 ps after sizing with a 5 ps margin in runs 28 and 30a, and sign-off read
+    # -3.6 ps (run 28) and the flow's final extraction -12.0 ps (run 30a, u_notional.middle[16]).
+    repair_timing -setup -setup_margin $::env(OTX_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   } else {
     unset_dont_use [get_lib_cells */HB*]
     set held [hold_guard_begin $block]
