@@ -590,12 +590,11 @@ by their plusargs.
        112 um), with 680 hops between leaves against 679 and 23,763 um of
        register-to-register scan wire against 22,915 um.
      - slack and electrical checks of a fresh-clone sign-off run
-     - open: in run 28 (fresh clone of ``11273ae``) no scan port path missed,
-       but sign-off failed port_buffers on six scan ports, because a chain
-       joined its port directly where the port's buffer stood over 10 um away.
-       Each port now keeps its buffer, moved beside it (``69de83e``); run 29
-       took that to global route, where every scan port reaches its buffer,
-       not yet routed
+     - closed by run 30b: no scan port path misses and port_buffers passes.
+       In run 28 (fresh clone of ``11273ae``) sign-off had failed
+       port_buffers on six scan ports, because a chain joined its port
+       directly where the port's buffer stood over 10 um away; each port now
+       keeps its buffer, moved beside it (``69de83e``)
    * - DR-53
      - medium
      - In run 28 sign-off failed slew at FF on 21 loads of one 162-load net:
@@ -608,7 +607,8 @@ by their plusargs.
        its 5% margin (``4e62e6a``). On run 28's final database it found the
        21 pins and left none over the limit.
      - electrical check of a fresh-clone sign-off run
-     - open: not yet run
+     - closed by run 30b: no pin over its slew or capacitance limit at SS,
+       TT or FF; the slew session repaired 622 pins in the first ECO pass
    * - DR-54
      - medium
      - In run 28 the one setup miss (-3.6 ps at SS) runs from
@@ -632,9 +632,14 @@ by their plusargs.
        SS after the two hold sessions is +5.1 ps with the list and -11.4 ps
        (three endpoints, ``writeback_sequence_data[39]`` among them)
        without it; ``table_wdata[39]`` drives its inverter directly, and the
-       shift-mode session still ends at +5.1 ps of hold.
+       shift-mode session still ends at +5.1 ps of hold. Run 30a showed
+       that the second pass's 5 ps setup margin was too thin (the final
+       extraction read -12.0 ps on ``u_notional.middle[16]``, a path with no
+       hold buffer), so the ECO's setup sessions repair to 20 ps
+       (``35b4b98``).
      - slack check of a fresh-clone sign-off run
-     - open: not yet routed
+     - closed by run 30b: func setup at SS +20.1 ps, and hold met in both
+       modes at every corner
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

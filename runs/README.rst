@@ -336,6 +336,15 @@ memories, over the core.
      - no overflow, 29.7%
      - not routed
      - not judged
+   * - `30 <30-signoff-run.rst>`_ hold sessions kept off setup-critical nets (DR-54), 20 ps ECO setup margin
+     - ``ad67c72``
+     - fresh clone of ``6f319f0`` at 12 threads through detailed route, the same checkout advanced for the ECO and later stages: 30a at ``15fe69a`` (views failed read-back), 30b at ``35b4b98``, ``make signoff``; slack and electrical met, failed only on their stale pending rows, record re-recorded; own clock report passes (clk_fast 330.3 ps at SS), clock layers fail
+     - +20.1 func at SS, sign-off (30b); -12.0 in the flow's final extraction, own session (30a)
+     - 0 (30b)
+     - met in both modes at SS, TT and FF (+4.5 at FF)
+     - no overflow, 29.7%
+     - 0 router violations; DRC, LVS and equiv clean; slew met at every corner; every scan port buffered
+     - 54.2%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
