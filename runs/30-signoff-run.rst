@@ -40,8 +40,10 @@ It gave::
     SIGNOFF PASS otx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and wrote its 18 figures to runs/signoff.csv, which is committed with this
-record. A second ``signoff run`` on the same build without ``--record``
-compares the figures with that file (see below).
+record. A second ``signoff run`` on the same build without ``--record``, which
+compares the figures with that file, gave::
+
+    SIGNOFF PASS otx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. image:: 30-routed.png
 

@@ -42,8 +42,9 @@ functional setup slack at SS (DR-54), and a 20 ps setup margin in the ECO.
 Its `make signoff` failed slack and electrical only on their pending rows,
 which had nothing left to hold, and record on figures that had moved since run
 25b. With the two rows removed (`9c94abd`), `signoff run ... --record` on the
-same build gave `SIGNOFF PASS otx: 28 passed` and wrote `runs/signoff.csv`.
-No `make signoff` of one clone of a single commit has given
+same build gave `SIGNOFF PASS otx: 28 passed` and wrote `runs/signoff.csv`;
+a second `signoff run` there, which compares with that file, gave `SIGNOFF
+PASS otx: 29 passed`. No `make signoff` of one clone of a single commit has given
 `SIGNOFF PASS` yet: run 30b's checkout was advanced between detailed routing
 and the ECO.
 
