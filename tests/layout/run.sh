@@ -40,6 +40,8 @@ fi
 # SELF-TEST
 # Each faulty copy must fail its own item, and that item must not fail the same way on the input.
 # The legal copy adds shapes beside the band and at a clock pin, which must not be reported.
+# Clock layers are judged against the input's own count of stray shapes, so that both copies can be
+# shown on a layout that already fails the item: the faulty copy must report more, the legal one as many.
 work=build/scan/layout-self-test
 mkdir -p "$work"
 declare -A expected=(
@@ -49,13 +51,22 @@ declare -A expected=(
   [band-strap]="^FAIL  M7 band straps: [1-9]"
   [utilization]="^FAIL  utilization:"
   [slvt]="^FAIL  SLVT share:"
-  [clock-layer]="^FAIL  clock layers: .* [1-9][0-9]* shapes below M5 away from pins above the leaves"
-  [legal]="^PASS  M7 band wires: 0 .*|^[A-Z]+  clock layers: .* 0 shapes below M5 away from pins above the leaves"
+  [clock-layer]="^FAIL  clock layers: .* shapes below M5 away from pins above the leaves"
+  [legal]="^PASS  M7 band wires: 0 .*|^[A-Z]+  clock layers: .* shapes below M5 away from pins above the leaves"
 )
+stray() {
+  sed -n 's/^[A-Z]*  clock layers: .* \([0-9][0-9]*\) shapes below M5 away from pins above the leaves.*/\1/p' "$1"
+}
 check "$database" > "$work/input.log"
+input_stray=$(stray "$work/input.log")
 status=0
+if [ -z "$input_stray" ]; then
+  echo "input: no clock layers line (see $work/input.log)"
+  echo "SELF-TEST FAIL"
+  exit 1
+fi
 for fault in band-bounds band-wire band-via band-strap utilization slvt clock-layer legal; do
-  if [ "$fault" != legal ] && grep -Eq "${expected[$fault]}" "$work/input.log"; then
+  if [ "$fault" != legal ] && [ "$fault" != clock-layer ] && grep -Eq "${expected[$fault]}" "$work/input.log"; then
     echo "$fault: the input already fails this item, so the fault cannot be shown"
     status=1
     continue
@@ -68,7 +79,13 @@ for fault in band-bounds band-wire band-via band-strap utilization slvt clock-la
     continue
   fi
   check "$work/$fault.odb" > "$work/$fault.log"
-  if [ "$(grep -Ec "${expected[$fault]}" "$work/$fault.log")" -ge "$([ "$fault" = legal ] && echo 2 || echo 1)" ]; then
+  fault_stray=$(stray "$work/$fault.log")
+  case $fault in
+    clock-layer) counted=$([ "${fault_stray:-0}" -gt "$input_stray" ] && echo yes) ;;
+    legal) counted=$([ "${fault_stray:--1}" -eq "$input_stray" ] && echo yes) ;;
+    *) counted=yes ;;
+  esac
+  if [ "$counted" = yes ] && [ "$(grep -Ec "${expected[$fault]}" "$work/$fault.log")" -ge "$([ "$fault" = legal ] && echo 2 || echo 1)" ]; then
     grep -E "${expected[$fault]}" "$work/$fault.log" | cut -c 1-200 | sed "s/^/$fault: /"
   else
     echo "$fault: not as expected (see $work/$fault.log)"
