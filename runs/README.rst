@@ -345,6 +345,15 @@ memories, over the core.
      - no overflow, 29.7%
      - 0 router violations; DRC, LVS and equiv clean; slew met at every corner; every scan port buffered
      - 54.2%
+   * - `31 <31-release-run.rst>`_ release run of one commit
+     - ``ad67c72``
+     - fresh clone of ``ab7c49c`` at 12 threads, ``make signoff`` from synthesis: ``SIGNOFF PASS otx: 29 passed``; scan, clock report and four-state pass, clock layers fail (59 shapes); the same layout as run 30b
+     - +20.1 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+4.5 at FF)
+     - no overflow, 29.7%
+     - 0 router violations; DRC, LVS and equiv clean
+     - 54.2%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

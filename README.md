@@ -9,10 +9,11 @@ divided on the block, and on a 100 MHz APB clock. The block `otx` is one flat
 level in ASAP7, about 55,900 cells after synthesis at `QUEUE_DEPTH` 3, to be
 signed off in the functional and scan-shift modes at the SS and FF corners.
 
-![Routed layout of run 30b](runs/30-routed.png)
+![Routed layout of run 31](runs/30-routed.png)
 
-The layout of run 30b with its clock nets: the nine memories in light
-green, port 0's group in green and port 1's in yellow in the east band.
+The layout of run 31 (the same as run 30b's) with its clock nets: the nine
+memories in light green, port 0's group in green and port 1's in yellow in the
+east band.
 
 The specification is in `doc/` (OTX interface for the ports, registers, tables
 and frames; the plan for clocks, pipeline, floorplan and margins; integration
@@ -30,120 +31,121 @@ freeze).
 
 **The block is not signed off**: the project's own routed layout check fails
 on clock wire layers, the one open layout class (`clock_layers` in
-`signoff/pending`). The command `signoff` itself passes on the latest layout.
+`signoff/pending`), which three attempts have not closed. The command
+`signoff` itself passes.
 
-The latest layout is run 30b (runs/30-signoff-run.rst): one fresh clone of
-`6f319f0` with `make signoff NUM_CORES=12` through detailed routing; the
-same checkout then advanced to `35b4b98`, whose changes touch only the ECO
-stage, and `make signoff` reran the ECO and every stage after it. It carries
-the scan ports' own buffers (DR-52), the ECO's two-corner slew session
-(DR-53), hold sessions that leave alone the nets with less than 180 ps of
-functional setup slack at SS (DR-54), and a 20 ps setup margin in the ECO.
-Its `make signoff` failed slack and electrical only on their pending rows,
-which had nothing left to hold, and record on figures that had moved since run
-25b. With the two rows removed (`9c94abd`), `signoff run ... --record` on the
-same build gave `SIGNOFF PASS otx: 28 passed` and wrote `runs/signoff.csv`;
-a second `signoff run` there, which compares with that file, gave `SIGNOFF
-PASS otx: 29 passed`. No `make signoff` of one clone of a single commit has given
-`SIGNOFF PASS` yet: run 30b's checkout was advanced between detailed routing
-and the ECO.
+The latest layout is run 31 (runs/31-release-run.rst): one fresh clone of
+`ab7c49c` with an empty `build/` and `make signoff NUM_CORES=12`, every stage
+from synthesis in that checkout. It gave `SIGNOFF PASS otx: 29 passed`, with
+the record check comparing every figure with `runs/signoff.csv`. In the same
+target the scan-shift simulation, the clock report at SS and FF and the
+four-state run pass, and the routed layout check fails on clock layers alone
+(59 shapes, 32.8 um), so the target exits with an error. Run 31 repeats run
+30b exactly, with the same final DEF and netlist. Run 30b had routed
+`6f319f0` and then run the ECO onwards at `35b4b98`, which changed only the
+ECO, and `ab7c49c` adds documents and sign-off records to `35b4b98`. The flow
+repeats exactly at a fixed thread count.
 
-On run 30b the clock report passes at SS and FF (330.3 ps `clk_fast`
-insertion at SS against 350, skew at most 56.9 ps, 56.1 ps at the worst
-crossing pair), the scan-shift simulation and the four-state run pass, and the
-routed layout check fails on clock layers alone (59 shapes, 32.8 um).
-
-Release 1.0 is commit `b853313`, built by run 20 (runs/20-release-run.rst). It
-gave `SIGNOFF FAIL`, with func setup at SS 0.3 ps short on one endpoint. No
-later release has been made, because no run has passed the project's own
-checks too.
+Release 1.1 is commit `ab7c49c`, built by run 31, with clock wire layers open.
+Later commits change the layout self-test and documents only. Release 1.0 was
+commit `b853313`, built by run 20 (runs/20-release-run.rst), which gave
+`SIGNOFF FAIL` with func setup at SS 0.3 ps short on one endpoint.
 
 ## Targets
 
-Figures come from run 30b (fresh clone of `6f319f0` through detailed routing,
-ECO onwards at `35b4b98`, runs/30-signoff-run.rst) unless another run is
-named. Sign-off's figures are read with extracted parasitics and 5% OCV.
+Figures come from run 31 (fresh clone of `ab7c49c`, `make signoff`,
+runs/31-release-run.rst) unless another run is named. Sign-off's figures are
+read with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 | +20.1 / +119.1 / +169.0 ps | run 30b |
-| hold, func, SS / TT / FF | slack >= 0 | +13.5 / +11.5 / +4.5 ps | run 30b |
-| setup, shift, SS / TT / FF | slack >= 0 | +303.3 / +458.6 / +537.3 ps | run 30b |
-| hold, shift, SS / TT / FF | slack >= 0 | +13.5 / +11.5 / +4.5 ps | run 30b |
-| slew, capacitance, fanout | 320 ps, Liberty limits | met at SS, TT and FF | run 30b |
-| port buffers | a buffer between each port and the logic | met | run 30b |
-| clock pin slew, port skew | sign-off limits | met at every corner; port skew 28.0 ps, clock slew 35.3 ps | run 30b |
-| insertion delay | 350 ps `clk_fast`, 420 ps divided | 330.3 / 296.0 / 321.4 ps at SS, 217.9 / 186.8 / 209.5 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 30b, `scripts/clock_report.tcl` |
-| skew in a domain and at crossing pairs | 80 ps | 56.9 / 36.3 / 39.9 ps in the domains at SS; 56.1 ps at the worst crossing pair (clk_fast to clk_line) at SS, 44.2 ps at FF; 32.5 to 52.4 ps from the SRAMs to their registers at SS | run 30b, `scripts/clock_report.tcl` |
-| routing, DRC, LVS | no violation | 0 router violations; DRC with only the rule classes that stock blocks break; LVS clean | run 30b |
-| equivalence, RTL match, gate-level bench | pass | pass | run 30b |
-| clock wire layers | M5 to M7 above the leaves, pin access aside (OTX plan) | 86.2% of the 5,331 um above the leaves on M5 to M7; **59 shapes (32.8 um) below M5** beyond pin access. Leaf nets on the signal layers | run 30b, `tests/layout/run.sh` (fails) |
-| SLVT share | at most 28% of cells | 11.3% (6,617 of 58,401) | run 30b |
+| setup, func, SS / TT / FF | slack >= 0 | +20.1 / +119.1 / +169.0 ps | run 31 |
+| hold, func, SS / TT / FF | slack >= 0 | +13.5 / +11.5 / +4.5 ps | run 31 |
+| setup, shift, SS / TT / FF | slack >= 0 | +303.3 / +458.6 / +537.3 ps | run 31 |
+| hold, shift, SS / TT / FF | slack >= 0 | +13.5 / +11.5 / +4.5 ps | run 31 |
+| slew, capacitance, fanout | 320 ps, Liberty limits | met at SS, TT and FF | run 31 |
+| port buffers | a buffer between each port and the logic | met | run 31 |
+| clock pin slew, port skew | sign-off limits | met at every corner; port skew 28.0 ps, clock slew 35.3 ps | run 31 |
+| insertion delay | 350 ps `clk_fast`, 420 ps divided | 330.3 / 296.0 / 321.4 ps at SS, 217.9 / 186.8 / 209.5 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 31, `scripts/clock_report.tcl` |
+| skew in a domain and at crossing pairs | 80 ps | 56.9 / 36.3 / 39.9 ps in the domains at SS; 56.1 ps at the worst crossing pair (clk_fast to clk_line) at SS, 44.2 ps at FF; 32.5 to 52.4 ps from the SRAMs to their registers at SS | run 31, `scripts/clock_report.tcl` |
+| routing, DRC, LVS | no violation | 0 router violations; DRC with only the rule classes that stock blocks break; LVS clean | run 31 |
+| equivalence, RTL match, gate-level bench | pass | pass | run 31 |
+| clock wire layers | M5 to M7 above the leaves, pin access aside (OTX plan) | 86.2% of the 5,331 um above the leaves on M5 to M7; **59 shapes (32.8 um) below M5** beyond pin access. Leaf nets on the signal layers | run 31, `tests/layout/run.sh` (fails) |
+| SLVT share | at most 28% of cells | 11.3% (6,617 of 58,401) | run 31 |
 | binary frame rate per port | 19 line cycles | 19.00, with 30% copies too, at depths 2, 3, 4 and 6 | bench `test=workload`, `test=saturate`, `test=cross_port` |
 | request to Start word, idle port | 3 line cycles on the request's own port | 3.00 | bench `test=workload` |
 | backup frame of a copy to Start word | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
 | APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 | bench `test=slot_steal` |
-| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,907 synthesized, 58,401 placed and routed | run 30b |
-| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 30b |
-| utilization | at most 56% | 54.16% with the memories, routed | run 30b |
-| static IR drop | 3% per rail | 1.69% | run 30b |
-| power, workload | | 63.5 mW, an estimate: 54.6 mW of it is the memories' stated power | run 30b |
-| coverage | 90% lines and branches | 99.6% and 97.9% | run 30b |
-| mutants | 26 of 30, 14 of 20 | 100% of all and of control | run 30b |
-| scan-shift simulation, four-state run | pass | pass | run 30b |
+| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,907 synthesized, 58,401 placed and routed | run 31 |
+| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 31 |
+| utilization | at most 56% | 54.16% with the memories, routed | run 31 |
+| static IR drop | 3% per rail | 1.69% | run 31 |
+| power, workload | | 63.5 mW, an estimate: 54.6 mW of it is the memories' stated power | run 31 |
+| coverage | 90% lines and branches | 99.6% and 97.9% | run 31 |
+| mutants | 26 of 30, 14 of 20 | 100% of all and of control | run 31 |
+| scan-shift simulation, four-state run | pass | pass | run 31 |
 
 The block is flat, so the sign-off timing is its flat timing.
 `runs/signoff.csv` holds run 30b's figures (`signoff run --record` on that
-layout, after its `make signoff`).
+layout, after its `make signoff`); run 31's sign-off compared its figures with
+them and passed.
 
 ## State
 
-Closed in this work, each with its row in the Design review:
+Closed in this work, each with its row in the Design review where it has one:
 
+- one `make signoff` from a clean checkout of a single commit gives `SIGNOFF
+  PASS` (run 31, `ab7c49c`);
+- the layout self-test shows the clock-layer fault on a layout that already
+  fails clock layers, by comparing the faulty copy's count of stray shapes
+  with the input's (`b414787`, passed on run 31's layout);
 - DR-54: the ECO's hold sessions leave alone the nets with less than 180 ps
   of functional setup slack at SS, listed by its setup session, and give a
-  failing hold endpoint on such a net a buffer of its own; with the ECO's
-  20 ps setup margin, func setup at SS is +20.1 ps in run 30b (run 28: -3.6
-  ps behind a shared hold buffer);
-- DR-53: the ECO's slew session loads both corners; no pin is over its slew
-  limit at any corner in run 30b;
+  failing hold endpoint on such a net a buffer of its own. With the ECO's
+  20 ps setup margin, func setup at SS is +20.1 ps in runs 30b and 31 (run 28:
+  -3.6 ps behind a shared hold buffer);
+- DR-53: the ECO's slew session loads both corners, and no pin is over its
+  slew limit at any corner in runs 30b and 31;
 - DR-52: the scan chains run out from their ports and back, and each scan port
-  keeps its buffer; no scan port path misses and every port has its buffer in
-  run 30b;
+  keeps its buffer. No scan port path misses in runs 30b and 31;
 - DR-51: upper clock clusters are split at the memory columns, span at most
-  60 um and hold up to six branches; the clock report passes on the routed
-  layouts of runs 27b, 28 and 30b at SS and FF;
+  60 um and hold up to six branches. The clock report passes on the routed
+  layouts of runs 27b, 28, 30b and 31 at SS and FF;
 - DR-43: the divider runs on for eight `clk_fast` edges after `div_rst_n` is
-  seen low; `test=divider_reset_line` passes among the sign-off bench runs,
-  and the four-state run passed in runs 28 and 30b;
+  seen low. `test=divider_reset_line` passes among the sign-off bench runs,
+  and the four-state run passed in runs 28, 30b and 31;
 - DR-49, DR-50, DR-48 and the slew on the clock gates' SE pins (run 25), as
   the Design review records.
 
 Open, each with its figure in `signoff/pending`:
 
 - clock wire layers: 59 short shapes below M5 on the nets above the leaves in
-  run 30b (62 in run 28, 45 in run 25b). Global routing keeps those nets on M5
-  to M7; the detailed router adds the shapes, most of them outside the net's
-  global-route guides (`clock_layers`). Three attempts have not closed it, so
-  the block is not signed off;
+  run 31 (62 in run 28, 45 in run 25b). Global routing keeps those nets on M5
+  to M7, and the detailed router adds the shapes, most of them outside the
+  net's global-route guides (`clock_layers`). Routed alone, with every other
+  signal net removed, those nets still got 42 such shapes, so routing them
+  first would not help (run 31 record). Three attempts have not closed it,
+  so the block is not signed off;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3
-  (`depth2_forwarding`);
-- weaknesses known and not answered: the ECO's hold sessions hold about a
-  fifth of the nets, and a hold miss whose path cannot take a split buffer
-  would stop the session, which no run has shown; the 20 ps ECO setup margin
-  comes from two runs' differences (runs 28 and 30a), not from a bound; the
-  tree stage's hold sessions still read the stock register libraries, so
-  shift-mode hold is first seen after routing (mended by the ECO); the ECO's
-  new nets are timed without wire, which the second pass only measures
-  afterwards; the 5 ps hold margin on scan hops inside one leaf is not checked
-  after an ECO; the stage stamps name the checkout's absolute path, so a
-  checkout at another path rebuilds from synthesis; run 30b's layout was built
-  by one checkout advanced from `6f319f0` to `35b4b98` between detailed
-  routing and the ECO, not by one clone of a single commit; the layout
-  self-test was last run on run 28's layout, where it could not show the
-  clock-layer fault; the commit message of `190bc5d` names the locked resized
-  cells as the cause of the shorts and of DRT-1231, which runs 17 and 18
-  disproved.
+  (`depth2_forwarding`).
+
+Weaknesses known and not answered:
+
+- The ECO's hold sessions hold about a fifth of the nets. A hold miss whose
+  path cannot take a split buffer would stop the session, which no run has
+  shown.
+- The 20 ps ECO setup margin comes from two runs' differences (runs 28 and
+  30a), not from a bound.
+- The tree stage's hold sessions still read the stock register libraries, so
+  shift-mode hold is first seen after routing and mended by the ECO.
+- The ECO's new nets are timed without wire, which the second pass only
+  measures afterwards.
+- The 5 ps hold margin on scan hops inside one leaf is not checked after an
+  ECO.
+- The stage stamps name the checkout's absolute path, so a checkout at
+  another path rebuilds from synthesis.
+- The commit message of `190bc5d` names the locked resized cells as the cause
+  of the shorts and of DRT-1231, which runs 17 and 18 disproved.
 
 ## Tools
 
