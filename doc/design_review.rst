@@ -316,8 +316,8 @@ by their plusargs.
        are held in an inclusive region in the east band during global
        placement, port 0 north and port 1 south.
      - run 14 (placement), floorplan check of the groups, run 16 (port skew)
-     - run 14 and run 16 placement passed (every grouped cell in its box);
-       port skew not yet measured routed
+     - passed: run 14 and run 16 placement (every grouped cell in its box);
+       port skew 28.0 ps routed in run 31
    * - DR-30
      - medium
      - The balanced tree took 8,077 hold buffers, 14% of the cells. Two thirds
@@ -352,9 +352,10 @@ by their plusargs.
      - With the balanced tree and the placement of run 16 the path is timed
        again before any RTL change.
      - run 16, slack at SS
-     - open: at run 16's global route (placement parasitics) the path is not
-       among the 7 failing endpoints, which are in the notional multiplier and
-       one scan output; no routed figure yet
+     - passed: func setup at SS is +20.1 ps over every path in run 31's
+       sign-off. The path alone reads +96.3 ps on run 31's final database
+       with sign-off's SS parasitics, timed without OCV in a session of its
+       own, so the read-back keeps one register step
    * - DR-34
      - medium
      - With 30% copies a port's line sent a frame only every 19.3 to 23.6 line
@@ -461,7 +462,9 @@ by their plusargs.
      - ``test=divider_reset_line`` in the sign-off bench list; the four-state
        run's check that the divided clocks open eight edges after the
        synchroniser output falls
-     - open until a layout of the change signs off: both runs pass on the RTL
+     - passed in run 31: ``signoff run`` passes with the bench run among its
+       runs, and the four-state run passes. The block itself is not signed
+       off, because of clock layers (DR-50)
    * - DR-44
      - high
      - The ECO stage left no clean layout in run 17: its detailed route stopped
@@ -557,7 +560,7 @@ by their plusargs.
        layout check holds the nets above the leaves to M5 to M7 and measures
        the leaf nets.
      - routed layout check of run 25
-     - open: 45 shapes (27.1 um) below M5 on the nets above the leaves in run 25b, against 100 um on one net in run 24. 36 of 47 lower-layer pieces lie outside their net's global-route guides, all from the first detailed route (run 26 record)
+     - open: 59 shapes (32.8 um) below M5 on the nets above the leaves in run 31, 45 in run 25b, against 100 um on one net in run 24. 36 of 47 lower-layer pieces of run 25b lie outside their net's global-route guides, all from the first detailed route (run 26 record). Routed alone, with every other signal net removed, those nets still got 42 such shapes (run 31 record)
    * - DR-51
      - high
      - In run 26 the divider change moved the placement, and two upper
