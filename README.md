@@ -114,15 +114,18 @@ Closed in this work, each with its row in the Design review where it has one:
 - DR-43: the divider runs on for eight `clk_fast` edges after `div_rst_n` is
   seen low. `test=divider_reset_line` passes among the sign-off bench runs,
   and the four-state run passed in runs 28, 30b and 31;
-- DR-49, DR-50, DR-48 and the slew on the clock gates' SE pins (run 25), as
-  the Design review records.
+- DR-29 and DR-33, closed by run 31: the ports' registers in the east band
+  give 28.0 ps of port skew routed, and the configuration read-back meets
+  setup at SS with one register step;
+- DR-49, DR-48 and the slew on the clock gates' SE pins (run 25), as the
+  Design review records.
 
 Open, each with its figure in `signoff/pending`:
 
 - clock wire layers: 59 short shapes below M5 on the nets above the leaves in
   run 31 (62 in run 28, 45 in run 25b). Global routing keeps those nets on M5
   to M7, and the detailed router adds the shapes, most of them outside the
-  net's global-route guides (`clock_layers`). Routed alone, with every other
+  net's global-route guides (`clock_layers`, DR-50). Routed alone, with every other
   signal net removed, those nets still got 42 such shapes, so routing them
   first would not help (run 31 record). Three attempts have not closed it,
   so the block is not signed off;
