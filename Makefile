@@ -24,10 +24,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
-# date follows content, never a touch or a checkout. The listing beside it shows what changed.
+# date follows content, never a touch or a checkout. The listing beside it shows what changed. Paths are
+# written relative to the checkout and the source, so a checkout at another path keeps its digests.
 define digest
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(1); echo 'settings $(2)'; } > $$new; \
+	@new=$@.$$$$; { sha256sum $(1) | sed 's| $(CURDIR)/| |; s| $(abspath $(SOURCE))/| |'; echo 'settings $(2)'; } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else diff $@ $$new | sed -n 's/^> /$(@F) changed: /p' || true; mv $$new $@; fi
 endef
 
