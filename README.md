@@ -47,7 +47,8 @@ ECO, and `ab7c49c` adds documents and sign-off records to `35b4b98`. The flow
 repeats exactly at a fixed thread count.
 
 Release 1.1 is commit `ab7c49c`, built by run 31, with clock wire layers open.
-Later commits change the layout self-test and documents only. Release 1.0 was
+Later commits change only the layout self-test, the form of the stage
+digests (paths relative to the checkout, `e70df8a`) and documents. Release 1.0 was
 commit `b853313`, built by run 20 (runs/20-release-run.rst), which gave
 `SIGNOFF FAIL` with func setup at SS 0.3 ps short on one endpoint.
 
@@ -145,8 +146,6 @@ Weaknesses known and not answered:
   measures afterwards.
 - The 5 ps hold margin on scan hops inside one leaf is not checked after an
   ECO.
-- The stage stamps name the checkout's absolute path, so a checkout at
-  another path rebuilds from synthesis.
 - The commit message of `190bc5d` names the locked resized cells as the cause
   of the shorts and of DRT-1231, which runs 17 and 18 disproved.
 
