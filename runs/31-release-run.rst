@@ -118,9 +118,9 @@ Clock layers
 ------------
 
 The 59 shapes are the same as run 30b's: 50 on M4, 8 on M3 and one on M2. Most
-are pieces of 0.01 to 0.5 um where a via stack from an upper buffer's pin to
-M5 steps sideways between 0.6 and 5 um from the pin, and eight are jogs of 2.1
-to 3.3 um on M4 beside a pin. The three attempts that have not closed the
+are pieces of 0.01 to 0.5 um where the route changes layer through M4 or M3,
+0.6 to 12 um from the nearest pin, and eight are jogs of 2.1 to 3.3 um on M4
+beside a pin. The three attempts that have not closed the
 class are the clock layer range in global routing, the tree's cells fixed
 before global routing (DR-50), and routing the nets above the leaves again on
 the routed database (run 26).
