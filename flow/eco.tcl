@@ -172,7 +172,9 @@ if {$needed && $failing <= $limit} {
     # repair_design places buffers by its own estimate of a net's wire, which on some long routed nets
     # reads well below the extraction (run 19: 48 load pins still over the limit after it, up to 370 ps,
     # each unchanged in sign-off). Each net that still misses gets one buffer halfway between its driver
-    # and the centre of its loads.
+    # and the centre of its loads. The limit is lowered by the margin first, so that a pin inside the
+    # margin is buffered too (run 32: _61950_/B read 319.5 ps here and 320.0 ps in sign-off).
+    set_max_transition [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}] [current_design]
     utl::teeStringBegin
     report_check_types -max_slew -violators -digits 1
     set slew_report [utl::teeStringEnd]
@@ -224,11 +226,19 @@ if {$needed && $failing <= $limit} {
       lassign [$driver getAvgXY] found driver_x driver_y
       set unit [$block getDbUnitsPerMicron]
       set middle [list [expr {($driver_x + $x / $loads) / 2.0 / $unit}] [expr {($driver_y + $y / $loads) / 2.0 / $unit}]]
-      insert_buffer -net [get_nets $net_name] -buffer_cell BUFx4_ASAP7_75t_L -location $middle \
+
+      # A buffer that drives the net now keeps its strength beyond the new one (run 32: a BUFx5 with 61
+      # loads read 308.9 ps at its far pins).
+      set buffer_cell BUFx4_ASAP7_75t_L
+      set driver_master [[$driver getInst] getMaster]
+      if {[regexp {^BUFx([0-9]+)} [$driver_master getName] -> strength] && $strength > 4} {
+        set buffer_cell [$driver_master getName]
+      }
+      insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell -location $middle \
         -buffer_name eco_wire$wire_buffers -net_name eco_wire_net$wire_buffers
       incr wire_buffers
     }
-    puts "ECO: [dict size $slew_nets] nets over their slew limit after repair_design, $wire_buffers buffers added"
+    puts "ECO: [dict size $slew_nets] nets inside the slew margin after repair_design, $wire_buffers buffers added"
   } elseif {$step eq "setup"} {
     # Only sizing, threshold swaps and pin swaps repair setup here. A new net has no parasitics in this
     # session (EST-0027, a wire-load model without wire), so a clone or buffer is timed as if its wire
