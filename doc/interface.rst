@@ -258,7 +258,13 @@ Header table, 256 x 128, a row per session:
    * - 121
      - format
      - 0 binary frame, 1 FIX frame
-   * - 127:122
+   * - 122
+     - reduce only
+     - from release 1.3, while ``CHECKS.reduce_only`` is 1: an order passes
+       only if it moves the position towards 0 without crossing it
+       (`Checks`_). Stored, not used before release 1.3, and while
+       ``CHECKS.reduce_only`` is 0
+   * - 127:123
      - reserved
      - stored, not used
 
@@ -348,12 +354,24 @@ operation (`Order of operations`_). The order passes when all of these hold, wit
    (no wrap);
 #. -limit <= position + ``q`` (buy) or position - ``q`` (sell) <= limit, in
    66-bit signed arithmetic;
-#. tokens >= 1.
+#. tokens >= 1;
+#. from release 1.3, while ``CHECKS.reduce_only`` is 1 and the session's header
+   bit 122 is 1: position + ``q`` <= 0 (buy) or position - ``q`` >= 0 (sell), in
+   the 66-bit signed arithmetic and with the position of check 6.
 
 A passed order takes one token and advances its session's sequence row. A failed
 order changes no row and is still sent, with its FCS inverted, so the far end
 discards it. Its frame carries the same sequence numbers that the next passed
 order of the session will carry.
+
+Check 8 bounds each order alone. Orders do not move positions, fills do, so two
+reduce-only orders that both pass can together take the position across 0. With
+``q`` >= 1, a buy of a session whose position is 0 or more fails it, and so does
+a sell with a position of 0 or less. A copied order is checked against its own
+session ``s`` only, so ``s``'s bit 122 decides both frames. While
+``CHECKS.reduce_only`` is 0, bit 122 has no effect, so rows written before
+release 1.3 may hold any value there. Software rewrites every header row with
+the bit it wants before it sets ``CHECKS.reduce_only``.
 
 Token refill
 ~~~~~~~~~~~~
@@ -652,6 +670,8 @@ the first emptied slot to an APB access.
        and words outside its mask keep what traffic left in them
    * - APB write of a header, limits or instrument row, orders that read it
      - the order is free; an order sees the whole old row or the whole new one
+   * - APB write of CHECKS, orders in the pipeline (release 1.3)
+     - the order is free; each order is checked with the old or the new value
    * - fill and an order of the position row, registered at one edge
      - port 1's order sees the fill, port 0's does not
    * - fill registered before an order's edge
@@ -739,6 +759,11 @@ in every other cycle.
      - TOKEN_TICK
      - RW, core
      - bits 15:0: host cycles per tick, minus one
+   * - 0x028
+     - CHECKS
+     - RW, core
+     - bit 0 ``reduce_only``: check 8 applies (`Checks`_). From release 1.3;
+       before it, the address completes with ``apb_pslverr``
    * - 0x100 + 0x40p
      - PORT_CTRL
      - RW, core
