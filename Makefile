@@ -20,7 +20,7 @@ SOURCE ?= $(CURDIR)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(abspath $(SOURCE))
 
-.PHONY: snapshot synth floorplan place cts grt route eco finish views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing grt-clock grt-timing picture picture-routed ci-flow early check clean-flow FORCE
+.PHONY: snapshot synth floorplan place cts grt route eco finish eco-source eco-synth eco-start eco-layout eco-signoff views views-self-test scan-sim scan-self-test check-layout layout-self-test signoff timing cts-timing grt-clock grt-timing picture picture-routed ci-flow early check clean-flow FORCE
 
 # INPUT DIGESTS
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then, so its
@@ -89,8 +89,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
 	$(CLOCK_ROUTE) restore --odb $(RESULTS)/5_1_clock.odb --guides $(RESULTS)/5_1_grt_guides.odb \
 		--out $(RESULTS)/5_1_grt.odb 2>&1 | tee $(LOGS)/5_1_clock_restore.log
 
+ifneq ($(VARIANT),eco)
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+endif
 
 # ECO on the routed database: it repairs what extraction shows and writes the database that finish reads.
 # Slew, setup, hold and shift-mode hold are repaired in four sessions, each with its own corner and
@@ -254,6 +256,87 @@ picture-routed: finish
 	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PNG=$(WORK)/$(VARIANT)_final.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	@echo $(WORK)/$(VARIANT)_final.png
+
+# RELEASE 1.3 ECO
+# The reduce-only change is put into the release's routed database, never into a new layout. The
+# patched RTL, bench and model are a copy in build/eco, and the layout is the eco variant. The base
+# stages run at the release run's thread count, because the flow repeats exactly only at a fixed count,
+# and the ECO compares the rebuilt final DEF and netlist with the release's before it patches.
+ECO_SOURCE := $(CURDIR)/build/eco
+RELEASE_CORES = 12
+BASE_RESULTS := $(WORK)/results/asap7/otx/base
+CONE_RESULTS := $(WORK)/results/asap7/otx_eco_cone/eco
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/fourstate/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r design.json rtl tb model $(ECO_SOURCE)/
+	cp -r tests/fourstate $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 eco/signoff_design.py $(ECO_SOURCE)/design.json build/eco > $(ECO_SOURCE)/signoff.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# The patched RTL's synthesis is what equiv compares the ECO's netlist with. The cone is the change
+# stated against the released netlist (eco/otx_eco_cone.sv), synthesized alone with the same settings.
+$(WORK)/results/asap7/otx/eco/1_2_yosys.v: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SOURCE=$(ECO_SOURCE) \
+		do-yosys-canonicalize do-yosys
+
+$(CONE_RESULTS)/1_2_yosys.v: eco/otx_eco_cone.sv flow/eco_cone.mk flow/eco_cone.sdc flow/synth.mk
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/eco_cone.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" do-yosys-canonicalize do-yosys
+
+eco-synth: $(WORK)/results/asap7/otx/eco/1_2_yosys.v $(CONE_RESULTS)/1_2_yosys.v
+
+# START AND PATCH
+# eco/start.sha1 holds the release run's final DEF and netlist. The patched database is routed in
+# rounds as the repair passes' databases are (flow/eco_route.tcl), and is then the start of the
+# release's own two repair passes (make eco).
+ifeq ($(VARIANT),eco)
+$(RESULTS)/5_3_fillcell.odb: $(CONE_RESULTS)/1_2_yosys.v eco/cone.map eco/start.sha1 flow/eco_patch.tcl
+	cd $(BASE_RESULTS) && sha1sum --check --strict $(CURDIR)/eco/start.sha1
+	mkdir -p $(RESULTS) $(LOGS)
+	rm -f $(RESULTS)/5_0_patch_route.stops
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_0_start.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_patch \
+		OTX_PATCH_START=$(RESULTS)/5_0_start.odb OTX_PATCH_NETLIST=$(CONE_RESULTS)/1_2_yosys.v \
+		OTX_PATCH_MAP=$(CURDIR)/eco/cone.map OTX_PATCH_OUTPUT=$(RESULTS)/5_0_patch.odb
+	for round in 1 2 3 4; do \
+		if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNERS=slow OTX_ECO_DELAY=max \
+			OTX_ECO_INPUT=5_0_patch OTX_ECO_OUTPUT=5_0_patch_route RUN_LOG_NAME_STEM=5_0_patch_route$$round; then \
+			break; \
+		fi; \
+		if [ $$round = 4 ] || [ ! -s $(RESULTS)/5_0_patch_route.stops ]; then \
+			echo "ECO patch: route failed in round $$round"; exit 1; \
+		fi; \
+	done
+	cp $(RESULTS)/5_0_patch_route.odb $@
+endif
+
+eco-start: FORCE
+	$(MAKE) --no-print-directory finish VARIANT=base NUM_CORES=$(RELEASE_CORES)
+	cd $(BASE_RESULTS) && sha1sum --check --strict $(CURDIR)/eco/start.sha1
+
+eco-layout: eco-start eco-synth
+	$(MAKE) --no-print-directory finish VARIANT=eco
+
+# The ECO's own configuration, and the project's checks on the ECO layout and the patched RTL.
+ECO_RESULTS := $(WORK)/results/asap7/otx/eco
+
+eco-signoff: eco-layout
+	$(MAKE) --no-print-directory views VARIANT=eco
+	status=0; \
+	signoff run signoff/otx_eco.toml -j $(NUM_CORES) || status=1; \
+	tests/scan/run.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	tests/layout/run.sh --variant base --start $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb || status=1; \
+	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit scripts/clock_report.tcl || status=1; \
+	$(ECO_SOURCE)/tests/fourstate/run.sh || status=1; \
+	exit $$status
 
 # CI
 early: place

@@ -1440,3 +1440,67 @@ ends on a first stage.
 Clock gates on queue entries and pipeline stages take ``scan_en`` as test enable,
 and the divider gates take ``test_mode``. The flow repairs shift-mode hold with
 ``scan_en`` and ``test_mode`` left free.
+
+Release 1.3: reduce-only sessions
+---------------------------------
+
+Release 1.3 adds check 8 of OTX interface, Checks: while ``CHECKS.reduce_only``
+and the session's header bit 122 are both 1, a buy passes only with position +
+``q`` <= 0 and a sell only with position - ``q`` >= 0. It is made as an ECO on
+the routed database of the latest release, so the layout of every unchanged
+cell, the clock tree, the pins and the outline stay.
+
+Logic
+~~~~~
+
+* Header bit 122 is registered at R + 1 beside bits 121:0 and carried to R + 2
+  as ``stage2_reduce_only``, as the session enable is. Synthesis removed the
+  register of bit 122 in the release, because nothing read it, so the ECO adds
+  it on the header macro's ``rd_out[122]``, which already has a routed net for
+  the APB read-back.
+* At R + 2 a third bound is formed from the change alone (``-q`` for a buy,
+  ``q`` for a sell), by a third instance of the position bounds' adder, and registered
+  as ``reduce_3`` at R + 3 with the side and the reduce-only enable.
+* At R + 3 the forwarded position is compared with it as with the other two
+  bounds. A buy's sum takes the carry-in, giving position <= ``-q``. A sell's
+  sum drops it, giving position <= ``q - 1``, whose inverse is position >=
+  ``q``. Positions beyond 34 bits are decided by their sign, as for the limit.
+  The result joins ``pass`` at R + 4.
+* ``CHECKS`` is a core register at 0x028. Its word lies in the unused part of
+  the port registers' decode (low bits 10), so no existing register's write or
+  read select changes. In the APB slave the word now launches a core access
+  where the release answered with ``apb_pslverr``.
+
+The ECO's cone, synthesized alone, has 39 flops and 341 gates (see below). The
+change touches no memory, port or clock.
+
+Layout ECO
+~~~~~~~~~~
+
+The released RTL and flow scripts stay as they are, so ``make`` rebuilds the
+start database. The RTL, bench and model changes are patches in ``eco/``, which
+``make`` applies to a copy in ``build/eco``.
+
+* The base stages run at 12 threads, as the release run did, and the ECO stage
+  compares the rebuilt final DEF and netlist with the release run's SHA-1
+  (``eco/start.sha1``) before it patches.
+* A full synthesis of the patched RTL restructures about 22,000 cells against
+  the release's (ABC maps the whole netlist anew, and picks other threshold
+  voltages and gate forms for unchanged logic), so its cones cannot be copied
+  without replacing the critical stage-3 logic. The change is therefore stated
+  against the released netlist in ``eco/otx_eco_cone.sv``: each changed
+  register takes its released next state and the new term, and each new
+  register its own logic. That module is synthesized alone with the flow's
+  settings, and ``eco/cone.map`` ties its ports to the released nets (register
+  outputs, released next states, the header macro pin and the top ports).
+* ``flow/eco_patch.tcl`` adds its cells with the prefix ``eco_``, near the
+  pins that they join, with every other cell locked. The new flops become scan
+  flops in the chain of the nearest flop on the same clock net.
+* The patched database is routed, and the release's own two repair passes
+  follow (slew, setup to 20 ps, hold with the protected nets, shift-mode hold),
+  each with its route, because one route and extraction moved worst paths by
+  up to 17.4 ps in run 30a.
+* ``signoff/otx_eco.toml`` includes the same limits and compares the final
+  netlist with the patched RTL's synthesis (equiv). Its ``[frozen]`` table
+  keeps ports, pins, pin order, outline, placement and clock tree. Logic,
+  netlist and base layers are left out, because the change adds cells.

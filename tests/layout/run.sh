@@ -6,10 +6,12 @@ cd "$root"
 
 variant=base
 self_test=0
+start=
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) self_test=1 ;;
     --variant) variant=$2; shift ;;
+    --start) start=$2; shift ;;
     *) database=$1 ;;
   esac
   shift
@@ -29,11 +31,32 @@ check() {
     | grep -v "^\[WARNING ORD-0039\]"
 }
 
+stray() {
+  sed -n 's/^[A-Z]*  clock layers: .* \([0-9][0-9]*\) shapes below M5 away from pins above the leaves.*/\1/p' "$1"
+}
+
 if [ $self_test -eq 0 ]; then
   mkdir -p build/scan
   check "$database" | tee build/scan/layout.log
   status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && echo "LAYOUT PASS" || echo "LAYOUT FAIL"
+
+  # An ECO may add no stray clock shape to those of the database that it started from.
+  if [ -n "$start" ]; then
+    check "$start" > build/scan/layout-start.log
+    layout_stray=$(stray build/scan/layout.log)
+    start_stray=$(stray build/scan/layout-start.log)
+    if [ -z "$layout_stray" ] || [ -z "$start_stray" ]; then
+      echo "ECO CLOCK LAYERS FAIL: no clock layers line (see build/scan/layout.log and build/scan/layout-start.log)"
+      exit 1
+    fi
+    if [ "$layout_stray" -le "$start_stray" ]; then
+      echo "ECO CLOCK LAYERS PASS: $layout_stray shapes on the layout, $start_stray on its start"
+    else
+      echo "ECO CLOCK LAYERS FAIL: $layout_stray shapes on the layout, $start_stray on its start"
+      status=1
+    fi
+  fi
   exit "$status"
 fi
 
@@ -54,9 +77,6 @@ declare -A expected=(
   [clock-layer]="^FAIL  clock layers: .* shapes below M5 away from pins above the leaves"
   [legal]="^PASS  M7 band wires: 0 .*|^[A-Z]+  clock layers: .* shapes below M5 away from pins above the leaves"
 )
-stray() {
-  sed -n 's/^[A-Z]*  clock layers: .* \([0-9][0-9]*\) shapes below M5 away from pins above the leaves.*/\1/p' "$1"
-}
 check "$database" > "$work/input.log"
 input_stray=$(stray "$work/input.log")
 status=0

@@ -1,0 +1,2 @@
+bcfb2e32a96b69be9454a361d287b0cfde0d8918  6_final.def
+8eb577aea460b89288975992f05642776d3435ba  6_final.v
