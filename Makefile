@@ -293,11 +293,11 @@ $(CONE_RESULTS)/1_2_yosys.v: eco/otx_eco_cone.sv flow/eco_cone.mk flow/eco_cone.
 eco-synth: $(WORK)/results/asap7/otx/eco/1_2_yosys.v $(CONE_RESULTS)/1_2_yosys.v
 
 # START AND PATCH
-# eco/start.sha1 holds the release run's final DEF and netlist. The patched database is routed in
+# eco/start.sha1 holds the release run's final DEF, netlist and routed constraints. The patched database is routed in
 # rounds as the repair passes' databases are (flow/eco_route.tcl), and is then the start of the
 # release's own two repair passes (make eco).
 ifeq ($(VARIANT),eco)
-$(RESULTS)/5_3_fillcell.odb: $(CONE_RESULTS)/1_2_yosys.v eco/cone.map eco/start.sha1 flow/eco_patch.tcl
+$(RESULTS)/5_3_fillcell.odb: $(BASE_RESULTS)/6_final.odb $(CONE_RESULTS)/1_2_yosys.v eco/cone.map eco/start.sha1 flow/eco_patch.tcl
 	cd $(BASE_RESULTS) && sha1sum --check --strict $(CURDIR)/eco/start.sha1
 	mkdir -p $(RESULTS) $(LOGS)
 	rm -f $(RESULTS)/5_0_patch_route.stops

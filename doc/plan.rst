@@ -1493,9 +1493,12 @@ start database. The RTL, bench and model changes are patches in ``eco/``, which
   register its own logic. That module is synthesized alone with the flow's
   settings, and ``eco/cone.map`` ties its ports to the released nets (register
   outputs, released next states, the header macro pin and the top ports).
-* ``flow/eco_patch.tcl`` adds its cells with the prefix ``eco_``, near the
-  pins that they join, with every other cell locked. The new flops become scan
-  flops in the chain of the nearest flop on the same clock net.
+* ``flow/eco_patch.tcl`` adds its cells with the prefix ``eco13_``, near the
+  pins that they join, with every other cell locked. Each new flop joins the
+  leaf of the nearest flop under the same clock gate, at most four to a leaf,
+  because 36 of them on the one leaf that the map names tripled its load (16
+  to 52 sinks, 28 ps later at SS with placement wiring). The new flops become
+  scan flops in the chain of the nearest flop on their leaf.
 * The patched database is routed, and the release's own two repair passes
   follow (slew, setup to 20 ps, hold with the protected nets, shift-mode hold),
   each with its route, because one route and extraction moved worst paths by

@@ -370,8 +370,8 @@ dict for {name master_name} $cells {
   if {$master eq "NULL"} {
     error "eco_patch: no master $master_name"
   }
-  if {[$block findInst eco_$name] ne "NULL"} {
-    error "eco_patch: instance eco_$name is in the database already"
+  if {[$block findInst eco13_$name] ne "NULL"} {
+    error "eco_patch: instance eco13_$name is in the database already"
   }
   dict set masters $name $master
 }
@@ -405,7 +405,7 @@ global_route -start_incremental
 # CELLS
 set new_cells [dict create]
 dict for {name master} $masters {
-  dict set new_cells $name [odb::dbInst_create $block $master eco_$name]
+  dict set new_cells $name [odb::dbInst_create $block $master eco13_$name]
 }
 
 # NETS
@@ -435,17 +435,17 @@ dict for {class members} $classes {
     } else {
       set name $class
     }
-    if {[$block findNet eco_net_$name] ne "NULL"} {
-      error "eco_patch: net eco_net_$name is in the database already"
+    if {[$block findNet eco13_net_$name] ne "NULL"} {
+      error "eco_patch: net eco13_net_$name is in the database already"
     }
-    set net [odb::dbNet_create $block eco_net_$name]
+    set net [odb::dbNet_create $block eco13_net_$name]
     incr nets_created
     if {$constant ne ""} {
       set tie [expr {$constant eq "1'h1" ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}]
       set tie_name [expr {$constant eq "1'h1" ? "tie_high_$ties" : "tie_low_$ties"}]
-      set tie_cell [odb::dbInst_create $block [$db findMaster [lindex $tie 0]] eco_$tie_name]
+      set tie_cell [odb::dbInst_create $block [$db findMaster [lindex $tie 0]] eco13_$tie_name]
       if {$tie_cell eq "NULL"} {
-        error "eco_patch: cannot add tie cell eco_$tie_name"
+        error "eco_patch: cannot add tie cell eco13_$tie_name"
       }
       [$tie_cell findITerm [lindex $tie 1]] connect $net
       dict set new_cells $tie_name $tie_cell
@@ -618,7 +618,7 @@ dict for {name point} $wanted {
                        + abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $point 1])) / $unit}]
   if {$distance > $largest} {
     set largest $distance
-    set farthest eco_$name
+    set farthest eco13_$name
   }
 }
 puts [format "eco_patch: largest displacement %.2f um (%s), %d existing cells moved" $largest $farthest $moved]
@@ -626,6 +626,100 @@ if {$moved > 0} {
   error "eco_patch: detailed placement moved $moved existing cells"
 }
 check_placement
+
+# CLOCK LEAVES
+# The map names one register's clock for each group of new flops, and 36 of them on that register's
+# leaf tripled its load (16 to 52 sinks, 28 ps later at SS with placement wiring). Each new flop
+# therefore joins the leaf of the nearest flop under the same clock gate, and a leaf takes at most
+# leaf_limit new flops.
+set leaf_limit 4
+proc clock_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName] $inverted"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return "gate [$inst getName] $inverted"
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set inverted [expr {1 - $inverted}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set leaf_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names $inst] && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend leaf_flops [[$inst findITerm CLK] getNet] $inst
+  }
+}
+set sources [dict create]
+dict for {net members} $leaf_flops {
+  dict lappend sources [clock_source $net] $net
+}
+set leaf_count [dict create]
+set mapped_clocks [dict create]
+foreach name [lsort [dict keys $new_cells]] {
+  set flop [dict get $new_cells $name]
+  if {![string match SDFH* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$flop findITerm CLK]
+  set mapped [$clock_pin getNet]
+  dict set mapped_clocks [$mapped getName] $mapped
+  set source [clock_source $mapped]
+  if {$source eq "" || ![dict exists $sources $source]} {
+    error "eco_patch: no leaf under the clock source of [$mapped getName] for [$flop getName]"
+  }
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach net [dict get $sources $source] {
+    if {[dict exists $leaf_count $net] && [dict get $leaf_count $net] >= $leaf_limit} {
+      continue
+    }
+    foreach candidate [dict get $leaf_flops $net] {
+      lassign [$candidate getLocation] candidate_x candidate_y
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco_patch: every leaf under [lindex $source 1] has $leaf_limit new flops already"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict incr leaf_count $best
+  puts "Clock leaf: [$flop getName] on [$best getName]"
+}
+dict for {name net} $mapped_clocks {
+  if {![dict exists $leaf_count $net]} {
+    dict unset changed $name
+  }
+}
+dict for {net count} $leaf_count {
+  dict set changed [$net getName] $net
+}
+puts "eco_patch: [dict size $leaf_count] clock leaves take the new flops"
 
 # SCAN CHAINS
 # A scan path can pass hold buffers between two flops. The new flop takes the place of the next flop's
@@ -746,7 +840,7 @@ foreach name [lsort [dict keys $new_cells]] {
   set scan_net [$scan_input getNet]
   set output [$flop findITerm QN]
   if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create $block eco_net_scan_$name]
+    $output connect [odb::dbNet_create $block eco13_net_scan_$name]
     incr nets_created
   }
   $scan_input disconnect

@@ -14,13 +14,12 @@ odb = "build/flow/results/asap7/otx/$VARIANT/6_final.odb"
 gds = "build/flow/results/asap7/otx/$VARIANT/6_final.gds"
 
 # Logic, netlist and base layers are left out, because the change adds cells and rewires nets: it is
-# not a metal-only change. The ECO's own cells carry the prefix eco_. The repair passes resize cells in
-# place and add buffers, and fill is removed and placed again around every change.
+# not a metal-only change. The cone's cells carry the prefix eco13_.
 [frozen]
 start = "build/flow/results/asap7/otx/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "cells added by the ECO, named eco_*"
+except = ["eco13_*"]
+reason = "cells of the reduce-only cone, added by the ECO"
 
 [[mode]]
 name = "func"
