@@ -13,7 +13,9 @@ clock report, DR-49 and DR-50 from run 24, DR-51 from run 26, DR-52 from run
 27b, and DR-53 and DR-54 from run 28. Rows DR-55 to DR-59 come from reading
 the plans for release 1.2 (clock wire layers) and release 1.3 (a reduce-only
 session check added as a functional ECO on the released layout), and their
-fixes are given in the rows. A row stays open until the test or run named in
+fixes are given in the rows. Rows DR-60 to DR-64 come from one fresh reading
+of release 1.3's RTL patch, cone, map and ECO script, with STA on placement
+wiring and a simulation of the check against the specification. A row stays open until the test or run named in
 it has passed, and its state names the commit or run that passed. Run 32,
 which built release 1.2 (``3d3b0f5``), fails ``signoff run`` on electrical
 alone (28 checks passed, one pin over its slew limit at SS, DR-41), and its
@@ -802,6 +804,60 @@ by their plusargs.
      - OTX order-entry transmit engine, Sign-off state; the release 1.2 run;
        the ECO's layout check figure against its start
      - open
+   * - DR-60
+     - high
+     - ``make eco-start`` rebuilds the base stages before the start check. The
+       ECO stage's ``flow/eco.tcl`` changed after run 32 (``0753557``, the slew
+       margin), so a rebuild at a later commit repairs run 32's database
+       differently, its final DEF and netlist differ from run 32's SHA-1, and
+       the ECO stops at the start check. Had run 32's results been copied into
+       ``build/``, the rebuild would also have overwritten them first.
+     - The ECO starts from release 1.2 as the release run of ``0753557``
+       builds it, and ``eco/start.sha1`` takes that run's values. The
+       release's RTL and flow scripts stay unchanged from that commit on.
+     - the start check passing on a rebuild of the release at the head, and
+       failing once on a changed start
+     - open
+   * - DR-61
+     - medium
+     - The map names one register's clock for each group of new flops, so all
+       36 stage-3 flops join ``clock_leaf_27_net``, a BUFx6f leaf of 16 sinks.
+       With 52 sinks its slew at SS goes from 28.0 to 108.4 ps and its
+       registers clock 28.4 ps later, with placement wiring on run 32's
+       database, against 55.6 ps of skew in run 32 and an 80 ps limit.
+     - Each new flop joins the leaf of the nearest flop under the same clock
+       gate, at most four new flops to a leaf (``flow/eco_patch.tcl``).
+     - the clock report on the ECO's routed layout
+     - open
+   * - DR-62
+     - medium
+     - ``[frozen]`` keeps placement, and the release's repair passes resize
+       start cells and legalize them, so resized cells move (14.4 um in total
+       in run 32's first pass) and fail the item under an ``except`` that
+       names only the cone's cells.
+     - The ECO's ``except`` list names the cells that its repair passes
+       moved, from the ECO run, with the reason. The flow repeats exactly at a
+       fixed thread count, so the list holds for the release run.
+     - ``frozen`` in the ECO's sign-off
+     - open
+   * - DR-63
+     - low
+     - ``except = ["eco_*"]`` also covers cells of the release itself, which
+       the release's ECO passes name ``eco_split_*`` and ``eco_wire*``, so a
+       move of those would go unreported.
+     - The cone's cells take the prefix ``eco13_``.
+     - ``frozen`` in the ECO's sign-off
+     - closed by ``4a419f1``
+   * - DR-64
+     - low
+     - The start check hashed the final DEF and netlist, while the patch
+       copies the final database and the routed constraints, and the patch
+       did not depend on the base database, so a rebuilt base did not patch
+       again.
+     - ``eco/start.sha1`` also holds the routed constraints, and the patch
+       depends on the base database.
+     - the start check
+     - closed by ``4a419f1``
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks
