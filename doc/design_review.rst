@@ -16,12 +16,15 @@ session check added as a functional ECO on the released layout), and their
 fixes are given in the rows. Rows DR-60 to DR-64 come from one fresh reading
 of release 1.3's RTL patch, cone, map and ECO script, with STA on placement
 wiring and a simulation of the check against the specification. A row stays open until the test or run named in
-it has passed, and its state names the commit or run that passed. Run 32,
-which built release 1.2 (``3d3b0f5``), fails ``signoff run`` on electrical
-alone (28 checks passed, one pin over its slew limit at SS, DR-41), and its
-routed layout check fails on clock layers alone with 13 shapes (6.0 um) below
-M5 on the nets above the leaves (DR-50). Release 1.2 is therefore not signed
-off.
+it has passed, and its state names the commit or run that passed. Release 1.2
+is commit ``0753557`` as run 33 built it. The ``signoff`` command in run 33's
+make failed on electrical alone (28 checks passed), on a pending row for run
+32's slew miss under which nothing fails, and a second ``signoff run`` on run
+33's layout with that row removed gave ``SIGNOFF PASS otx: 29 passed``
+(DR-41). Run 33's routed layout check fails on clock layers alone with 13
+shapes (6.0 um) below M5 on the nets above the leaves, as in run 32 (DR-50).
+Release 1.2 is therefore not signed off. Run 32 (``3d3b0f5``) had failed
+electrical on one pin over its slew limit at SS.
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -133,7 +136,7 @@ by their plusargs.
        enable.
      - gate simulation from all ones, bench run ``test=idle_reset`` (idle after
        reset, tables read back, no frame sent)
-     - passed in run 32: sign-off ``gatesim`` runs every bench test,
+     - passed in run 33: sign-off ``gatesim`` runs every bench test,
        ``test=idle_reset`` among them, on the final netlist from all ones and
        from three random starts
    * - DR-10
@@ -179,11 +182,11 @@ by their plusargs.
        delay cells, counted in the area and channel widths.
      - own skew script at the SRAM clock pins, hold cell count in the run
        record of the first full flow run
-     - passed in run 32: the clock report puts the SRAM clock pins 30.1 to
+     - passed in run 33: the clock report puts the SRAM clock pins 30.2 to
        50.3 ps from their registers at SS, and sign-off meets hold in both
-       modes at SS, TT and FF. The final database holds 2,177 hold buffers,
+       modes at SS, TT and FF. The final database holds 2,178 hold buffers,
        2,092 of them from the tree stage's hold sessions (stage logs of run
-       32)
+       33)
    * - DR-15
      - medium
      - In shift, the functional ``-edges`` clocks give 20 ns and 40 ns against
@@ -193,8 +196,8 @@ by their plusargs.
        repairs with ``scan_en`` and ``test_mode`` free.
      - ``signoff run --early`` in both modes in CI, sign-off ``timing`` in
        ``shift``
-     - passed in run 32: sign-off ``timing`` in ``shift`` meets setup
-       (+299.1, +453.2 and +529.4 ps) and hold (+10.4, +11.8 and +5.2 ps) at
+     - passed in run 33: sign-off ``timing`` in ``shift`` meets setup
+       (+299.3, +453.4 and +529.5 ps) and hold (+10.4, +12.2 and +5.3 ps) at
        SS, TT and FF
    * - DR-16
      - medium
@@ -206,7 +209,7 @@ by their plusargs.
        reset to Idle, ``test_mode`` and ``scan_en`` driven low by the bench.
      - four-state run (no control output unknown after reset, tables intact
        after idle read slots)
-     - passed, four-state run ``34d673c``, and again in run 32
+     - passed, four-state run ``34d673c``, and again in run 33
    * - DR-17
      - low
      - Stitching by location can end a chain on, or pass through, the first stage
@@ -215,7 +218,7 @@ by their plusargs.
        stage, lockup latches listed as allowed.
      - sign-off ``crossings`` on the final netlist, own scan-shift simulation of
        every chain
-     - passed in run 32: sign-off ``crossings`` on the final netlist in
+     - passed in run 33: sign-off ``crossings`` on the final netlist in
        ``func`` (482 crossings, none unlisted), and the scan trace and
        shift simulation of all 16 chains (9,099 flops, the six synchronisers
        in order, ``SCAN PASS``). Sign-off does not search ``shift`` for
@@ -255,9 +258,9 @@ by their plusargs.
        and root buffer in channel CD, root nets built separately, SRAM clock pins
        on leaf nets tuned to their launchers.
      - own insertion and skew script after the tree, first full flow run
-     - passed in run 32: on the routed layout the clock report gives 331.3,
-       294.6 and 322.6 ps of insertion at SS (``clk_fast``, ``clk_line``,
-       ``clk_host``) and 30.1 to 50.3 ps from the SRAMs to their registers
+     - passed in run 33: on the routed layout the clock report gives 331.3,
+       294.4 and 322.1 ps of insertion at SS (``clk_fast``, ``clk_line``,
+       ``clk_host``) and 30.2 to 50.3 ps from the SRAMs to their registers
    * - DR-22
      - medium
      - A fill that reads in phase 2 and writes in the next phase 0 has about
@@ -267,8 +270,8 @@ by their plusargs.
        adder.
      - placed timing at SS in the first full flow run, bench run ``test=fills``
        (a fill to one row every host cycle)
-     - passed at placement (run 05), bench ``34d673c``. Sign-off of run 32
-       meets func setup at SS by +20.0 ps over every path
+     - passed at placement (run 05), bench ``34d673c``. Sign-off of run 33
+       meets func setup at SS by +19.6 ps over every path
    * - DR-23
      - medium
      - A plain 32x32 notional multiply maps to 2.43 ns of logic, over the 1.95 to
@@ -277,10 +280,10 @@ by their plusargs.
      - Hand-pipelined multiplier with a carry-save tree and registers inside it,
        in channel CD.
      - synthesis time and placed timing at SS in the first full flow run
-     - passed in run 32: Yosys mapped the design in 1 min 57 s, 84 s of it
-       in ABC, and sign-off meets func setup at SS by +20.0 ps. The block's
-       worst path ends in the multiplier (``u_lookup.stage1_quantity[3]`` to
-       ``u_lookup.u_session.u_checks.u_notional.middle[16]``). Run 05 had
+     - passed in run 33: Yosys mapped the design in 1 min 50 s, 75 s of it
+       in ABC, and sign-off meets func setup at SS by +19.6 ps. The block's
+       worst path ends in the multiplier (``u_lookup.stage1_price[25]`` to
+       ``u_lookup.u_session.u_checks.u_notional.middle[38]``). Run 05 had
        read -6.6 ps at placement
    * - DR-24
      - low
@@ -288,7 +291,7 @@ by their plusargs.
        side drop about 22 mV, over the 21 mV limit before via drop.
      - M7 straps with pins on both sides of the band, one over the west band.
      - sign-off ``ir`` in the first full flow run
-     - passed in run 32: sign-off ``ir`` gives 1.69% (11.8 mV) on VDD and
+     - passed in run 33: sign-off ``ir`` gives 1.69% (11.8 mV) on VDD and
        1.61% (11.3 mV) on VSS at the workload's power, with the worst point
        at the north end of channel AB under the band (``clock_leaf_9``,
        x = 30.456 um). OTX plan, M7 band and power grid, explains why the
@@ -301,7 +304,7 @@ by their plusargs.
        domain and the skew at crossing pairs, and its misses are listed as
        pending under our own keys.
      - own insertion and skew script (as DR-21)
-     - passed in run 32 at SS and FF: worst crossing pair 58.7 ps at SS
+     - passed in run 33 at SS and FF: worst crossing pair 58.7 ps at SS
        (``clk_fast`` to ``clk_line``), 47.1 ps at FF, and nothing pending
        under the script's keys
    * - DR-26
@@ -314,7 +317,7 @@ by their plusargs.
        mid-column. Multiplier moved to channel CD.
      - congestion map and density at global placement of the first full flow
        run
-     - passed at placement: global route without overflow (run 05). Run 32
+     - passed at placement: global route without overflow (run 05). Run 33
        routes with 0 router violations
    * - DR-27
      - low
@@ -354,7 +357,7 @@ by their plusargs.
        placement, port 0 north and port 1 south.
      - run 14 (placement), floorplan check of the groups, run 16 (port skew)
      - passed: run 14 and run 16 placement (every grouped cell in its box);
-       port skew 27.9 ps routed in run 32
+       port skew 27.8 ps routed in run 33
    * - DR-30
      - medium
      - The balanced tree took 8,077 hold buffers, 14% of the cells. Two thirds
@@ -363,8 +366,8 @@ by their plusargs.
        repair, and hops inside one leaf are repaired to a 5 ps margin.
      - run 13 (class table), run 16
      - passed: 2,914 buffers on the same database in run 13, 2,711 in run
-       16. Run 32's tree stage inserted 2,092 (601 at SS, 1,491 at FF), and
-       its final database holds 2,177
+       16. Run 33's tree stage inserted 2,092 (601 at SS, 1,491 at FF), and
+       its final database holds 2,178
    * - DR-31
      - medium
      - Eight M2 pin access stubs of the routed database are missing from the
@@ -374,7 +377,7 @@ by their plusargs.
        the GDS is streamed.
      - run 15, lvs in run 16
      - passed: in run 15 a copy streamed with the split DEF held every wire
-       and via. In run 32 sign-off ``drc`` and ``lvs`` find no wire, via or
+       and via. In run 33 sign-off ``drc`` and ``lvs`` find no wire, via or
        pin of the database missing from the GDS
    * - DR-32
      - medium
@@ -387,7 +390,7 @@ by their plusargs.
      - ``make timing``, ``make cts-timing``, run 13, run 16
      - passed: runs 13 and 16 report both modes at every stage. The ECO's
        setup session and its shift-mode hold session now read sign-off's
-       constraints (DR-45, DR-49), and run 32 meets setup and hold in both
+       constraints (DR-45, DR-49), and run 33 meets setup and hold in both
        modes at SS, TT and FF
    * - DR-33
      - medium
@@ -396,11 +399,11 @@ by their plusargs.
      - With the balanced tree and the placement of run 16 the path is timed
        again before any RTL change.
      - run 16, slack at SS
-     - passed: func setup at SS is +20.0 ps over every path in run 32's
+     - passed: func setup at SS is +19.6 ps over every path in run 33's
        sign-off. The path alone reads +96.3 ps on run 31's final database
        with sign-off's SS parasitics, timed without OCV in a session of its
        own, so the read-back keeps one register step. The path was not timed
-       alone on run 32's database
+       alone on the databases of runs 32 and 33
    * - DR-34
      - medium
      - With 30% copies a port's line sent a frame only every 19.3 to 23.6 line
@@ -433,7 +436,7 @@ by their plusargs.
      - passed: 2 host cycles at depth 3 and 3 at depth 6. The cooldown
        mutant (bit 0 of the ``u_lookup.steal_cooldown`` decrement stuck at 1)
        no longer survives: ``test=slot_steal`` in the sign-off list catches
-       it, and run 32's ``mutants`` check catches 30 of 30 and 20 of 20
+       it, and run 33's ``mutants`` check catches 30 of 30 and 20 of 20
        control mutants
    * - DR-37
      - low
@@ -444,8 +447,8 @@ by their plusargs.
        threshold-voltage plan that the flow follows: only SLVT is bounded.
      - OTX plan, Planned size after synthesis and Threshold voltages; layout
        check (SLVT share)
-     - closed in the plan. Run 32's layout check counts 11.2% SLVT (6,542
-       of 58,389 cells)
+     - closed in the plan. Run 33's layout check counts 11.1% SLVT (6,509
+       of 58,407 cells)
    * - DR-38
      - low
      - The 3-line-cycle Start bound could be read as covering the backup frame
@@ -466,7 +469,7 @@ by their plusargs.
      - ``equiv`` on the tree stage's database of run 16 with the corrected
        script; equiv, rtl and gatesim of the release run
      - passed: equiv, rtl and gatesim in run 17 before its ECO, and on run
-       32's final netlist
+       33's final netlist
    * - DR-40
      - medium
      - Two router markers remained in run 16: M4 spacing between the lowest pin
@@ -476,7 +479,7 @@ by their plusargs.
      - Stacked macros stand 96 nm apart (``stack_gap_um``).
      - routing check of the release run
      - passed: no router marker after detailed routing in run 17, nor in
-       run 32
+       run 33
    * - DR-41
      - medium
      - Detailed routing left 439 pins over the 320 ps slew limit at SS (run 16),
@@ -485,13 +488,16 @@ by their plusargs.
      - The ECO stage's setup session repairs slew and capacitance from its
        extraction before setup (107 buffers on run 16's database).
      - electrical check of the release run
-     - open again in run 32 (release 1.2), where one pin
-       (``_61950_/B``) is over the 320 ps slew limit at SS in both modes. The
-       report prints it as 0.32 ns, and capacitance is met at every corner.
-       Run 31 (release 1.1) had passed, with no pin over its slew or
-       capacitance limit at SS, TT or FF in either mode (worst slew 316 ps
-       at SS). The repair has moved to the ECO's own slew session, which
-       loads both corners (DR-53), with the halfway buffers of DR-47.
+     - passed again in run 33 (release 1.2): no pin is over its slew or
+       capacitance limit at SS, TT or FF in either mode (worst slew 303 ps
+       at SS, ``_61317_/B``), and the electrical check of the second
+       ``signoff run`` on run 33's layout passes. Since ``0753557`` the
+       ECO's slew session also buffers pins inside its 5% slew margin. In
+       run 32 one pin (``_61950_/B``) had been over the 320 ps slew limit at
+       SS in both modes, printed as 0.320 ns, and run 31 (release 1.1) had
+       met both limits (worst slew 316 ps at SS). The repair has moved to
+       the ECO's own slew session, which loads both corners (DR-53), with
+       the halfway buffers of DR-47.
        Neither Liberty nor the SDC limits fanout, so none is judged. Run 20
        was the first release run to meet it
    * - DR-42
@@ -503,8 +509,8 @@ by their plusargs.
      - Leaves are split while a sink lies more than 18 um of wire from the
        driver at the cluster's centre.
      - clocks check and ``scripts/clock_report.tcl`` of the release run
-     - passed: clock slew in runs 17 to 24 and in run 32 (35.6 ps at TT),
-       and skew at the crossing pairs in run 24 (DR-48) and in run 32
+     - passed: clock slew in runs 17 to 24 and in run 33 (35.7 ps at TT),
+       and skew at the crossing pairs in run 24 (DR-48) and in run 33
        (58.7 ps at SS)
    * - DR-43
      - medium
@@ -521,10 +527,11 @@ by their plusargs.
      - ``test=divider_reset_line`` in the sign-off bench list; the four-state
        run's check that the divided clocks open eight edges after the
        synchroniser output falls
-     - passed in run 32: the bench check of ``signoff run`` passes with the
+     - passed in run 33: the bench check of ``signoff run`` passes with the
        bench run among its runs, and the four-state run passes. The sign-off
-       command itself fails on electrical (DR-41), and the block is not
-       signed off, also because of clock layers (DR-50)
+       command's verdict on run 33, from the second ``signoff run`` on its
+       layout, is ``SIGNOFF PASS otx: 29 passed`` (DR-41), and the block is
+       not signed off because of clock layers (DR-50)
    * - DR-44
      - high
      - The ECO stage left no clean layout in run 17: its detailed route stopped
@@ -537,7 +544,7 @@ by their plusargs.
        again from the repaired database with those cells' wires removed.
      - routing check of run 18 and run 19
      - passed: 0 router markers after the ECO in runs 18 and 19 (round 2
-       of each), and in run 32. There the first pass's first round stopped
+       of each), and in run 33. There the first pass's first round stopped
        with DRT-1231 on the scan enable pin of
        ``u_lookup.u_session.stage3_position[9]``, and the next round, which
        removed that cell's wires, ended with 0 markers. The second pass
@@ -555,7 +562,7 @@ by their plusargs.
        condition; shift hold is repaired to a 5 ps margin.
      - slack check of run 19 (shift hold at SS, TT and FF)
      - passed: hold met in both modes at SS, TT and FF in run 19 (+1.7 ps
-       shift at FF) and in run 32 (+5.2 ps at FF)
+       shift at FF) and in run 33 (+5.3 ps at FF)
    * - DR-46
      - medium
      - In run 18 the ECO's slew repair placed 40 HB1xp67 wire buffers (115 slew
@@ -566,7 +573,7 @@ by their plusargs.
        only the cells locked for legalization are set PLACED again.
      - electrical check and the routed layout check of run 19
      - passed: capacitance met and the macros at their own status in runs
-       19 and 20. Capacitance is met at every corner in run 32
+       19 and 20. Capacitance is met at every corner in run 33
    * - DR-47
      - high
      - The ECO's setup session timed every net that it made without wire, since
@@ -581,9 +588,10 @@ by their plusargs.
        (``8201eea``).
      - slack and electrical checks of the release run (run 20) and of run 21
      - closed by run 31 (release 1.1), with two ECO passes and the setup
-       margin raised from 5 to 20 ps (``35b4b98``, DR-54). In run 32
-       (release 1.2) func setup at SS is +20.0 ps in sign-off, but electrical
-       fails on one pin over its slew limit at SS (DR-41). Run 20 (release
+       margin raised from 5 to 20 ps (``35b4b98``, DR-54). In run 33
+       (release 1.2) func setup at SS is +19.6 ps in sign-off, and slew and
+       capacitance are met at every corner (DR-41). In run 32 electrical had
+       failed on one pin over its slew limit at SS. Run 20 (release
        1.0) had one pass and missed setup by 0.3 ps on one endpoint. Run 21
        read +5.6 ps after the second pass
    * - DR-48
@@ -601,8 +609,8 @@ by their plusargs.
      - clock report on the global route (``make grt-clock``, run 23) and on the
        routed layout (run 24)
      - passed: the clock report on the routed layout of run 24, at SS and FF
-       (46.9 ps clk_host to clk_line at SS). In run 32 the worst crossing
-       pair reads 58.7 ps at SS (clk_fast to clk_line), and the SRAMs 30.1 to
+       (46.9 ps clk_host to clk_line at SS). In run 33 the worst crossing
+       pair reads 58.7 ps at SS (clk_fast to clk_line), and the SRAMs 30.2 to
        50.3 ps against their registers
    * - DR-49
      - high
@@ -616,7 +624,7 @@ by their plusargs.
        -10.2 ps, as sign-off did, and repaired it to +5.7 ps.
      - slack check of run 25
      - passed: func setup +3.3 ps at SS in run 25b (42b1e52), SIGNOFF PASS;
-       +20.0 ps in run 32
+       +19.6 ps in run 33
    * - DR-50
      - medium
      - In run 24, 17 clock nets above the leaves ran partly on M3 and M4 (the
@@ -631,14 +639,15 @@ by their plusargs.
        the leaf nets.
      - routed layout check of run 25
      - open after four attempts: 13 shapes (6.0 um) below M5 on the nets
-       above the leaves in run 32 (release 1.2), from 59 (32.8 um) in run
-       31, 45 in run 25b and 100 um on one net in run 24. Since ``3d3b0f5``
-       those nets are detail-routed alone before every other net, with M2 to
-       M4 closed to them except 0.45 um windows at their pins. Eleven of the
-       shapes left are M4 steps between M5 tracks inside another clock net's
-       pin window, and two are M4 runs of 2.5 and 2.7 um on ``pclk`` and
-       ``clknet_0_pclk``, which the main route and the ECO's second route
-       routed again (run 32 record). No further attempt is made
+       above the leaves in run 33 (release 1.2), as in run 32, from 59
+       (32.8 um) in run 31, 45 in run 25b and 100 um on one net in run 24.
+       Since ``3d3b0f5`` those nets are detail-routed alone before every
+       other net, with M2 to M4 closed to them except 0.45 um windows at
+       their pins. Eleven of the shapes left in run 32 were M4 steps between
+       M5 tracks inside another clock net's pin window, and two were M4 runs
+       of 2.5 and 2.7 um on ``pclk`` and ``clknet_0_pclk``, which the main
+       route and the ECO's second route routed again (run 32 record). Run
+       33's check lists the same two runs. No further attempt is made
    * - DR-51
      - high
      - In run 26 the divider change moved the placement, and two upper
@@ -653,7 +662,7 @@ by their plusargs.
        370.3 ps of insertion).
      - clock report of run 27b
      - passed in run 27b at SS and FF (316.1 ps clk_fast insertion, 43.0 ps
-       worst crossing pair at SS), and in run 32 (331.3 ps and 58.7 ps)
+       worst crossing pair at SS), and in run 33 (331.3 ps and 58.7 ps)
    * - DR-52
      - high
      - In run 27b two scan port paths missed func setup at SS: scan_in[14]
@@ -672,7 +681,7 @@ by their plusargs.
        112 um), with 680 hops between leaves against 679 and 23,763 um of
        register-to-register scan wire against 22,915 um.
      - slack and electrical checks of a fresh-clone sign-off run
-     - closed by run 30b, whose layout run 31 repeats. In run 32 (release
+     - closed by run 30b, whose layout run 31 repeats. In run 33 (release
        1.2) no scan port path misses and port_buffers passes.
        In run 28 (fresh clone of ``11273ae``) sign-off had failed
        port_buffers on six scan ports, because a chain joined its port
@@ -691,9 +700,11 @@ by their plusargs.
        21 pins and left none over the limit.
      - electrical check of a fresh-clone sign-off run
      - closed by run 30b, whose layout run 31 repeats with no pin over its
-       slew or capacitance limit at SS, TT or FF. In run 32 (release 1.2)
-       the slew session repaired 432 pins in the first ECO pass, no pin is
-       over its limit at FF, and one is over the slew limit at SS (DR-41)
+       slew or capacitance limit at SS, TT or FF. In run 33 (release 1.2)
+       the slew session repaired 432 pins in the first ECO pass and buffered
+       38 nets left inside its margin, and no pin is over its slew or
+       capacitance limit at SS, TT or FF (DR-41). In run 32 one pin had been
+       over the slew limit at SS
    * - DR-54
      - medium
      - In run 28 the one setup miss (-3.6 ps at SS) runs from
@@ -723,8 +734,8 @@ by their plusargs.
        hold buffer), so the ECO's setup sessions repair to 20 ps
        (``35b4b98``).
      - slack check of a fresh-clone sign-off run
-     - closed by run 30b, whose layout run 31 repeats. In run 32 (release
-       1.2) func setup at SS is +20.0 ps, and hold is met in both modes at
+     - closed by run 30b, whose layout run 31 repeats. In run 33 (release
+       1.2) func setup at SS is +19.6 ps, and hold is met in both modes at
        every corner
    * - DR-55
      - high
@@ -732,8 +743,8 @@ by their plusargs.
        no register in the layouts of releases 1.1 and 1.2. The lookup
        registers bits 121:0 of the header row (``u_lookup.stage1_header_row``),
        and ``rd_out[122]`` of the header macro feeds only the APB read-back
-       select into ``u_lookup.table_rdata[122]`` (run 31 and run 32
-       netlists). Bits 127:122 are stored, not used (OTX interface), so rows
+       select into ``u_lookup.table_rdata[122]`` (netlists of runs 31,
+       32 and 33). Bits 127:122 are stored, not used (OTX interface), so rows
        loaded by existing software may hold a 1 there, and after the ECO a
        session at position 0 with such a row would fail every order.
      - The ECO adds a read register on ``rd_out[122]`` and carries the bit
@@ -750,7 +761,8 @@ by their plusargs.
      - The first plan of release 1.3 routed the patched nets and went to
        sign-off. The detailed router also moves neighbouring wires and clock
        trunks, and the new cells would stand in channel CD beside the multiplier,
-       whose worst path has +20.0 ps of func setup at SS in run 32. In run
+       whose worst path has +19.6 ps of func setup at SS in run 33 (+20.0 ps
+       in run 32). In run
        30a one route and extraction moved such a path by 17.4 ps (+5.4 ps
        after the second ECO pass's sizing, -12.0 ps in the final extraction).
      - The flow's own ECO repair (``make eco``, two passes, each with its
@@ -782,10 +794,11 @@ by their plusargs.
        pass.
      - The base stages run at 12 threads, as the release run did. Before the
        patch the rebuilt final DEF and netlist are compared by SHA-1 with
-       those of the release that the ECO starts from. Release 1.2 (run 32)
-       gave ``bcfb2e32a96b69be9454a361d287b0cfde0d8918`` for ``6_final.def``
-       and ``8eb577aea460b89288975992f05642776d3435ba`` for ``6_final.v``
-       (release 1.1, run 31: ``467f079e...`` and ``ca1dc071...``).
+       those of the release that the ECO starts from. Release 1.2 (run 33)
+       gave ``96cd1d68daf9b2d7c49abbf5df0fd2a791b9485a`` for ``6_final.def``
+       and ``11ec8fa4f51fdaf5425f195d46ab1de2c47b96e0`` for ``6_final.v``.
+       Run 32 had given ``bcfb2e32...`` and ``8eb577ae...``, and release
+       1.1 (run 31) ``467f079e...`` and ``ca1dc071...``.
      - the ECO's rule fails on a changed start, shown once on a bad input
      - open
    * - DR-59
@@ -799,8 +812,8 @@ by their plusargs.
      - The statement was withdrawn. Release 1.1 is not signed off while
        clock layers are listed, and release 1.2 attacks that class. The ECO
        may add no clock shape below M5, so its layout check must count no
-       more such shapes than on its start database (13 in run 32, 59 in
-       run 31).
+       more such shapes than on its start database (13 in run 33 as in run
+       32, 59 in run 31).
      - OTX order-entry transmit engine, Sign-off state; the release 1.2 run;
        the ECO's layout check figure against its start
      - open
@@ -824,7 +837,7 @@ by their plusargs.
        36 stage-3 flops join ``clock_leaf_27_net``, a BUFx6f leaf of 16 sinks.
        With 52 sinks its slew at SS goes from 28.0 to 108.4 ps and its
        registers clock 28.4 ps later, with placement wiring on run 32's
-       database, against 55.6 ps of skew in run 32 and an 80 ps limit.
+       database, against 55.6 ps of skew in runs 32 and 33 and an 80 ps limit.
      - Each new flop joins the leaf of the nearest flop under the same clock
        gate, at most four new flops to a leaf (``flow/eco_patch.tcl``).
      - the clock report on the ECO's routed layout

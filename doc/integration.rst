@@ -8,20 +8,29 @@ on the block. These notes give what the top level and the neighbours must do for
 the block to work as OTX interface specifies, and where the hand-off views are.
 The block's own structure and derivations are in OTX plan.
 
-Run 32 built one fresh clone of commit ``3d3b0f5`` with
-``make signoff NUM_CORES=12``, and release 1.2 is that commit as run 32 built
-it. The figures below come from run 32's final database and from the views that
-``make views`` wrote from it. The project's own routed layout check fails on
-clock wire layers alone, with 13 shapes (6.0 um) below M5 on the clock nets
-above the leaves, down from 59 shapes (32.8 um) in run 31. Release 1.2 is
-therefore not signed off, and a layout that closes that class can still move
-the timing figures.
+Run 33 built one fresh clone of commit ``0753557`` with
+``make signoff NUM_CORES=12``, and release 1.2 is that commit as run 33 built
+it. Its one change from run 32 (``3d3b0f5``) is that the ECO's slew session
+also buffers pins inside its 5% slew margin. The first make of run 33 stopped
+at the first ECO route when it ran out of memory, and the same command, run
+again in that checkout, went on from the start of the ECO stage with every
+earlier stage up to date. The figures below come from run 33's final database
+and from the views that ``make views`` wrote from it. The project's own routed
+layout check fails on clock wire layers alone, with 13 shapes (6.0 um) below
+M5 on the clock nets above the leaves, as in run 32 and down from 59 shapes
+(32.8 um) in run 31. Release 1.2 is therefore not signed off, and a layout
+that closes that class can still move the timing figures.
 
-The ``signoff`` command fails on run 32 on its electrical check alone
-(``SIGNOFF FAIL otx: 28 passed; failed: electrical``): one pin
-(``_61950_/B``) reaches the 0.32 ns slew limit at SS in both modes, where
-run 31 had 316 ps at worst. Every other sign-off check passes, among them
-setup and hold in both modes at SS, TT and FF.
+In run 33 slew and capacitance are met at SS, TT and FF in both modes, with a
+worst slew of 303 ps at SS against the 320 ps limit. In run 32 one pin
+(``_61950_/B``) had reached that limit (0.320 ns) at SS in both modes. The
+``signoff`` command in run 33's make still failed on electrical
+(``SIGNOFF FAIL otx (not signed off): 28 passed; failed: electrical``),
+because the clone's pending list kept run 32's slew miss, and the check fails
+a pending row under which nothing fails. The sign-off command's verdict on run
+33 is therefore that of a second ``signoff run`` on its layout with that row
+removed, which passes every check (``SIGNOFF PASS otx: 29 passed``), among
+them setup and hold in both modes at SS, TT and FF.
 
 Pins
 ----
@@ -29,7 +38,7 @@ Pins
 Every output is driven by a register, and every clocked input is sampled on the
 rising edge. Each neighbour sits on the edge that carries its signals, since the
 port budgets leave no room for a bus that wraps around the block. The pin counts
-are those of run 32's LEF view.
+are those of run 33's LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -175,31 +184,31 @@ memories left out. The range is the Liberty view's ``min_clock_tree_path`` and
      - range, FF (ps)
    * - ``clk_fast``
      - ``func``
-     - 274.5
+     - 274.4
      - 247.7 to 356.1
      - 181.7
      - 160.5 to 230.8
    * - ``clk_line``
      - ``func``
-     - 258.1
+     - 258.0
      - within ``clk_fast``
-     - 161.6
+     - 161.5
      - within ``clk_fast``
    * - ``clk_host``
      - ``func``
-     - 277.7
+     - 277.4
      - within ``clk_fast``
-     - 180.4
+     - 180.2
      - within ``clk_fast``
    * - ``pclk``
      - ``func``
      - 101.0
      - 93.9 to 116.5
      - 61.8
-     - 56.7 to 67.7
+     - 56.6 to 67.7
    * - ``clk_fast``
      - ``shift``
-     - 274.5
+     - 274.4
      - 247.7 to 356.1
      - 181.7
      - 160.5 to 230.8
@@ -208,23 +217,23 @@ memories left out. The range is the Liberty view's ``min_clock_tree_path`` and
      - 101.0
      - 93.9 to 116.5
      - 61.8
-     - 56.7 to 67.7
+     - 56.6 to 67.7
 
-These come from the views of run 32. The means are printed in the logs of the
+These come from the views of run 33. The means are printed in the logs of the
 view sessions, under ``logs`` in the views folder, and the ranges are read
 from the four Liberty views. The top of the ``clk_fast`` range at SS is a
 falling edge, and the latest rising edge arrives at 321.5 ps. In shift mode
 the divided clocks count from the root through their open divider gates, as
-sign-off times them. Sign-off's own clocks check reports other means (283.5 ps
-for ``clk_fast`` and 136.2 ps for ``pclk`` at SS in run 32), and the SDC views
+sign-off times them. Sign-off's own clocks check reports other means (283.4 ps
+for ``clk_fast`` and 136.2 ps for ``pclk`` at SS in run 33), and the SDC views
 count from the means above.
 
 OTX plan, Clock tree, sets 350 ps for ``clk_fast`` and 420 ps through the
-dividers, with 80 ps of skew. The project's clock report on run 32's layout
-meets them at SS with at most 331.3, 294.6 and 322.6 ps of insertion
-(``clk_fast``, ``clk_line``, ``clk_host``), 55.6, 35.4 and 40.1 ps of skew in
+dividers, with 80 ps of skew. The project's clock report on run 33's layout
+meets them at SS with at most 331.3, 294.4 and 322.1 ps of insertion
+(``clk_fast``, ``clk_line``, ``clk_host``), 55.6, 35.3 and 39.9 ps of skew in
 the domains and 58.7 ps at the worst crossing pair (``clk_fast`` to
-``clk_line``). At FF it reads 218.7, 185.3 and 210.8 ps of insertion and
+``clk_line``). At FF it reads 218.6, 185.2 and 210.5 ps of insertion and
 47.1 ps at the worst crossing pair.
 
 Reset sequence
@@ -329,9 +338,9 @@ M7 band and power
 
 The top runs its market-data bus over the block on M7. The block leaves it a
 vertical band over its full height, from x = 10.560 um to x = 62.208 um in run
-32's final database, which is 807 of the 2,421 M7 tracks, one third (OTX plan,
+33's final database, which is 807 of the 2,421 M7 tracks, one third (OTX plan,
 M7 band and power grid). Inside the band the block has an M7 routing blockage
-and no M7 wire of its own, signal or supply (run 32's layout check), and the
+and no M7 wire of its own, signal or supply (run 33's layout check), and the
 LEF view leaves that span free of M7 obstruction. The block still routes on M6
 and below under the band, so
 the top must not drop vias below M7 inside it. The block uses no layer above
@@ -341,20 +350,20 @@ The supply pins are the block's M7 straps, VDD and VSS in pairs, 0.544 um wide
 on a 10.8 um pitch, running from y = 1.071 um to y = 230.319 um. One pair stands
 west of the band (VSS at x = 4.732 um, VDD at x = 5.820 um) and nine pairs east
 of it, from VSS at x = 62.936 um to VDD at x = 150.424 um (left edges, run
-32's final database). The top must connect its grid to every strap on both
+33's final database). The top must connect its grid to every strap on both
 sides of the band, because the memories and logic under the band are fed from
 both sides through M6. The straps are made by the grid script ``flow/pdn.tcl``
 on either side of the band that ``flow/plan.toml`` places.
 
 The chip's static IR-drop budget is 3% of the 0.7 V supply, 21 mV per rail.
-Run 32's sign-off gives the block a static drop from its M7 pins of 1.69%
+Run 33's sign-off gives the block a static drop from its M7 pins of 1.69%
 (11.8 mV) on VDD and 1.61% (11.3 mV) on VSS, at the workload's power. The worst
 point is at the north end of channel AB, under the band (x = 30.456 um,
 y = 229.77 um). Drops of the levels add, so the top's grid must deliver the
 supply at the block's pins within the remaining 1.31% (9.2 mV), shared by every
 level above.
 
-The block draws 63.5 mW in the sustained workload at TT (run 32), about 91 mA
+The block draws 63.5 mW in the sustained workload at TT (run 33), about 91 mA
 per rail. The memories account for 54.6 mW of it. The fakeram Liberty gives
 each macro 3.51 mW whatever its size (31.6 mW for nine), and sign-off adds the
 stated 3, 2 and 1 mW for each 256x128, 256x64 and 256x32 macro (23.0 mW).
@@ -362,7 +371,7 @@ Neither is a model of the memories, so the total is an estimate. The logic
 draws the other 8.9 mW (3.9 mW clock, 3.3 mW sequential, 1.7 mW
 combinational).
 
-The finish stage's log of run 32 also holds the flow's stock IR report, which
+The finish stage's log of run 33 also holds the flow's stock IR report, which
 gives VDD 167 mW, an average drop of 4.65 mV and a worst drop of 52.8 mV,
 8.39% of 0.63 V. That report is not the block's figure. It takes the power at
 the SS corner with the timer's default switching activity, since no simulation
@@ -382,9 +391,9 @@ Scan
 The block has full scan with 16 chains (OTX plan, Scan). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]`` on the north edge. Chains 0 to 14 shift on the
 core clocks, which ``test_mode`` turns into ``clk_fast`` by opening both divider
-gates, and chain 15 shifts on ``pclk``. The scan trace of run 32's final netlist
+gates, and chain 15 shifts on ``pclk``. The scan trace of run 33's final netlist
 finds 9,099 scan flops, 591 to 593 on each of chains 0 to 14 and 230 on chain
-15, and the shift simulation of run 32 passes on every chain.
+15, and the shift simulation of run 33 passes on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +461,10 @@ committed.
    * - SPEF
      - ``otx.spef``
      - parasitics of the routed layout, extracted by the finish stage with the
-       kit's RCX rules. Run 32's view has the same SHA-1 as the finish
-       stage's ``6_final.spef``. In run 31 a line-by-line ``diff`` of the
-       view with sign-off's SS, TT and FF extractions differed only in the
-       date line.
+       kit's RCX rules. Run 33's view has the same SHA-1 as the finish
+       stage's ``6_final.spef``, and a line-by-line ``diff`` of the view
+       with sign-off's SS, TT and FF extractions of run 33 differs only in
+       the date line.
    * - SDC
      - ``otx_func.sdc``, ``otx_shift.sdc``
      - plain constraints for each mode, as described below
@@ -476,9 +485,9 @@ sign-off's own ``func.sdc`` and a missing SDC each fail for their own reason.
 The Liberty views are written without input drivers too, because the timing
 model counts a clock port's driving cell into every arc. The memories have only
 a typical Liberty, derated by 10% at SS and FF, so any arc or figure that rests
-on them is an estimate. In run 32's views the library comments of both
+on them is an estimate. In run 33's views the library comments of both
 modes, at SS and FF, name no port arc that rests on a memory. In run 10's
 ``shift`` views the arcs of ``rst_n`` and ``div_rst_n`` did, through the test
-bypass of the resets to the memory enables. Both SDC views of run 32 were read
+bypass of the resets to the memory enables. Both SDC views of run 33 were read
 back with the netlist and SPEF to the end, with no warning (worst setup slack
-20.0 ps in ``func`` and 299.1 ps in ``shift``).
+19.6 ps in ``func`` and 299.3 ps in ``shift``).

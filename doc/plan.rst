@@ -191,18 +191,19 @@ review, DR-50). Those nets are therefore detail-routed first and alone
 (``flow/clock_route.py``): every other net's guides are set aside, and M2 to
 M4 are closed by obstructions except for a window of 0.45 um around each of
 their pins, inside the 0.5 um that the layout check takes for pin access. The
-main detailed route then keeps their wires. In run 32's routed layout 88.9%
+main detailed route then keeps their wires. In run 33's routed layout 88.9%
 of the 5,305 um of clock wire above the leaves lies on M5 to M7, and the rest
 is pin access inside the windows, apart from 13 shapes (6.0 um) that the
-layout check counts. Eleven of them are M4 steps between M5 tracks inside
-another clock net's pin window, which obstructions shared by every net cannot
-keep apart, and two are M4 runs into the ``pclk`` root buffer on nets that a
-later route tore up and routed again. Leaf nets take the signal layers, and
-in run 32 83.8% of the 13,993 um of leaf wire lies on M2 and M3. Before the
-first hold repair the scan chains are stitched again leaf by leaf along this
-tree, so that a scan hop rarely joins two leaves (run 13), and each chain runs
-out from its ports on the north edge and back, so that its first and last
-registers are the nearest of its sector (DR-52). Hold is repaired one
+layout check counts, as in run 32. In run 32 eleven of them were M4 steps
+between M5 tracks inside another clock net's pin window, which obstructions
+shared by every net cannot keep apart, and two were M4 runs into the ``pclk``
+root buffer on nets that a later route tore up and routed again. Run 33's
+check lists the same two runs (2.46 and 2.70 um). Leaf nets take the signal
+layers, and in run 33 83.8% of the 13,993 um of leaf wire lies on M2 and M3.
+Before the first hold repair the scan chains are stitched again leaf by leaf
+along this tree, so that a scan hop rarely joins two leaves (run 13), and each
+chain runs out from its ports on the north edge and back, so that its first
+and last registers are the nearest of its sector (DR-52). Hold is repaired one
 corner a session, because with both corners loaded the divided clocks carry
 the slow corner's latency into the fast corner's hold checks (run 13).
 
@@ -959,8 +960,8 @@ flavours at the SS corner. Flops, clock gates and clock buffers are LVT, the
 flavour named first. The logic takes the flavour that synthesis and timing repair
 choose for delay and area, which is mostly RVT and keeps leakage low, and repair
 moves a cell to LVT or SLVT only where setup needs it. The layout check counts
-the SLVT share on the routed database. In run 32 the final netlist has 16,611
-LVT, 35,236 RVT and 6,542 SLVT cells (11.2% SLVT of 58,389).
+the SLVT share on the routed database. In run 33 the final netlist has 16,629
+LVT, 35,269 RVT and 6,509 SLVT cells (11.1% SLVT of 58,407).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -995,7 +996,7 @@ a core of 152.82 x 229.23 um (35,031 um2, 53.2% planned) and, with the 1.08 um
 margin on each side, a die of 154.98 x 231.39 um at 1.5:1. The clock tree and
 timing repair come on top of the cells counted here, so the measured
 utilization after routing is reported against this outline rather than used to
-move it. After routing, run 32 fills 54.16% of the core with its cells, tap
+move it. After routing, run 33 fills 54.16% of the core with its cells, tap
 cells and memories. The outline stands in ``flow/plan.toml`` and no longer
 follows the netlist.
 
@@ -1050,7 +1051,7 @@ columns, channel AB and the west band leave, half each, and every macro keeps a
 pin is 48 nm above its edge, and M4 asks 72 nm from it to the obstruction of the
 macro below (DR-40).
 
-In run 32's layout the columns stand at x = 11.124 um (A), 44.874 um (B),
+In run 33's layout the columns stand at x = 11.124 um (A), 44.874 um (B),
 61.614 um (C) and 107.838 um (D). The west band is then 10.04 um wide, channel
 AB 17.03 um, channel CD 29.50 um and the east band 29.34 um, halos included,
 and the south strip is 61.03 um tall below the position SRAM.
@@ -1078,7 +1079,7 @@ shared with another block, clock gates and the buffers added during placement
 join no group. Other cells may still be placed inside a region.
 
 At ``QUEUE_DEPTH`` 3 a group holds about 14,000 cells (2,365 flops) and
-2,130 um2 of cells (run 32's placement: 13,938 and 14,134 cells, 2,126 and
+2,130 um2 of cells (run 33's placement: 13,938 and 14,134 cells, 2,126 and
 2,142 um2). The band east of column D and its 2 um halo runs from x =
 126.58 um to the core edge, 27.32 um wide. Half of it, 114.5 um tall, leaves
 3,097 um2 of rows free of tap cells, which a port would fill to 69%, above the
@@ -1104,7 +1105,7 @@ Column D stops at y = 104.2 um, so port 1 also takes the strip under it:
      - 3,913
      - 54.7%
 
-The areas and fills are those of run 32's placement. The split at
+The areas and fills are those of run 33's placement. The split at
 y = 86.40 um gives both regions the same area, because both ports hold the
 same logic. ``flow/floorplan.py`` derives the boxes from the column
 edges, and placement stops if a group would fill its region above the placement
@@ -1142,7 +1143,7 @@ Pins
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 34, M5
 
-The counts are those of run 32's LEF view. The west edge is the densest, at
+The counts are those of run 33's LEF view. The west edge is the densest, at
 517 pins on 225 um, one pin per 0.44 um against an M4 pitch of 0.048 um.
 
 M7 band and power grid
@@ -1151,7 +1152,7 @@ M7 band and power grid
 The top level runs its market-data bus over the block on one third of the M7
 tracks. We leave it a vertical band 50 um wide (one third of the 150 um width)
 over columns A and B and channel AB, with an M7 routing blockage and no M7 straps
-inside it. In run 32's final database the band runs from x = 10.560 um to
+inside it. In run 33's final database the band runs from x = 10.560 um to
 x = 62.208 um, 807 of the 2,421 M7 tracks.
 
 The grid has M1 and M2 rails, an M5 and M6 mesh, M5 straps over the SRAMs' M4
@@ -1160,20 +1161,20 @@ sides of the band, one of them over the west band, so that the instrument SRAMs
 and channel AB are fed from both sides on M6. Fed from one side only they would
 drop about 22 mV (Design review, DR-24). ``flow/pdn.tcl`` sets the M5 straps
 0.12 um wide and the M6 straps 0.288 um wide, both on a 5.4 um pitch, and the
-M7 straps 0.544 um wide in VDD and VSS pairs on a 10.8 um pitch. In run 32 one
+M7 straps 0.544 um wide in VDD and VSS pairs on a 10.8 um pitch. In run 33 one
 pair stands west of the band (VDD at x = 5.820 um) and nine east of it (VDD
 from x = 64.024 um to 150.424 um), each from y = 1.071 um to 230.319 um.
 
-Sign-off puts run 32's worst static drop at 1.69% (11.8 mV) on VDD and 1.61%
+Sign-off puts run 33's worst static drop at 1.69% (11.8 mV) on VDD and 1.61%
 (11.3 mV) on VSS, at the north end of channel AB under the band
 (x = 30.456 um).
 
 The finish stage also prints the flow's stock IR report, 52.8 mV (8.39% of
-0.63 V) on VDD in run 32, but the block's figure is sign-off's. The stock report
+0.63 V) on VDD in run 33, but the block's figure is sign-off's. The stock report
 reads no simulation, so it takes the timer's default switching activity at SS
-and draws 167 mW in run 32. In run 31 it put 114 mW of its power in
-combinational logic, where the sustained workload drew 63.5 mW at TT with
-1.7 mW there. It counts each memory at its Liberty's 3.51 mW without the stated power, and it measures the
+and draws 167 mW in run 33. In run 31 it put 114 mW of its power in
+combinational logic. The sustained workload draws 63.5 mW at TT in run 33,
+with 1.7 mW there. It counts each memory at its Liberty's 3.51 mW without the stated power, and it measures the
 drop against 0.63 V rather than the 0.7 V of the limit. Both feed each net at
 its ten M7 pins with the same layer and via resistances.
 
@@ -1276,9 +1277,9 @@ not on the path.
 
 This leaves about 320 ps. The request word registers sit behind a clock gate on
 ``clk_host``, so the SRAM leaves of the tree are tuned to that gated branch. In
-run 32 the clock report puts the SRAM clock pins 30.1 to 50.3 ps from their
+run 33 the clock report puts the SRAM clock pins 30.2 to 50.3 ps from their
 registers at SS, inside the 80 ps above, and sign-off meets setup at SS on
-every path (+20.0 ps). Run 20 had read up to 103.1 ps there.
+every path (+19.6 ps). Run 20 had read up to 103.1 ps there.
 
 Forwarding loop
 ~~~~~~~~~~~~~~~
@@ -1410,12 +1411,12 @@ never scheduled. Their
 50 ps hold is met with about 5,000 delay cells, which the area estimate counts
 (Design review, DR-14). Scheduled skew is allowed only among ``clk_fast``
 registers that share no crossing pair. Our own clock report measures the
-insertion and skew per domain on the routed layout. In run 32 it reads 331.3,
-294.6 and 322.6 ps of insertion at SS (``clk_fast``, ``clk_line``,
-``clk_host``), 55.6, 35.4 and 40.1 ps of skew in the domains, and 58.7 ps at
+insertion and skew per domain on the routed layout. In run 33 it reads 331.3,
+294.4 and 322.1 ps of insertion at SS (``clk_fast``, ``clk_line``,
+``clk_host``), 55.6, 35.3 and 39.9 ps of skew in the domains, and 58.7 ps at
 the worst crossing pair (``clk_fast`` to ``clk_line``). The tree stage's hold
-sessions of run 32 placed 2,092 hold buffers, and its final database holds
-2,177, as in run 31.
+sessions of run 33 placed 2,092 hold buffers, and its final database holds
+2,178 (2,177 in runs 31 and 32).
 
 IR drop
 ~~~~~~~
@@ -1425,7 +1426,7 @@ the SRAMs at their stated 23 mW (six 256x128 at 3 mW, two 256x64 at 2 mW, one
 256x32 at 1 mW), 33 mA per rail, and estimated that the four instrument SRAMs
 and channel AB, at about 27 mA per rail and fed from both sides of the band,
 drop about 5.5 mV. Sign-off adds the stated power to the fakeram Liberty's own
-3.51 mW a macro, so in run 32 the memories draw 54.6 mW of the block's 63.5 mW
+3.51 mW a macro, so in run 33 the memories draw 54.6 mW of the block's 63.5 mW
 in the sustained workload at TT, about 91 mA per rail. Its drop map gives
 11.8 mV (1.69%) at worst, at the north end of channel AB, and 7.3 to 8.4 mV at
 the four instrument SRAMs (M7 band and power grid above).

@@ -363,6 +363,15 @@ memories, over the core.
      - no overflow, 29.7%
      - 0 router violations; DRC, LVS and equiv clean; slew over by less than 1 fs at one pin
      - 54.2%
+   * - `33 <33-release-run.rst>`_ release 1.2 again: the ECO's slew session also buffers pins inside its margin
+     - ``ad67c72``
+     - fresh clone of ``0753557`` at 12 threads, ``make signoff`` from synthesis, taken up again at the ECO stage after an out-of-memory kill: slew met (303 ps at SS); ``SIGNOFF FAIL`` only on the clone's stale pending row, a second ``signoff run`` on the layout with the head's pending list gives ``SIGNOFF PASS otx: 29 passed``; scan, clock report and four-state pass, clock layers fail (13 shapes, 6.0 um)
+     - +19.6 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+5.3 at FF)
+     - no overflow, 29.7%
+     - 0 router violations; DRC, LVS and equiv clean
+     - 54.2%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):
