@@ -1,3 +1,3 @@
-bcfb2e32a96b69be9454a361d287b0cfde0d8918  6_final.def
-8eb577aea460b89288975992f05642776d3435ba  6_final.v
+96cd1d68daf9b2d7c49abbf5df0fd2a791b9485a  6_final.def
+11ec8fa4f51fdaf5425f195d46ab1de2c47b96e0  6_final.v
 f970eefed1ad4291b1acea09d3f51370fb78987d  5_route.sdc
