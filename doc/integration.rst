@@ -491,3 +491,28 @@ modes, at SS and FF, name no port arc that rests on a memory. In run 10's
 bypass of the resets to the memory enables. Both SDC views of run 33 were read
 back with the netlist and SPEF to the end, with no warning (worst setup slack
 19.6 ps in ``func`` and 299.3 ps in ``shift``).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the reduce-only check of OTX interface, Checks, as an ECO on
+release 1.2's routed database. It changes no port, pin, clock, outline or
+power pin, so the top's floorplan, pin assignment and clock plan stay as for
+release 1.2. What changes for the top:
+
+* Software gets one register, ``CHECKS`` at 0x028 (bit 0 ``reduce_only``),
+  which resets to 0 with ``rst_n`` and ``div_rst_n`` and is kept by
+  ``presetn``. Before release 1.3 that address completed with
+  ``apb_pslverr``.
+* Header rows loaded under earlier releases may hold a 1 in bit 122, which
+  was stored and not used. Software rewrites every header row with the bit
+  that it wants before it sets ``CHECKS.reduce_only``. While the register is
+  0 the block behaves exactly as release 1.2.
+* The ECO's layout is the ``eco`` variant, and ``make views VARIANT=eco``
+  writes its views into ``build/flow/views/eco``. The top must take that
+  variant's GDS, LEF, Liberty, netlist and SPEF together, because the ECO's
+  repair passes move clock arrivals and port timing by a few picoseconds.
+  The SDC views are those of release 1.2, since no constraint changes.
+
+No release run of release 1.3 has been made yet, so its views and figures are
+not given here.
