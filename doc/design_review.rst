@@ -755,7 +755,11 @@ by their plusargs.
      - bench run with a row that has bit 122 set and the new enable at 0,
        which must behave as release 1.1; the ECO's route log showing the
        pin's access; OTX integration stating the change
-     - open
+     - closed by ``4a419f1`` and run 34: ``test=reduce_only`` passes on the
+       patched copy with bit 122 set and ``CHECKS.reduce_only`` at 0 before
+       and after the enabled part; run 34's patch route rerouted the
+       ``rd_out[122]`` net with its new register and no access fault; OTX
+       integration, Release 1.3, states the change
    * - DR-56
      - high
      - The first plan of release 1.3 routed the patched nets and went to
@@ -778,13 +782,17 @@ by their plusargs.
        ``placement`` on a removed gate or fill cell, and ``logic``,
        ``netlist`` and ``base_layers`` on any new cell. The layout has no
        spare cells, so no change to it is metal-only.
-     - ``[frozen]`` keeps ports, pins, pin order, outline, placement and
-       clock tree, with an ``except`` entry and a reason for each cell that
-       the ECO adds or removes. Logic, netlist and base layers are left out,
-       with a written reason. The ECO is not described as metal-only.
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement, clock
+       tree and logic, with ``except`` entries and a reason for the cone's
+       cells, the registers whose next state the change rewrites and the
+       flops that follow a new scan flop. ``logic`` passes with them, so it
+       is kept, which also holds the registers that ``equiv`` cannot decide.
+       Netlist and base layers are left out, with a written reason. The ECO
+       is not described as metal-only.
      - ``signoff validate`` of the ECO's configuration, and its ``frozen``
        items in the sign-off run
-     - open
+     - open: ``frozen`` passes 8 of 8 items on run 34's patched database
+       before routing; not yet judged after the repair passes
    * - DR-58
      - high
      - Nothing showed that the ECO starts from the released layout. The flow
@@ -800,7 +808,10 @@ by their plusargs.
        Run 32 had given ``bcfb2e32...`` and ``8eb577ae...``, and release
        1.1 (run 31) ``467f079e...`` and ``ca1dc071...``.
      - the ECO's rule fails on a changed start, shown once on a bad input
-     - open
+     - closed by run 34 and ``c29835c``: the start check passed on run
+       32's files with run 32's values, and with run 33's values, which
+       ``eco/start.sha1`` now holds, it fails on them (``6_final.def:
+       FAILED``, ``6_final.v: FAILED``)
    * - DR-59
      - high
      - The first plan called run 31 signed off, although its routed layout
@@ -816,7 +827,10 @@ by their plusargs.
        32, 59 in run 31).
      - OTX order-entry transmit engine, Sign-off state; the release 1.2 run;
        the ECO's layout check figure against its start
-     - open
+     - open: after its first repair pass the ECO of run 34 counts 14 such
+       shapes against its start's 13 (``clock_branch_132_net``, 0.39 um on
+       M4, routed again by the patched database's own route), so the
+       layout check's comparison fails
    * - DR-60
      - high
      - ``make eco-start`` rebuilds the base stages before the start check. The
@@ -841,7 +855,9 @@ by their plusargs.
      - Each new flop joins the leaf of the nearest flop under the same clock
        gate, at most four new flops to a leaf (``flow/eco_patch.tcl``).
      - the clock report on the ECO's routed layout
-     - open
+     - open: after run 34's first repair pass the new flops sit on 16
+       leaves, and skew at SS reads 55.7 / 35.4 / 40.5 ps (start: 55.6 /
+       35.4 / 40.1 ps); the final layout is not yet measured
    * - DR-62
      - medium
      - ``[frozen]`` keeps placement, and the release's repair passes resize

@@ -1506,5 +1506,7 @@ start database. The RTL, bench and model changes are patches in ``eco/``, which
   up to 17.4 ps in run 30a.
 * ``signoff/otx_eco.toml`` includes the same limits and compares the final
   netlist with the patched RTL's synthesis (equiv). Its ``[frozen]`` table
-  keeps ports, pins, pin order, outline, placement and clock tree. Logic,
-  netlist and base layers are left out, because the change adds cells.
+  keeps ports, pins, pin order, outline, placement, clock tree and logic,
+  with the cone's cells, the rewritten registers and the flops after a new
+  scan flop excepted. Netlist and base layers are left out, because the
+  change adds cells.

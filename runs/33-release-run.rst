@@ -7,8 +7,8 @@ signoff NUM_CORES=12``, started at 20:43 on 2026-12-25. Its one change from run
 long-wire buffer too, not only pins over the limit.
 
 The run did not go through in one piece. At 22:18 the first ECO route was
-killed by the kernel for lack of memory, while a detailed route of another
-build ran beside it (about 24 GB each on 47 GB). The same ``make signoff
+killed by the kernel for lack of memory, while the detailed route of the
+release 1.3 ECO trial (run 34) ran beside it (about 24 GB each on 47 GB). The same ``make signoff
 NUM_CORES=12`` was then started again in the same checkout at 22:21. Every
 stage up to detailed routing was up to date by its input digests, so the
 command went on from the start of the ECO stage, whose first pass read the

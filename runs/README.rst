@@ -372,6 +372,15 @@ memories, over the core.
      - no overflow, 29.7%
      - 0 router violations; DRC, LVS and equiv clean
      - 54.2%
+   * - `34 <34-eco-trial.rst>`_ release 1.3 ECO trial on run 32's database
+     - ``ad67c72`` and ``eco/rtl.patch``
+     - patch, its route and the first repair pass with its route, at 6 threads; stopped in the second pass's route; no sign-off. Clock report passes; 14 stray clock shapes against the start's 13
+     - +8.9 func at SS, flow extraction, after the first pass
+     - not judged
+     - +5.3 func and +4.5 shift at FF, flow extraction
+     - not judged
+     - 0 router violations after each ECO route so far
+     - 54.3%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

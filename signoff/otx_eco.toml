@@ -13,13 +13,45 @@ synth = "build/flow/results/asap7/otx/$VARIANT/1_2_yosys.v"
 odb = "build/flow/results/asap7/otx/$VARIANT/6_final.odb"
 gds = "build/flow/results/asap7/otx/$VARIANT/6_final.gds"
 
-# Logic, netlist and base layers are left out, because the change adds cells and rewires nets: it is
-# not a metal-only change. The cone's cells carry the prefix eco13_.
+# Netlist and base layers are left out, because the change adds cells and rewires nets: it is not a
+# metal-only change. Logic is kept, so every register but those listed keeps its next state from the
+# start, the CRC registers among them (see equiv in signoff/pending). The list holds the cone's cells
+# (prefix eco13_), the registers whose next state the change rewrites (the drive lines of eco/cone.map),
+# and the flops that follow a new scan flop in its chain (the patch log's scan insertions).
 [frozen]
 start = "build/flow/results/asap7/otx/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco13_*"]
-reason = "cells of the reduce-only cone, added by the ECO"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = [
+  "eco13_*",
+  "u_apb.apb_pready", "u_apb.apb_pslverr", "u_apb.copy_address[4]",
+  "u_apb.core_read_data[0]", "u_apb.core_read_data[9]", "u_apb.operation_address[0]",
+  "u_apb.operation_address[1]", "u_apb.operation_address[2]", "u_apb.operation_address[3]",
+  "u_apb.operation_address[4]", "u_apb.operation_address[5]", "u_apb.operation_address[6]",
+  "u_apb.operation_data[0]", "u_apb.operation_data[10]", "u_apb.operation_data[11]",
+  "u_apb.operation_data[12]", "u_apb.operation_data[13]", "u_apb.operation_data[14]",
+  "u_apb.operation_data[15]", "u_apb.operation_data[16]", "u_apb.operation_data[17]",
+  "u_apb.operation_data[18]", "u_apb.operation_data[19]", "u_apb.operation_data[1]",
+  "u_apb.operation_data[20]", "u_apb.operation_data[21]", "u_apb.operation_data[22]",
+  "u_apb.operation_data[23]", "u_apb.operation_data[24]", "u_apb.operation_data[25]",
+  "u_apb.operation_data[26]", "u_apb.operation_data[27]", "u_apb.operation_data[28]",
+  "u_apb.operation_data[29]", "u_apb.operation_data[2]", "u_apb.operation_data[30]",
+  "u_apb.operation_data[31]", "u_apb.operation_data[3]", "u_apb.operation_data[4]",
+  "u_apb.operation_data[5]", "u_apb.operation_data[6]", "u_apb.operation_data[7]",
+  "u_apb.operation_data[8]", "u_apb.operation_data[9]", "u_apb.operation_table",
+  "u_apb.operation_write", "u_apb.ready_delay[4]", "u_apb.request",
+  "u_apb.table_row[1]", "u_apb.table_row[5]", "u_apb.table_row[8]",
+  "u_apb.table_wdata[10]", "u_apb.table_wdata[11]", "u_apb.table_wdata[17]",
+  "u_apb.table_wdata[24]", "u_apb.table_wdata[27]", "u_apb.table_wdata[41]",
+  "u_apb.table_wdata[48]", "u_apb.table_wdata[51]", "u_apb.table_wdata[8]",
+  "u_apb.table_wdata[98]", "u_apb.token_tick[0]", "u_apb.waiting",
+  "u_clocks.divider_held[2]", "u_lookup.issued_port", "u_lookup.u_fill.chained",
+  "u_lookup.u_fill.table_done", "u_lookup.u_session.stage3_apb_sequence", "u_lookup.u_session.stage3_enable",
+  "u_lookup.u_session.stage3_position[0]", "u_lookup.u_session.sweep_row[4]", "u_lookup.u_session.u_checks.change_2[14]",
+  "u_lookup.u_session.u_checks.change_2[24]", "u_lookup.u_session.u_checks.change_2[5]", "u_lookup.u_session.u_checks.lower_3[18]",
+  "u_lookup.u_session.u_checks.pass", "u_lookup.u_session.u_checks.position_limit_2[1]", "u_lookup.u_session.u_checks.position_limit_2[25]",
+  "u_lookup.u_session.u_checks.upper_3[0]", "u_lookup.u_session.u_checks.upper_3[22]", "u_lookup.u_session.u_checks.upper_3[30]",
+]
+reason = "cells of the reduce-only cone, registers whose next state it rewrites, and flops whose scan input now comes from a cone flop"
 
 [[mode]]
 name = "func"

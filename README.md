@@ -68,7 +68,12 @@ the `CHECKS` register) as a functional ECO on release 1.2's routed database
   mutants pass (`signoff run signoff/otx_eco.toml --only
   lock,design,bench`, and the mutant and coverage run of the bench's own
   checkout), and CI runs that bench;
-- ECO_TRIAL_SUMMARY
+- the ECO ran once, on run 32's database (run 34, runs/34-eco-trial.rst):
+  the patch added 39 flops and 341 gates with no existing cell moved, and
+  its route and the first repair pass converged with the clock report
+  passing. The trial stopped in the second pass's route at the end of the
+  session, before sign-off. Its first pass added one stray clock shape
+  below M5 (14 against the start's 13), which breaks the ECO's own rule;
 - `eco/start.sha1` holds run 33's values, the start of the ECO. The ECO has
   not yet run on run 33's database.
 
@@ -170,9 +175,28 @@ Open, each with its figure in `signoff/pending`:
   `clknet_0_pclk`). Four attempts have not closed the class, so the block is
   not signed off;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3
-  (`depth2_forwarding`).
+  (`depth2_forwarding`);
+- release 1.3 has no release run. The ECO has run once, on run 32's database
+  (run 34), and not yet on run 33's, which is its start. `make signoff` does
+  not yet build the ECO; `make eco-signoff` does. The `[frozen]` list of
+  flops that follow a new scan flop comes from run 34's patch and must be
+  read again from the ECO on run 33's database. DR-56, DR-57, DR-59 to DR-62
+  stay open;
+- `equiv` of the ECO's netlist with the patched RTL's synthesis leaves 18 CRC
+  registers of the encoders undecided, logic that the change does not touch,
+  because the two syntheses map the CRC's XOR trees differently
+  (`otx_eco:equiv`, a `tool:` row). `[frozen]` keeps those registers' logic
+  from the start, whose own `equiv` passed in run 33.
 
 Weaknesses known and not answered:
+
+- The ECO puts each new scan flop into the chain of the nearest flop on its
+  leaf, so the chains grow unevenly (591 to 611 flops on `clk_fast` in run
+  34, from 591), and shift takes about 3% longer.
+- To keep the bench at twelve runs, the patched bench replays the FIX cases
+  inside `test=checks` instead of a run of their own.
+- Beyond a position of 2^33 - 2 check 6 fails every order, so check 8 is seen
+  there only as a failed order, whatever it decides.
 
 - Cell rows that begin beside a memory's 2 um halo reach their first M5 strap
   4.1 to 5.2 um away, fed from one side, since the strap of the 5.4 um pitch
