@@ -774,7 +774,10 @@ by their plusargs.
        reported before and after.
      - ECO run record with a before-and-after table; sign-off setup and hold
        in both modes
-     - open
+     - closed by run 34: after the patch the two repair passes ran, each
+       with its route; sign-off setup and hold are met in both modes at SS,
+       TT and FF (+20.1 ps func setup at SS), and its record gives the worst
+       path, insertion and skew before and after
    * - DR-57
      - high
      - A ``[frozen]`` table in the sign-off configuration worded as in the
@@ -791,8 +794,9 @@ by their plusargs.
        is not described as metal-only.
      - ``signoff validate`` of the ECO's configuration, and its ``frozen``
        items in the sign-off run
-     - open: ``frozen`` passes 8 of 8 items on run 34's patched database
-       before routing; not yet judged after the repair passes
+     - closed by run 34: ``frozen`` passes 8 of 8 items on the final
+       layout with logic kept, 0 changes outside the ``except`` list and
+       every listed name matching a change
    * - DR-58
      - high
      - Nothing showed that the ECO starts from the released layout. The flow
@@ -827,10 +831,9 @@ by their plusargs.
        32, 59 in run 31).
      - OTX order-entry transmit engine, Sign-off state; the release 1.2 run;
        the ECO's layout check figure against its start
-     - open: after its first repair pass the ECO of run 34 counts 14 such
-       shapes against its start's 13 (``clock_branch_132_net``, 0.39 um on
-       M4, routed again by the patched database's own route), so the
-       layout check's comparison fails
+     - open: run 34's routes leave 21 such shapes (11.6 um) against its
+       start's 13, partly on nets above the leaves that the patch did not
+       touch, so the layout check's comparison fails
    * - DR-60
      - high
      - ``make eco-start`` rebuilds the base stages before the start check. The
@@ -855,9 +858,9 @@ by their plusargs.
      - Each new flop joins the leaf of the nearest flop under the same clock
        gate, at most four new flops to a leaf (``flow/eco_patch.tcl``).
      - the clock report on the ECO's routed layout
-     - open: after run 34's first repair pass the new flops sit on 16
-       leaves, and skew at SS reads 55.7 / 35.4 / 40.5 ps (start: 55.6 /
-       35.4 / 40.1 ps); the final layout is not yet measured
+     - closed by run 34: the new flops sit on 16 leaves, and the clock
+       report passes on the final layout at SS and FF (skew at SS 55.7 /
+       35.4 / 40.5 ps against 55.6 / 35.4 / 40.1 ps at the start)
    * - DR-62
      - medium
      - ``[frozen]`` keeps placement, and the release's repair passes resize
@@ -868,7 +871,8 @@ by their plusargs.
        moved, from the ECO run, with the reason. The flow repeats exactly at a
        fixed thread count, so the list holds for the release run.
      - ``frozen`` in the ECO's sign-off
-     - open
+     - closed by run 34: ``frozen`` placement found 0 moved start cells,
+       since the repair passes left resized cells in place there
    * - DR-63
      - low
      - ``except = ["eco_*"]`` also covers cells of the release itself, which

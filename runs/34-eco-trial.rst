@@ -63,72 +63,97 @@ The worst input path of the first pass was the cone's own stage-2 adder
 (``-q`` for a buy), which ABC mapped as a ripple from the cone's ``+``; sizing
 alone brought it inside the margin.
 
-After the first pass
---------------------
+Results
+-------
 
-The second pass's route was still running when this record was written, so
-the trial has no final database and no sign-off run. The first pass's routed
-database (``5_eco1_route.odb`` with its extraction) was measured with the
-project's scripts:
+The second pass's route took 7 nets to 0 violations, and fill and the GDS
+followed at 01:42 on 2026-12-26. ``signoff run signoff/otx_eco.toml -D
+VARIANT=eco -j 10 --only bench,logic,timing,layout,decks`` on the final
+layout gave::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PARTIAL otx_eco (not signed off): 22 passed; open: equiv; not applicable: antenna;
+      not run: lock, design, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+``equiv`` proved the outputs, clocks, resets and macro inputs and every
+register but 17 of the encoders' CRC registers, which it left undecided
+(``otx_eco:equiv`` in ``signoff/pending``). ``frozen`` found 0 changes in
+ports, pins, pin order, outline, placement, clock tree and logic outside its
+``except`` list, and every name on the list matched a change. So no start
+cell moved in the repair passes (DR-62 does not occur here), and the CRC
+registers keep the start's logic.
+
+The project's checks on the final layout: ``SCAN PASS`` (chains of 591 to
+611 flops on ``clk_fast``), the clock report ``PASS`` at SS and FF, and
+``FOURSTATE PASS`` on the patched RTL. The layout check's comparison with
+the start fails::
+
+    FAIL  clock layers: ... 21 shapes below M5 away from pins above the leaves, 11.6 um
+          ['clknet_0_pclk M2 4.00 um ...', 'pclk M4 2.46 um ...', 'clknet_0_pclk M4 1.83 um ...']
+    ECO CLOCK LAYERS FAIL: 21 shapes on the layout, 13 on its start
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - start (run 32)
-     - after the first pass
-   * - func setup at SS, sign-off constraints, flow extraction
-     - +20.0 ps (sign-off)
-     - +8.9 ps (the second pass's setup session input)
+     - ECO (run 34)
+   * - func setup, SS / TT / FF
+     - +20.0 / +118.5 / +167.2 ps
+     - +20.1 / +117.2 / +165.5 ps
+   * - func hold, SS / TT / FF
+     - +10.4 / +12.2 / +5.2 ps
+     - +11.3 / +12.8 / +5.7 ps
+   * - shift setup, SS / TT / FF
+     - +299.1 / +453.2 / +529.4 ps
+     - +295.7 / +451.1 / +527.9 ps
+   * - shift hold, SS / TT / FF
+     - +10.4 / +11.8 / +5.2 ps
+     - +11.3 / +11.6 / +5.0 ps
    * - insertion at SS, ``clk_fast`` / ``clk_line`` / ``clk_host``
      - 331.3 / 294.6 / 322.6 ps
-     - 331.4 / 294.5 / 323.5 ps
+     - 331.4 / 294.5 / 323.6 ps
    * - skew at SS, the same domains
      - 55.6 / 35.4 / 40.1 ps
      - 55.7 / 35.4 / 40.5 ps
    * - worst crossing pair, SS / FF
      - 58.7 / 47.1 ps
      - 58.7 / 47.3 ps
-   * - memories against their registers at SS
-     - 30.1 to 50.3 ps
-     - 30.3 to 50.5 ps
-   * - cells, SLVT
-     - 58,389, 11.2%
-     - 58,792, 11.3%
-   * - utilization
-     - 54.16%
-     - 54.30%
-   * - scan chains on ``clk_fast``
-     - 591 flops each
-     - 591 to 611 flops
+   * - clock slew (sign-off), port skew
+     - 35.6 ps, 27.9 ps
+     - 53.4 ps, 28.2 ps
+   * - cells, utilization
+     - 58,389, 54.16%
+     - 58,792, 54.30%
+   * - wire
+     - 666,612 um
+     - 672,381 um
    * - stray clock shapes below M5 above the leaves
      - 13, 6.0 um
-     - **14, 6.4 um**
+     - **21, 11.6 um**
 
-The clock report passes at SS and FF (``scripts/clock_report.tcl``). The
-layout check's comparison with the start fails::
-
-    FAIL  clock layers: ... 14 shapes below M5 away from pins above the leaves, 6.4 um
-          ['clknet_0_pclk M4 2.70 um ...', 'pclk M4 2.46 um ...', 'clock_branch_132_net M4 0.39 um at (80.06, 60.00)']
-    ECO CLOCK LAYERS FAIL: 14 shapes on the layout, 13 on its start
-
-The patched database's route already tore up ``clock_branch_132_net``, a
-net above the leaves that the patch did not touch, and routed it again with a
-0.39 um step on M4: that database counts 15 shapes (5.5 um), and the first
-pass's route left 14. The ECO therefore breaks its own rule that it adds no such shape
-(DR-59). The release's ECO route has no means to keep a net's layers, so
-holding the nets above the leaves as special wires during the ECO's routes
-(as ``signoff help closing`` describes for held nets) is the next fix to try.
+The stray shapes grew in each of the ECO's routes: 15 (5.5 um) after the
+patched database's route, which tore up ``clock_branch_132_net``, a net above
+the leaves that the patch did not touch, and routed it again with a 0.39 um
+step on M4; 14 (6.4 um) after the first pass's route; 21 after the second
+pass's, mostly on ``clknet_0_pclk`` at the ``pclk`` root buffer. The ECO
+therefore breaks its own rule that it adds no such shape (DR-59). The
+release's ECO route has no means to keep a net's layers, so holding the nets
+above the leaves as special wires during the ECO's routes (as ``signoff help
+closing`` describes for held nets) is the next fix to try.
 
 Not done
 --------
 
-The second pass's route, fill, the GDS, the views and ``signoff run
-signoff/otx_eco.toml`` were not reached in this session, so ``equiv``,
-``frozen``, timing at every corner, DRC and LVS of the ECO are not measured
-on this trial. Before routing, ``signoff run --only frozen`` on the patched database passed 8
-of 8 items with ``logic`` kept and the cone, the 45 rewritten registers and
-the 36 flops after a new scan flop excepted. ``signoff run --only equiv`` on
-a patch by the script's first version (the same cone, its flops on one leaf)
-proved every register but 18 of the encoders' CRC registers, which it left
-undecided (``otx_eco:equiv`` in ``signoff/pending``).
+The trial started from run 32's database, not from run 33's, which is the
+ECO's start now. Its sign-off left out lock, design, coverage, mutants and
+gatesim (the bench, coverage and mutants passed on the patched RTL
+separately; gatesim was not run on the ECO's netlist), and the views of the
+ECO layout were not built. Before routing, ``signoff run --only frozen`` on
+the patched database passed 8 of 8 items, and ``signoff run --only equiv``
+on a patch by the script's first version (the same cone, its flops on one
+leaf) left 18 CRC registers undecided.

@@ -374,12 +374,12 @@ memories, over the core.
      - 54.2%
    * - `34 <34-eco-trial.rst>`_ release 1.3 ECO trial on run 32's database
      - ``ad67c72`` and ``eco/rtl.patch``
-     - patch, its route and the first repair pass with its route, at 6 threads; stopped in the second pass's route; no sign-off. Clock report passes; 14 stray clock shapes against the start's 13
-     - +8.9 func at SS, flow extraction, after the first pass
+     - patch, its route, both repair passes, fill and GDS at 6 threads; ``signoff run --only bench,logic,timing,layout,decks``: 22 passed, equiv open (17 CRC registers undecided); scan, clock report and four-state pass; 21 stray clock shapes against the start's 13
+     - +20.1 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+5.0 shift at FF)
      - not judged
-     - +5.3 func and +4.5 shift at FF, flow extraction
-     - not judged
-     - 0 router violations after each ECO route so far
+     - 0 router violations; DRC and LVS clean
      - 54.3%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over

@@ -69,11 +69,14 @@ the `CHECKS` register) as a functional ECO on release 1.2's routed database
   lock,design,bench`, and the mutant and coverage run of the bench's own
   checkout), and CI runs that bench;
 - the ECO ran once, on run 32's database (run 34, runs/34-eco-trial.rst):
-  the patch added 39 flops and 341 gates with no existing cell moved, and
-  its route and the first repair pass converged with the clock report
-  passing. The trial stopped in the second pass's route at the end of the
-  session, before sign-off. Its first pass added one stray clock shape
-  below M5 (14 against the start's 13), which breaks the ECO's own rule;
+  the patch added 39 flops and 341 gates with no existing cell moved, the
+  two repair passes and their routes converged, and `signoff run
+  signoff/otx_eco.toml --only bench,logic,timing,layout,decks` gave 22
+  passes, `equiv` open (below) and `frozen` passing with logic kept. Setup
+  and hold are met in both modes at SS, TT and FF (+20.1 ps func setup at
+  SS), and the scan-shift simulation, the clock report and the four-state
+  run pass. Its routes added stray clock shapes below M5 (21 against the
+  start's 13), which breaks the ECO's own rule;
 - `eco/start.sha1` holds run 33's values, the start of the ECO. The ECO has
   not yet run on run 33's database.
 
@@ -128,7 +131,11 @@ Closed in this work, each with its row in the Design review where it has one:
   Registers), and its RTL, bench and model are patches in `eco/` on which the
   bench, coverage and mutants pass. A fresh reading of the patch and the ECO
   script found no fault in the logic and five in the set-up (DR-60 to
-  DR-64), of which DR-61, DR-63 and DR-64 are fixed;
+  DR-64), of which DR-61 to DR-64 are closed. The review rows of the plan's
+  first version close with the bench and run 34: DR-55 (bit 122 with the
+  enable at 0, the macro pin's route), DR-56 (the repair passes after the
+  patch), DR-57 (`frozen`) and DR-58 (the start check fails on a changed
+  start);
 - the hand-off documents (OTX integration, OTX plan, the Design review) carry
   the figures of the latest release run, each naming its run, and explain why
   the finish stage's stock IR report (52.8 mV, 8.39% of 0.63 V in runs 32 and 33)
@@ -180,10 +187,12 @@ Open, each with its figure in `signoff/pending`:
   (run 34), and not yet on run 33's, which is its start. `make signoff` does
   not yet build the ECO; `make eco-signoff` does. The `[frozen]` list of
   flops that follow a new scan flop comes from run 34's patch and must be
-  read again from the ECO on run 33's database. DR-56, DR-57, DR-59 to DR-62
-  stay open;
-- `equiv` of the ECO's netlist with the patched RTL's synthesis leaves 18 CRC
-  registers of the encoders undecided, logic that the change does not touch,
+  read again from the ECO on run 33's database (DR-60);
+- the ECO's routes add stray clock shapes below M5 on the nets above the
+  leaves: 21 (11.6 um) against its start's 13 in run 34 (`eco_clock_layers`,
+  DR-59);
+- `equiv` of the ECO's netlist with the patched RTL's synthesis leaves 17 CRC
+  registers of the encoders undecided (run 34), logic that the change does not touch,
   because the two syntheses map the CRC's XOR trees differently
   (`otx_eco:equiv`, a `tool:` row). `[frozen]` keeps those registers' logic
   from the start, whose own `equiv` passed in run 33.
