@@ -146,6 +146,13 @@ release's ECO route has no means to keep a net's layers, so holding the nets
 above the leaves as special wires during the ECO's routes (as ``signoff help
 closing`` describes for held nets) is the next fix to try.
 
+The comparison with the start (``tests/layout/run.sh --start``) was seen to
+fail on a bad input before this run: the layout self-test's faulty copy of
+run 32's layout, with one stray clock shape added, gave ``ECO CLOCK LAYERS
+FAIL: 14 shapes on the layout, 13 on its start``, and run 32's layout against
+itself gave ``ECO CLOCK LAYERS PASS: 13 shapes on the layout, 13 on its
+start``.
+
 Not done
 --------
 
