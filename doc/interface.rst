@@ -716,7 +716,7 @@ Registers
 APB3, 32-bit, at byte addresses. An access to an undefined address, a table or
 core register access while the core is in reset, and a table command with an
 undefined table or a row beyond its table complete with ``apb_pslverr`` high and
-change nothing; a read then returns 0. Core registers and table commands hold
+change nothing (`Resets`_ gives the one exception); a read then returns 0. Core registers and table commands hold
 ``apb_pready`` low until the core has done the access. ``apb_pready`` is high only in
 the last cycle of an access phase, and ``apb_pslverr`` and ``apb_prdata`` are 0
 in every other cycle.
@@ -841,27 +841,34 @@ Resets
        stays in reset after ``presetn`` rises, and the next access waits with
        ``apb_pready`` low.
 
-``rst_n`` must be low for at least 16 ``clk_fast`` cycles. Within 2 ``clk_fast``
-cycles of its assertion no memory is accessed, and within 8 (two host cycles)
-both readies and ``fill_ready`` are low. The readies are ``clk_host`` registers
-behind a two-stage synchroniser, so a request or fill transferred in that window
-is lost with the rest of the core's state. A frame that is being sent is cut: the next word is Error (``txc``
-0xFF, 0xFE in every lane), then Idle. Queued frames are lost. After ``rst_n``
-rises the core leaves reset at one ``clk_host`` edge, within 4 host cycles, and
-``fill_ready`` rises one host cycle later. The request readies then rise once
-``PORT_CTRL.enable`` is written. An APB access to a core register or table in
-this time completes with ``apb_pslverr``.
+``rst_n`` must be low for at least 16 ``clk_fast`` cycles. Within 6
+``clk_fast`` cycles of its assertion both readies and ``fill_ready`` fall, at
+one ``clk_host`` edge, and the core stops at that same edge: no memory is
+accessed after it, and the core registers are reset from the next ``clk_fast``
+edge. A request or fill transferred at that edge or before it is taken by the
+running core. Queued frames, and requests and fills still in the pipeline, are
+lost. A frame that is being sent is cut: the word at the ``clk_line`` edge after
+the readies' edge is Error (``txc`` 0xFF, 0xFE in every lane), then Idle, and
+earlier words are sent as usual. After ``rst_n`` rises the core leaves reset at
+a phase-0 edge P, within 4 host cycles, and ``fill_ready`` rises at P + 8. The
+request readies then rise once ``PORT_CTRL.enable`` is written.
+
+An APB access to a core register or table that the core has not done when it
+stops completes with ``apb_pslverr``, and so does every such access until
+STATUS bit 0 reads 1, within 200 ns after the core leaves reset. A table write
+that the reset cuts may have been done even when it completes with
+``apb_pslverr``. An access that completes without ``apb_pslverr`` has been done.
 
 A ``div_rst_n`` pulse after power-up acts as an ``rst_n`` pulse, and table rows
-are kept in the same way. Within 8 ``clk_fast`` cycles of its fall both readies,
-``fill_ready`` and the ``phase_*`` outputs are low, and until phase 0 starts again
-the XLGMII outputs change only at the ``clk_line`` edges that ``phase_tx`` marked
-before the fall, where a frame being sent ends with its Terminate word or an Error
-word within 10 ``clk_fast`` cycles, then Idle. Phase 0 starts at the second
-``clk_fast`` edge after the first edge that samples ``div_rst_n`` high, and with
-``rst_n`` high the core leaves reset at the next ``clk_host`` edge and
-``fill_ready`` rises one host cycle later. ``div_rst_n`` must be low for at least
-16 ``clk_fast`` cycles, as ``rst_n``.
+are kept in the same way. The readies, ``fill_ready`` and the core fall and stop
+as for ``rst_n``, and the ``phase_*`` outputs are low within 3 ``clk_fast``
+cycles of the fall. Until phase 0 starts again the XLGMII outputs change only at
+the ``clk_line`` edges that ``phase_tx`` marked before the fall, where a frame
+being sent ends with its Terminate word or an Error word as above, then Idle.
+Phase 0 starts at the second ``clk_fast`` edge after the first edge that samples
+``div_rst_n`` high. With ``rst_n`` high the core leaves reset at that edge and
+``fill_ready`` rises 8 ``clk_fast`` cycles later. ``div_rst_n`` must be low for
+at least 16 ``clk_fast`` cycles, as ``rst_n``.
 
 A request, fill or APB access in the first cycle in which its ready is high, or
 its first cycle after ``presetn`` rises, is handled as any other.

@@ -56,6 +56,7 @@ module otx #(
   logic       reset_line;
   logic       reset_host;
   logic       quiet;
+  logic       closing;
   logic       fill_enable;
 
   otx_clocks u_clocks (
@@ -70,6 +71,7 @@ module otx #(
     .reset_line  (reset_line),
     .reset_host  (reset_host),
     .quiet       (quiet),
+    .closing     (closing),
     .fill_enable (fill_enable),
     .phase_req   (phase_req),
     .phase_fill  (phase_fill),
@@ -149,6 +151,7 @@ module otx #(
     .reset_fast        (reset_fast),
     .reset_host        (reset_host),
     .quiet             (quiet),
+    .closing           (closing),
     .fill_enable       (fill_enable),
     .phase             (phase),
     .scan_en           (scan_en),

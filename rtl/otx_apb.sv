@@ -256,7 +256,6 @@ module otx_apb (
       core_ready    <= 1'b0;
       ready_delay   <= 5'd0;
       busy          <= 1'b0;
-      acknowledge   <= 1'b0;
       table_request <= 1'b0;
     end else begin
       if (!core_ready) begin
@@ -273,15 +272,26 @@ module otx_apb (
         busy          <= 1'b1;
         table_request <= operation_table;
       end else if (busy && !copy_table) begin
-        busy        <= 1'b0;
-        acknowledge <= 1'b1;
+        busy <= 1'b0;
       end else if (table_request && table_done) begin
         busy          <= 1'b0;
         table_request <= 1'b0;
-        acknowledge   <= 1'b1;
-      end else if (acknowledge && !request_seen) begin
-        acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge stays high through a core reset until the request falls,
+  // because a reset that cut it short could let pclk miss an access that was
+  // done, or catch a pulse too short to cross.
+  logic acknowledge_set;
+
+  assign acknowledge_set = ~reset_fast & busy & (~copy_table | (table_request & table_done));
+
+  always_ff @(posedge clk_fast) begin
+    if (acknowledge_set) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
     end
   end
 

@@ -11,6 +11,7 @@ module otx_clocks (
   output logic       reset_line,
   output logic       reset_host,
   output logic       quiet,
+  output logic       closing,
   output logic       fill_enable,
   output logic       phase_req,
   output logic       phase_fill,
@@ -85,18 +86,30 @@ module otx_clocks (
   );
 
   // CORE RESET SEQUENCE
-  // quiet follows the synchroniser outputs directly, a cycle ahead of the domain
-  // resets. Both fall only at an edge that starts phase 0, so the three domains
-  // leave reset together.
+  // A reset request first closes the readies, and the core stops only at the
+  // clk_host edge that loads them low. quiet then blocks every SRAM access and
+  // the core reset follows a cycle later, so no request or fill is taken by a
+  // core in reset. Both fall only at an edge that starts phase 0, so the three
+  // domains leave reset together. While the counter rests at 3 every edge is a
+  // clk_host edge.
   logic reset_request;
+  logic host_edge_next;
+  logic stopped;
   logic core_reset;
 
-  assign reset_request = ~divider_released | ~core_released;
+  assign reset_request  = ~divider_released | ~core_released;
+  assign host_edge_next = phase == 2'd3;
 
   always_ff @(posedge clk_fast) begin
-    if (reset_request) begin
+    if (host_edge_next) begin
+      stopped <= reset_request;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (reset_request & stopped) begin
       core_reset <= 1'b1;
-    end else if (phase_next == 2'd0) begin
+    end else if (~reset_request & (phase_next == 2'd0)) begin
       core_reset <= 1'b0;
     end
   end
@@ -105,7 +118,8 @@ module otx_clocks (
   assign reset_fast = test_mode ? pin_reset : core_reset;
   assign reset_line = test_mode ? pin_reset : core_reset;
   assign reset_host = test_mode ? pin_reset : core_reset;
-  assign quiet      = test_mode ? pin_reset : reset_request | core_reset;
+  assign quiet      = test_mode ? pin_reset : stopped | core_reset;
+  assign closing    = test_mode ? pin_reset : reset_request | stopped | core_reset;
 
   // FILL ENABLE
   always_ff @(posedge clk_host) begin

@@ -5,6 +5,7 @@ module otx_fill (
   input  logic         reset_fast,
   input  logic         reset_host,
   input  logic         quiet,
+  input  logic         closing,
   input  logic         fill_enable,
   input  logic [1:0]   phase,
   input  logic         scan_en,
@@ -44,7 +45,7 @@ module otx_fill (
   logic claim_next;
   logic slot;
 
-  assign claim_next = table_position & ~table_claim & ~slot & ~quiet;
+  assign claim_next = table_position & ~table_claim & ~slot & ~closing;
 
   always_ff @(posedge clk_host) begin
     if (reset_host) begin
@@ -52,7 +53,7 @@ module otx_fill (
       table_claim <= 1'b0;
       slot        <= 1'b0;
     end else begin
-      ready       <= fill_enable & ~quiet & ~claim_next;
+      ready       <= fill_enable & ~closing & ~claim_next;
       table_claim <= claim_next;
       slot        <= table_claim;
     end
@@ -146,18 +147,21 @@ module otx_fill (
   // lookup of port 1 read before that write.
   logic latest_clock;
   logic previous_clock;
+  logic latest_slot;
 
   always_ff @(posedge clk_fast) begin
     if (reset_fast) begin
       latest_valid   <= 1'b0;
+      latest_slot    <= 1'b0;
       previous_valid <= 1'b0;
       table_done     <= 1'b0;
     end else begin
       if (phase == 2'd3) begin
         latest_valid   <= operation_valid;
+        latest_slot    <= slot;
         previous_valid <= latest_valid;
       end
-      table_done <= (phase == 2'd3) & slot;
+      table_done <= (phase == 2'd3) & latest_slot & ~quiet;
     end
   end
 
@@ -171,7 +175,21 @@ module otx_fill (
   always_ff @(posedge latest_clock) begin
     latest_row   <= operation_row;
     latest_value <= result;
-    table_rdata  <= base;
+  end
+
+  // An APB access answers with the write a host cycle later, when the next
+  // fill may already have replaced the latest result.
+  logic rdata_clock;
+
+  otx_clock_gate u_rdata_gate (
+    .clock       (clk_fast),
+    .enable      ((phase == 2'd3) & slot),
+    .test_enable (scan_en),
+    .gated_clock (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    table_rdata <= base;
   end
 
   otx_clock_gate u_previous_gate (

@@ -7,6 +7,7 @@ module otx_lookup #(
   input  logic         reset_fast,
   input  logic         reset_host,
   input  logic         quiet,
+  input  logic         closing,
   input  logic         fill_enable,
   input  logic [1:0]   phase,
   input  logic         scan_en,
@@ -103,7 +104,7 @@ module otx_lookup #(
   ) u_reserve (
     .clk_fast      (clk_fast),
     .reset_fast    (reset_fast),
-    .quiet         (quiet),
+    .closing       (closing),
     .phase         (phase),
     .port_enable   (port_enable),
     .request_valid (request_valid),
@@ -530,6 +531,7 @@ module otx_lookup #(
   end
 
   // SESSION PIPELINE
+  logic        session_apb;
   logic        session_done;
   logic [63:0] session_rdata;
   logic        sweep_taken;
@@ -574,7 +576,7 @@ module otx_lookup #(
     .table_write             (table_write),
     .table_mask              (table_mask[1:0]),
     .table_wdata             (table_wdata[63:0]),
-    .table_done              (session_done),
+    .writeback_apb           (session_apb),
     .table_rdata             (session_rdata),
     .fill_latest_valid       (fill_latest_valid),
     .fill_latest_row         (fill_latest_row),
@@ -609,6 +611,7 @@ module otx_lookup #(
     .reset_fast          (reset_fast),
     .reset_host          (reset_host),
     .quiet               (quiet),
+    .closing             (closing),
     .fill_enable         (fill_enable),
     .phase               (phase),
     .scan_en             (scan_en),
@@ -637,9 +640,13 @@ module otx_lookup #(
   );
 
   // APB COMPLETION
+  // Every access is done at the edge at which its memory takes it, with quiet
+  // low, so a write that the core reset blocks is never answered as done.
   // Header, limits and instrument accesses answer at the odd edge after their
   // even-phase access. A write answers with zero data.
   logic [127:0] slot_rdata;
+
+  assign session_done = session_apb & ~slot_open & ~quiet;
 
   always_comb begin
     case (issued_slot_table)

@@ -4,7 +4,7 @@ module otx_reserve #(
 ) (
   input  logic       clk_fast,
   input  logic       reset_fast,
-  input  logic       quiet,
+  input  logic       closing,          // reset requested or in progress
   input  logic [1:0] phase,
   input  logic [1:0] port_enable,
 
@@ -73,7 +73,7 @@ module otx_reserve #(
   logic [1:0] own_room;
   logic [1:0] backup_room;
 
-  assign eligible = port_enable & ~hold & {2{~quiet}};
+  assign eligible = port_enable & ~hold & {2{~closing}};
 
   for (genvar p = 0; p < 2; p++) begin : g_ready
     assign own_room[p]    = SUM_BITS'(frames[p]) + SUM_BITS'(transfer[p]) + SUM_BITS'(transfer[1-p] & transfer_copy[1-p])

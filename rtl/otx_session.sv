@@ -27,7 +27,7 @@ module otx_session (
   input  logic         table_write,             // held by the bridge until done
   input  logic [1:0]   table_mask,
   input  logic [63:0]  table_wdata,
-  output logic         table_done,
+  output logic         writeback_apb,           // the writeback is an APB access
   output logic [63:0]  table_rdata,
 
   input  logic         fill_latest_valid,
@@ -69,6 +69,7 @@ module otx_session (
   // from history1 in stage 2, before it moves on.
   logic        history0_sequence_valid;
   logic        history0_token_valid;
+  logic        history0_apb;
   logic [7:0]  history0_row;
   logic [63:0] history0_sequence;
   logic [31:0] history0_token;
@@ -561,11 +562,13 @@ module otx_session (
     if (reset_fast) begin
       history0_sequence_valid <= 1'b0;
       history0_token_valid    <= 1'b0;
+      history0_apb            <= 1'b0;
       history1_sequence_valid <= 1'b0;
       history1_token_valid    <= 1'b0;
     end else if (line_edge_next) begin
       history0_sequence_valid <= stage4_request | stage4_backup | stage4_apb_sequence;
       history0_token_valid    <= stage4_request | stage4_apb_token | stage4_sweep;
+      history0_apb            <= stage4_apb_sequence | stage4_apb_token;
       history1_sequence_valid <= history0_sequence_valid;
       history1_token_valid    <= history0_token_valid;
     end
@@ -645,18 +648,11 @@ module otx_session (
 
   // APB COMPLETION
   // A read returns the forwarded row, the refill included, which is also what
-  // it writes back.
+  // it writes back. The access is done when that writeback reaches the memory.
   logic apb_operation;
 
   assign apb_operation = stage4_apb_sequence | stage4_apb_token;
-
-  always_ff @(posedge clk_fast) begin
-    if (reset_fast) begin
-      table_done <= 1'b0;
-    end else begin
-      table_done <= apb_operation;
-    end
-  end
+  assign writeback_apb = history0_apb;
 
   always_ff @(posedge clk_fast) begin
     if (apb_operation) begin

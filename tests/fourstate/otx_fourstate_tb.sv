@@ -151,8 +151,7 @@ module otx_fourstate_tb;
   end
 
   // READIES AFTER RST_N
-  // The readies are host registers, so they fall at the first host edge after
-  // quiet rises.
+  // The readies fall at the host edge at which quiet rises.
   int   rst_n_fall_edge = -1;
   int   quiet_edge = -1;
   int   ready_fall_cycles = -1;
@@ -166,8 +165,8 @@ module otx_fourstate_tb;
     if (rst_n_fall_edge >= 0 && quiet_edge >= 0 && ready_fall_cycles < 0) begin
       if ({req0_ready, req1_ready, fill_ready} === 3'b000) begin
         ready_fall_cycles = fast_edge - rst_n_fall_edge;
-      end else if (fast_edge > quiet_edge && (fast_edge - phase_start) % 4 == 0) begin
-        fail($sformatf("a ready is high after the host edge %0d that follows quiet", fast_edge));
+      end else begin
+        fail($sformatf("a ready is high after the edge %0d at which quiet rose", quiet_edge));
       end
     end
   end
@@ -370,13 +369,15 @@ module otx_fourstate_tb;
     end
 
     // rst_n alone in mid-run
-    // Asserted just after a phase-2 edge, so that quiet rises at a host edge and
-    // the readies wait a whole host cycle, the latest case.
+    // Asserted just after a phase-2 edge, so that the synchroniser output rises
+    // at a host edge and the readies and quiet wait a whole host cycle, the
+    // latest case.
     while (phase_req !== 1'b1) @(negedge clk_fast);
     repeat (2) @(posedge clk_fast);
     #0.1;
     rst_n = 1'b0;
     rst_n_fall_edge = fast_edge;
+    quiet_edge = -1;
     #20.0;
     if (ready_fall_cycles < 0) fail("readies still high in rst_n");
     rst_n = 1'b1;
