@@ -121,13 +121,19 @@ by their plusargs.
      - The host domain is released a host cycle before the fast domain. A
        request is registered whose lookup falls inside the fast reset, and its
        frame leaves with a stale entry's results.
-     - One reset sequence in ``otx_clocks``. Readies and SRAM enables off from
-       the first synchronised stage, all domains released at one phase-0 edge,
-       readies a host cycle later. Rows are not rolled back, a cut frame ends
-       with Error, and the verdict assertion is off in reset.
+     - One reset sequence in ``otx_clocks``. The synchroniser output closes
+       the readies, and the SRAM enables and the core stop at the host edge
+       that loads them low, so no request or fill is transferred to a core in
+       reset. All domains are released at one phase-0 edge, readies a host
+       cycle later. Rows are not rolled back, a cut frame ends with Error, and
+       the verdict assertion is off in reset.
      - bench run ``test=core_reset`` (``rst_n`` mid-frame and mid-lookup, a
-       request in the first cycle after release)
-     - passed, bench ``34d673c``
+       request in the first cycle after release); the reset-entry test (no
+       transfer at a host edge with ``quiet`` or the core reset high, ``rst_n``
+       and ``div_rst_n`` falling at every half cycle across a host cycle, at
+       depths 2, 3 and 6); the four-state run (the readies fall at the edge at
+       which ``quiet`` rises)
+     - STATE8
    * - DR-9
      - high
      - A write-back valid behind a clock gate that reset holds closed keeps its
@@ -891,6 +897,22 @@ by their plusargs.
        depends on the base database.
      - the start check
      - closed by ``4a419f1``
+   * - DR-65
+     - high
+     - An APB sequence or token write cut by ``rst_n`` in a window about one
+       fast cycle wide completes without ``apb_pslverr`` and its row keeps the
+       old words. The done flag was raised at stage 4, before the writeback
+       that ``quiet`` then blocked, and the core reset cut the acknowledge into
+       a one-cycle pulse that ``pclk`` could catch.
+     - Every table access is done at the edge at which its memory takes it
+       with ``quiet`` low (sequence and token at the writeback, position at the
+       write a host cycle after the read, the other tables at their access),
+       and the acknowledge stays high through the core reset until the request
+       falls.
+     - bench run ``test=apb_reset`` (a write of each table cut by ``rst_n`` at
+       every half fast cycle across the access; one answered without
+       ``apb_pslverr`` must read back its new row)
+     - STATE65
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks

@@ -248,15 +248,15 @@ power-up the top should run this sequence:
 #. Once the PLL has locked, keep ``clk_fast`` running for at least 16 cycles,
    the minimum ``rst_n`` width, and release ``div_rst_n``. The phase counter
    starts in phase 0 two ``clk_fast`` edges after the first synchroniser stage
-   takes the pin high. This is the only release of ``div_rst_n``.
+   takes the pin high.
 #. ``rst_n`` may be released before, with or after ``div_rst_n``. The core
    leaves reset at the first phase-0 edge at least two edges after both
    synchronisers have taken their pins high. ``fill_ready`` rises 8 fast cycles
    later, and the request readies rise once software writes
    ``PORT_CTRL.enable``.
 #. Release ``presetn`` with ``pclk`` running, after at least two ``pclk`` edges
-   low. An APB access to a core register or table before the core has left
-   reset ends with ``apb_pslverr``.
+   low. An APB access to a core register or table ends with ``apb_pslverr``
+   until STATUS bit 0 reads 1, within 200 ns after the core leaves reset.
 
 One reset alone
 ~~~~~~~~~~~~~~~
@@ -272,13 +272,15 @@ One reset alone).
      - what it does alone
    * - ``div_rst_n``
      - resets everything and restarts the phase counter, so every neighbour must
-       take the phase again. It must never be asserted in operation.
+       take the phase again. A pulse in operation acts as OTX interface,
+       Resets, gives.
    * - ``rst_n``
      - resets the fast, line and host domains and the configuration registers
        while the counter and ``phase_*`` run on. It must be low for at least 16
-       ``clk_fast`` cycles. The readies and ``fill_ready`` are low within 8
-       cycles, and a request or fill transferred in that window is lost. A frame
-       being sent is cut with an Error word, and queued frames are lost. Table
+       ``clk_fast`` cycles. The readies and ``fill_ready`` fall within 6
+       cycles, at the ``clk_host`` edge at which the core stops, so every
+       request and fill transferred is taken by a running core. A frame being
+       sent is cut with an Error word, and queued frames are lost. Table
        rows are kept, but software must reload the sequence, token and position
        rows of active sessions and write ``PORT_CTRL.enable`` again.
    * - ``presetn``

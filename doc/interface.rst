@@ -623,7 +623,7 @@ next began, and each port sends its frames in that order.
 An APB access to the sequence or token table and a sweep step read in a slot
 that its port leaves empty, and the APB access goes first when both wait. When
 the ports keep every slot busy, the block empties one by holding one port's
-ready low for a host cycle, so that port's slot two host cycles later carries
+ready low for a host cycle, so that port's slot in the next host cycle carries
 no request. It does this for an APB access that has found no empty slot in a
 whole host cycle and for a sweep step still waiting at the next tick, on the
 two ports in turn and at most once every three host cycles. The emptied slot
@@ -679,6 +679,9 @@ the first emptied slot to an APB access.
    * - APB access to a position row, fills of that row
      - in the order of their fill slots; the APB access takes the fill slot of
        a host cycle in which ``fill_ready`` is low
+   * - APB access to a position row, orders of that row
+     - as a fill registered at the host edge that ends its host cycle with
+       ``fill_ready`` low
    * - two fills of one row on consecutive host edges
      - both are added
 
@@ -687,7 +690,9 @@ Latency and rate
 
 * A request registered at H on an idle port with an empty queue has its Start
   word at the port's XLGMII output register by the third ``clk_line`` edge after
-  H. This bound is for the frame on the request's own port.
+  H. This bound is for the frame on the request's own port. On a busy port
+  each Start word comes by its bound above or at the ``clk_line`` edge after the
+  previous frame's Idle word, whichever is later.
 * The backup frame of a copy registered at H, on an idle port with an empty
   queue, has its Start word at the output register at the fourth ``clk_line``
   edge after H for a copy on port 0 and at the sixth for a copy on port 1. Its
@@ -703,23 +708,30 @@ Latency and rate
   the requests transferred at E and their backup frames counted, port N's own
   queue has ``QUEUE_DEPTH`` - 1 frames counted or the other queue has
   ``QUEUE_DEPTH``. It is also low in the host cycle after a copy, in a host
-  cycle whose slot APB or the sweep takes, and while ``PORT_CTRL.enable`` is 0.
+  cycle before one whose slot APB or the sweep takes, while
+  ``PORT_CTRL.enable`` is 0, and in reset (`Resets`_). Otherwise it is high.
   Only a backup frame fills the last entry of a queue, so a ready waits for the
   other queue only while a backup frame of its own port is counted there, and
   then only until the next frame of the other queue is no longer counted.
+  Backup frames have no share limit: while the other port copies at its full
+  rate, this port's ready can stay low as long as that lasts.
+* ``fill_ready`` is low in reset, until 8 ``clk_fast`` cycles after the core
+  leaves reset, and in one host cycle for each APB position access, and high
+  otherwise.
 * Without copies, each port sends one binary frame every 19 line cycles while it
   has requests, whatever the queue depth and whatever the other port sends.
 
 Registers
 ---------
 
-APB3, 32-bit, at byte addresses. An access to an undefined address, a table or
-core register access while the core is in reset, and a table command with an
-undefined table or a row beyond its table complete with ``apb_pslverr`` high and
-change nothing (`Resets`_ gives the one exception); a read then returns 0. Core registers and table commands hold
-``apb_pready`` low until the core has done the access. ``apb_pready`` is high only in
-the last cycle of an access phase, and ``apb_pslverr`` and ``apb_prdata`` are 0
-in every other cycle.
+APB3, 32-bit, at byte addresses. An access to an undefined address, a table
+command with an undefined table or a row beyond its table, and a table or core
+register access that a core reset refuses (`Resets`_) complete with
+``apb_pslverr`` high and change nothing, except that a table write cut by the
+reset may have been done. A read then returns 0. Core registers and table
+commands hold ``apb_pready`` low until the core has done the access.
+``apb_pready`` is high only in the last cycle of an access phase, and
+``apb_pslverr`` and ``apb_prdata`` are 0 in every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -750,11 +762,13 @@ in every other cycle.
      - RW
      - a write runs one table access: bits 9:0 row, 14:12 table (0 sequence,
        1 header, 2 token, 3 limits, 4 position, 5 instrument), 16 write, 23:20
-       word mask. A read returns the last command written.
+       word mask. A read returns the last command written, and after a command
+       that completed with ``apb_pslverr``, that command or the one before it.
    * - 0x014
      - STATUS
      - R
-     - bit 0: the core is out of reset
+     - bit 0: core registers and tables accept accesses. A write is ignored
+       and completes without ``apb_pslverr``.
    * - 0x018
      - TOKEN_TICK
      - RW, core
@@ -804,6 +818,8 @@ in every other cycle.
      - TARGET_ID_LO
      - RW, core
      - characters 4-7
+
+Bits that a register does not name are ignored on write and read as 0.
 
 Core registers reset to 0 with ``rst_n``. The staging register and TABLE_CMD
 reset to 0 with ``presetn``. A table read fills STAGE0 to STAGE3 with the row, 0 above its width.

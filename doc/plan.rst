@@ -219,7 +219,8 @@ Resets
      - note
    * - ``div_rst_n``
      - the phase counter, and through it the whole core
-     - power-up and PLL lock only
+     - released after PLL lock; a pulse in operation acts as OTX interface,
+       Resets, gives
    * - ``rst_n``
      - fast, line and host domains, configuration registers
      - the counter keeps running, so synchronous resets act and ``phase_*`` stay
@@ -232,7 +233,8 @@ All three are asynchronous at the pins and synchronised in the block. Every flop
 resets synchronously or not at all, because no ASAP7 scan flop has an
 asynchronous reset. ``otx_clocks`` drives the domain resets (``reset_fast``,
 ``reset_line``, ``reset_host``) from ``clk_fast`` registers, together with a
-``quiet`` level that blocks every SRAM access and forces the readies low.
+``closing`` level that forces the readies low and a ``quiet`` level that blocks
+every SRAM access.
 
 Valid and state bits sit on ungated flops, or their clock gate enable includes
 the domain reset. A synchronous reset behind a closed gate would otherwise leave
@@ -242,10 +244,12 @@ Sequence
 ~~~~~~~~
 
 ``otx_clocks`` passes ``rst_n`` and ``div_rst_n`` through two-stage
-synchronisers on ``clk_fast``. ``quiet`` is taken straight from the synchroniser
-outputs, and one register (the core reset) drives ``reset_fast``,
-``reset_line`` and ``reset_host`` alike. The sequence below counts ``clk_fast``
-edges.
+synchronisers on ``clk_fast``. ``closing`` is taken straight from the
+synchroniser outputs and closes the readies. The core stops only at the host
+edge that loads the readies low: ``quiet`` is a register that takes the
+synchroniser outputs at every host edge, and one register (the core reset)
+follows it and drives ``reset_fast``, ``reset_line`` and ``reset_host`` alike.
+The sequence below counts ``clk_fast`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +260,16 @@ edges.
    * - A
      - the first synchroniser stage takes ``rst_n`` low
    * - A + 1
-     - the synchroniser output is low, so ``quiet`` is high. No SRAM is enabled
-       at any later edge, and the readies are cleared at the next host edge.
-   * - A + 2
+     - the synchroniser output is low, so ``closing`` is high
+   * - H, the first host edge at or after A + 2
+     - the readies are loaded low, and ``quiet`` rises. A request or fill
+       transferred at H is taken by the running core. No SRAM is enabled at
+       any later edge.
+   * - H + 1
      - the core reset register is high, and with it the three domain resets
-   * - next line edge
-     - an encoder that was sending puts out one Error word, then Idle
+   * - H + 2
+     - the next line edge: an encoder that was sending puts out one Error
+       word, then Idle
    * - B
      - the first synchroniser stage takes ``rst_n`` high
    * - P, the first phase-0 edge at or after B + 2
@@ -279,19 +287,22 @@ domain. Otherwise a request could be registered whose lookup falls inside the
 fast reset, and its frame would leave with a stale entry's results (Design
 review, DR-8).
 
-The readies are ``clk_host`` registers, so they fall at the first host edge after
-A + 1. Counted from the ``rst_n`` edge that takes up to six ``clk_fast`` cycles,
-or seven when the first stage resolves late, inside the bound of OTX interface,
-Resets. The last memory access can be at A + 1, which is the second edge after
-the ``rst_n`` edge. When the first stage resolves late it is the third, which is
-past the interface's bound for the memories by up to one cycle. That bound holds
-only when ``rst_n`` meets the setup time of the first stage.
+The readies are ``clk_host`` registers, and a ready that changed between host
+edges would break the neighbour's ``clk_host`` timing, so they can fall only at
+a host edge. H is at most A + 5, which is up to six ``clk_fast`` cycles after
+the ``rst_n`` edge, or seven when the first stage resolves late. The core
+therefore runs on for up to four cycles after the synchroniser output falls,
+and stops with the readies. The last memory access is at H. An APB table
+access answers only when its memory access is made with ``quiet`` low, and its
+acknowledge stays high through the core reset until the request falls, so an
+access answered without ``apb_pslverr`` has been done.
 
 ``div_rst_n`` takes the same path. With A now the edge at which the first stage
-takes ``div_rst_n`` low, the core reset is high at A + 2 as above, and the phase
-outputs are low from A + 2. The counter runs on until A + 9, so that the domains
-take their reset on their own phase and an encoder that was sending puts out its
-Error word and then Idle on the line edges from before the fall (DR-43). From
+takes ``div_rst_n`` low, the readies fall and ``quiet`` rises at H and the
+core reset at H + 1 as above, and the phase outputs are low from A + 2. The
+counter runs on until A + 9, so that the domains take their reset on their own
+phase and an encoder that was sending puts out its Error word at H + 2 and Idle
+at H + 4, at most A + 9, on the line edges from before the fall (DR-43). From
 A + 10 the counter rests at 3 while the synchroniser output stays low. Both
 divider gates are then open, so from A + 11 the line and host domains are
 clocked at the ``clk_fast`` rate, and every synchronous reset acts within a few
@@ -300,7 +311,7 @@ phase 0 starts at D + 2, and the core reset falls at that same edge when
 ``rst_n`` is already high. A pulse shorter than the minimum width below may end
 before the counter rests, and phase 0 then does not restart at D + 2.
 
-In scan mode (``test_mode`` high) the domain resets and ``quiet`` follow the pins
+In scan mode (``test_mode`` high) the domain resets, ``closing`` and ``quiet`` follow the pins
 directly and the synchronisers are bypassed.
 
 Minimum widths
@@ -309,20 +320,21 @@ Minimum widths
 The minimum ``rst_n`` width in OTX interface, Resets, covers three needs:
 
 * the two synchroniser stages,
-* ``reset_host`` held high across at least one ``clk_host`` edge, which can be
-  four fast cycles away,
+* the synchroniser output held low past H + 1, up to six fast cycles, so that
+  the core reset is set, after which it stays high across the next
+  ``clk_host`` edge,
 * the core-ready flag held low for longer than one ``pclk`` period, so that the
   APB slave sees every core reset and ends an access that is waiting on the core
   with ``apb_pslverr``.
 
-``otx_apb`` clears its core-ready flag at A + 3 and raises it again only 32 fast
+``otx_apb`` clears its core-ready flag at H + 2 and raises it again only 32 fast
 cycles after the core has seen the APB request low, so the flag is low for more
 than two ``pclk`` periods whatever the ``rst_n`` width. The first two needs
 therefore set the figure.
 
-The same needs set the minimum ``div_rst_n`` width, and the two ``pclk``
-synchroniser stages set the minimum ``presetn`` width. Both are given in OTX
-integration, Clocks and resets, and neither is in OTX interface yet.
+The same needs set the minimum ``div_rst_n`` width in OTX interface, Resets,
+and the two ``pclk`` synchroniser stages set the minimum ``presetn`` width in
+OTX integration, Clocks and resets.
 
 One reset alone
 ~~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 diff --git a/rtl/otx.sv b/rtl/otx.sv
-index 4bd7983..000983d 100644
+index 898aaaf..75572f7 100644
 --- a/rtl/otx.sv
 +++ b/rtl/otx.sv
-@@ -79,6 +79,7 @@ module otx #(
+@@ -81,6 +81,7 @@ module otx #(
    // APB BRIDGE AND PORT CONFIGURATION
    logic [1:0]   port_enable;
    logic [15:0]  token_tick;
@@ -10,7 +10,7 @@ index 4bd7983..000983d 100644
    logic [47:0]  dst_mac [2];
    logic [47:0]  src_mac [2];
    logic [31:0]  src_ip [2];
-@@ -108,6 +109,7 @@ module otx #(
+@@ -110,6 +111,7 @@ module otx #(
      .reset_fast    (reset_fast),
      .port_enable   (port_enable),
      .token_tick    (token_tick),
@@ -18,7 +18,7 @@ index 4bd7983..000983d 100644
      .dst_mac_0     (dst_mac[0]),
      .src_mac_0     (src_mac[0]),
      .src_ip_0      (src_ip[0]),
-@@ -163,6 +165,7 @@ module otx #(
+@@ -166,6 +168,7 @@ module otx #(
      .fill_data         (fill_data),
      .port_enable       (port_enable),
      .token_tick        (token_tick),
@@ -27,7 +27,7 @@ index 4bd7983..000983d 100644
      .table_id          (table_id),
      .table_row         (table_row),
 diff --git a/rtl/otx_apb.sv b/rtl/otx_apb.sv
-index dd41d48..581ef81 100644
+index f2f7691..6a3cf61 100644
 --- a/rtl/otx_apb.sv
 +++ b/rtl/otx_apb.sv
 @@ -18,6 +18,7 @@ module otx_apb (
@@ -57,7 +57,7 @@ index dd41d48..581ef81 100644
  
    // Row beyond 255 exists only in the instrument table.
    logic command_valid;
-@@ -368,12 +371,27 @@ module otx_apb (
+@@ -378,12 +381,27 @@ module otx_apb (
      end
    end
  
@@ -182,10 +182,10 @@ index c4e6f65..e07147c 100644
  
  endmodule
 diff --git a/rtl/otx_lookup.sv b/rtl/otx_lookup.sv
-index 621e3aa..2b9ce14 100644
+index f677a7e..acc6fe3 100644
 --- a/rtl/otx_lookup.sv
 +++ b/rtl/otx_lookup.sv
-@@ -24,6 +24,7 @@ module otx_lookup #(
+@@ -25,6 +25,7 @@ module otx_lookup #(
  
    input  logic [1:0]   port_enable,
    input  logic [15:0]  token_tick,
@@ -193,7 +193,7 @@ index 621e3aa..2b9ce14 100644
  
    input  logic         table_request,
    input  logic [2:0]   table_id,
-@@ -554,6 +555,7 @@ module otx_lookup #(
+@@ -556,6 +557,7 @@ module otx_lookup #(
      .phase                   (phase),
      .scan_en                 (scan_en),
      .token_tick              (token_tick),
@@ -202,7 +202,7 @@ index 621e3aa..2b9ce14 100644
      .stage1_backup           (stage1_backup),
      .stage1_apb_sequence     (stage1_apb_sequence),
 diff --git a/rtl/otx_session.sv b/rtl/otx_session.sv
-index 4cd1e1e..bcbf57b 100644
+index bb888c3..7333316 100644
 --- a/rtl/otx_session.sv
 +++ b/rtl/otx_session.sv
 @@ -5,6 +5,7 @@ module otx_session (
@@ -213,7 +213,7 @@ index 4cd1e1e..bcbf57b 100644
  
    input  logic         stage1_request,          // operation kinds, one-hot, for one cycle
    input  logic         stage1_backup,
-@@ -168,6 +169,7 @@ module otx_session (
+@@ -169,6 +170,7 @@ module otx_session (
    logic        stage2_port;
    logic [7:0]  stage2_session;
    logic        stage2_enable;
@@ -221,7 +221,7 @@ index 4cd1e1e..bcbf57b 100644
    logic        stage2_format;
    logic        stage2_sequence_near;
    logic        stage2_sequence_middle;
-@@ -214,6 +216,7 @@ module otx_session (
+@@ -215,6 +217,7 @@ module otx_session (
      stage2_session         <= stage1_session;
      stage2_enable          <= stage1_header_row[120];
      stage2_format          <= stage1_header_row[121];
@@ -229,7 +229,7 @@ index 4cd1e1e..bcbf57b 100644
      stage2_sequence_near   <= stage3_writes_sequence & near_same_row;
      stage2_sequence_middle <= history0_sequence_valid & middle_same_row;
      stage2_sequence_far    <= history1_sequence_valid & far_same_row;
-@@ -364,6 +367,7 @@ module otx_session (
+@@ -365,6 +368,7 @@ module otx_session (
      .instrument_high (stage1_instrument_high),
      .limits_row      (stage1_limits_row),
      .instrument_row  (stage1_instrument_row),
