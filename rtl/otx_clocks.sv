@@ -106,8 +106,10 @@ module otx_clocks (
     end
   end
 
+  // A pulse shorter than the minimum width may be gone by the next edge, and
+  // the core still goes through a reset once it has stopped.
   always_ff @(posedge clk_fast) begin
-    if (reset_request & stopped) begin
+    if (stopped & (reset_request | ~core_reset)) begin
       core_reset <= 1'b1;
     end else if (~reset_request & (phase_next == 2'd0)) begin
       core_reset <= 1'b0;

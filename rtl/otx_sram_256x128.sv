@@ -1,7 +1,7 @@
 // Single-port 256x128 table memory on clk_fast.
 module otx_sram_256x128 (
   input  logic         clock,
-  input  logic         reset,       // first synchronised reset stage, blocks every access
+  input  logic         reset,       // quiet, blocks every access
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
