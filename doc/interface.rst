@@ -839,9 +839,10 @@ Resets
    * - reset
      - effect
    * - ``div_rst_n``
-     - holds the phase counter and the whole core in reset. It is released once,
-       after the PLL has locked, and the counter then starts at phase 0 on a fixed
-       ``clk_fast`` edge. The table contents are undefined after power-up.
+     - holds the phase counter and the whole core in reset. It is released
+       after the PLL has locked, and the counter then starts at phase 0 on a
+       fixed ``clk_fast`` edge. A later pulse acts as given below. The table
+       contents are undefined after power-up.
    * - ``rst_n``
      - resets the fast, line and host domains and the core registers, with the
        divider and ``phase_*`` running. Table rows are kept, except that a row
@@ -860,17 +861,18 @@ Resets
 ``rst_n`` must be low for at least 16 ``clk_fast`` cycles. Within 6
 ``clk_fast`` cycles of its assertion both readies and ``fill_ready`` fall, at
 one ``clk_host`` edge, and the core stops at that same edge: no memory is
-accessed after it, and the core registers are reset from the next ``clk_fast``
+accessed after it, and the core reset is asserted at the next ``clk_fast``
 edge. A request or fill transferred at that edge or before it is taken by the
-running core. Queued frames, and requests and fills still in the pipeline, are
+running core. These bounds hold when the pin meets the setup time of the first
+synchroniser stage, and are one cycle longer otherwise. Queued frames, and requests and fills still in the pipeline, are
 lost. A frame that is being sent is cut: the word at the ``clk_line`` edge after
 the readies' edge is Error (``txc`` 0xFF, 0xFE in every lane), then Idle, and
 earlier words are sent as usual. After ``rst_n`` rises the core leaves reset at
 a phase-0 edge P, within 4 host cycles, and ``fill_ready`` rises at P + 8. The
 request readies then rise once ``PORT_CTRL.enable`` is written.
 
-An APB access to a core register or table that the core has not done when it
-stops completes with ``apb_pslverr``, and so does every such access until
+An APB access to a core register or table that the core has not taken when
+it stops completes with ``apb_pslverr``, and so does every such access until
 STATUS bit 0 reads 1, within 200 ns after the core leaves reset. A table write
 that the reset cuts may have been done even when it completes with
 ``apb_pslverr``. An access that completes without ``apb_pslverr`` has been done.

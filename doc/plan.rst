@@ -246,9 +246,11 @@ Sequence
 ``otx_clocks`` passes ``rst_n`` and ``div_rst_n`` through two-stage
 synchronisers on ``clk_fast``. ``closing`` is taken straight from the
 synchroniser outputs and closes the readies. The core stops only at the host
-edge that loads the readies low: ``quiet`` is a register that takes the
-synchroniser outputs at every host edge, and one register (the core reset)
+edge that loads the readies low: a register takes the synchroniser outputs at
+every host edge and raises ``quiet``, and one register (the core reset)
 follows it and drives ``reset_fast``, ``reset_line`` and ``reset_host`` alike.
+Once the core has stopped it always goes through a core reset, even after a
+pulse shorter than the minimum width.
 The sequence below counts ``clk_fast`` edges.
 
 .. list-table::

@@ -401,7 +401,10 @@ ruleset request_late : boolean; table_step : boolean do
       core_ready := false;
       ready_count := 0;
       busy := false;
-      acknowledge := false;
+      -- the acknowledge is held through the reset until the request falls
+      if !request_seen then
+        acknowledge := false;
+      endif;
       table_request := false;
       table_state := TABLE_IDLE;
       if reset_count < RESET_MIN then
