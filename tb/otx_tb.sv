@@ -82,6 +82,7 @@ module otx_tb;
   int           errors;
   int           checked_frames;
   longint       fast_edge;
+  realtime      fast_edge_time;
   int           phase;
   bit           phase_locked;
   bit           armed;                   // outputs are judged
@@ -220,10 +221,12 @@ module otx_tb;
   end
 
   // APB clock runs 10 ns with an offset that is no multiple of the fast period.
+  localparam real PCLK_PERIOD_NS = 10.0;
+
   initial begin
     pclk = 0;
     #3.37;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   // ERRORS
@@ -371,6 +374,7 @@ module otx_tb;
   // HOST EDGES
   always @(posedge clk_fast) begin
     fast_edge++;
+    fast_edge_time = $realtime;
     if (phase_locked) begin
       phase = (phase + 1) % 4;
       if (phase == 0) begin
@@ -979,6 +983,17 @@ module otx_tb;
       apb_enable_phase = phase;
     end
   end
+
+  // An access handed over just after a pclk edge has PSEL from the next edge and PENABLE from the one
+  // after, so its access phase is first sampled three pclk edges on. The wait picks the pclk edge that
+  // puts that sample in the given phase.
+  task automatic align_access(int target);
+    realtime ahead;
+    do begin
+      @(posedge pclk);
+      ahead = $realtime + 3.0 * PCLK_PERIOD_NS - fast_edge_time;
+    end while ((phase + int'($floor(ahead / period_ns))) % 4 != target);
+  endtask
 
   // APB OUTPUT CHECKS
   // PREADY is high only in an access phase, and PSLVERR and PRDATA stay low while PREADY is low.
@@ -3053,12 +3068,14 @@ module otx_tb;
     enable_ports();
   endtask
 
-  // crossing time in idle, by the phase of the access phase's first pclk edge
+  // Crossing time in idle, by the phase of the access phase's first pclk edge. The reads are spread
+  // over the four phases, because the time each one takes would otherwise decide the next one's phase.
   task automatic idle_token_reads(output int idle_low [4], output int idle_high [4], output int idle_count [4]);
     int key;
     int offset;
     for (int index = 0; index < 4; index++) idle_count[index] = 0;
     for (int read = 0; read < 64; read++) begin
+      align_access(read % 4);
       token_slot(key, offset);
       if (idle_count[key] == 0 || offset < idle_low[key]) idle_low[key] = offset;
       if (idle_count[key] == 0 || offset > idle_high[key]) idle_high[key] = offset;
@@ -3180,9 +3197,11 @@ module otx_tb;
     return steal_edge.size() - first;
   endfunction
 
-  task automatic probe_burst(int copy_port, int delay, ref int sessions [$], ref int instruments [$],
+  // The token read's access phase starts in the target phase, whatever the last access took.
+  task automatic probe_burst(int copy_port, int delay, int target, ref int sessions [$], ref int instruments [$],
                              output int key, output int offset);
     drain();
+    align_access(target);
     fork
       token_slot(key, offset);
       begin
@@ -3197,8 +3216,9 @@ module otx_tb;
 
   // A token read is timed to a full burst by the phase of the first pclk edge at which its access
   // phase is seen. At phase 3 the read has found no free slot in the whole host cycle before the burst
-  // registers, just as the sweep step starts to wait. At any other phase the read goes without a burst
-  // and is tried again a pclk cycle later.
+  // registers, just as the sweep step starts to wait. Each try is handed over at the pclk edge that
+  // gives phase 3, because the time the last access took must not decide the phase. A read seen in
+  // any other phase goes without a burst and is tried again.
   localparam int READ_TRIES = 8;
 
   task automatic full_burst(bit with_read, int delay, ref int sessions [$], ref int instruments [$], output bit timed);
@@ -3211,6 +3231,7 @@ module otx_tb;
       send_full(sessions, instruments);
     end
     for (int attempt = 0; with_read && attempt < READ_TRIES && !timed; attempt++) begin
+      align_access(3);
       fork
         token_slot(key, offset);
         begin
@@ -3221,8 +3242,8 @@ module otx_tb;
           end
         end
       join
-      @(posedge pclk);
     end
+    if (with_read && !timed) fail($sformatf("token read not timed to a full burst in %0d tries", READ_TRIES));
     drain();
   endtask
 
@@ -3270,7 +3291,7 @@ module otx_tb;
       // probes until a hold is seen
       for (int attempt = 0; attempt < TURN_LEARN_LIMIT && turn_possible[0] && turn_possible[1]; attempt++) begin
         first = steal_edge.size();
-        probe_burst(copy_port, STEAL_DELAY + probes % 3, sessions, instruments, key, offset);
+        probe_burst(copy_port, STEAL_DELAY + probes % 3, (probes / 3) % 4, sessions, instruments, key, offset);
         probe_turn(copy_port, first);
         probes++;
         copy_port = 1 - copy_port;
@@ -3282,6 +3303,10 @@ module otx_tb;
       first = steal_edge.size();
       full_burst(cycle % 2, 1 + cycle % 3, sessions, instruments, timed);
       if (timed) timed_reads++;
+      else if (cycle % 2 == 1) begin
+        turn_possible = '{1, 1};
+        continue;
+      end
       if (held_since(first, port) != 0) begin
         if (!turn_possible[port]) fail($sformatf("req%0d_ready held low with room out of turn in a full burst", port));
         turn_possible = '{1, 1};
@@ -3294,7 +3319,7 @@ module otx_tb;
 
       // probe with the copy on the port that is not in turn
       first = steal_edge.size();
-      probe_burst(turn, STEAL_DELAY + cycle % 3, sessions, instruments, key, offset);
+      probe_burst(turn, STEAL_DELAY + cycle % 3, (cycle / 3) % 4, sessions, instruments, key, offset);
       probe_turn(turn, first);
     end
     $display("turn known before %0d of %0d full bursts, after %0d probes; %0d token reads timed to a full burst",
@@ -3330,6 +3355,7 @@ module otx_tb;
       int copy_port;
       drain();
       copy_port = (round / 2) % 2;
+      align_access((round / 12) % 4);
       fork
         token_slot(key, offset);
         begin
