@@ -190,8 +190,9 @@ module otx_tb;
   longint       verdict_edge [$];
   bit           matched_passed;
 
-  // divider reset
-  localparam int DIVIDER_LOW_CYCLES = 8;  // readies and phase outputs low, fast cycles after the fall
+  // core and divider resets
+  localparam int READY_FALL_CYCLES = 6;   // readies low from the host edge this many fast cycles after the fall
+  localparam int DIVIDER_LOW_CYCLES = 8;  // phase outputs low, fast cycles after the fall
   localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
   localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high
   bit           divider_watch;           // waiting for the first phase_req after a divider release
@@ -384,9 +385,13 @@ module otx_tb;
     end
   end
 
-  // A ready still high more than 8 fast cycles into rst_n fails once per ready; repeats are counted.
+  // A ready sampled high at a host edge more than READY_FALL_CYCLES fast cycles into rst_n fails once per
+  // ready; repeats are counted.
   int      late_count [3];
   realtime late_worst [3];
+  int      fall_resets;                  // rst_n assertions with a ready sampled high after the fall
+  realtime fall_reset_time;
+  realtime fall_latest;                  // latest host edge with a ready high, after the fall
 
   function automatic void late_ready(int which, realtime since_reset);
     string name;
@@ -538,7 +543,7 @@ module otx_tb;
       transfer[port] = req_valid[port] && req_ready_sample[port];
       idle[port] = port_idle(port);
       if (armed && req_ready_sample[port]) begin
-        if (rst_n === 1'b0 && since_reset > 8.0 * period_ns) begin
+        if (rst_n === 1'b0 && since_reset > READY_FALL_CYCLES * period_ns) begin
           late_ready(port, since_reset);
         end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
           fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
@@ -548,7 +553,12 @@ module otx_tb;
       if (disable_grace[port] > 0) disable_grace[port]--;
     end
     fill_transfer = fill_valid && fill_ready_sample;
-    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 8.0 * period_ns) late_ready(2, since_reset);
+    if (armed && rst_n === 1'b0 && (req_ready_sample[0] || req_ready_sample[1] || fill_ready_sample)) begin
+      if (fall_reset_time != reset_fall_time) fall_resets++;
+      fall_reset_time = reset_fall_time;
+      if (since_reset > fall_latest) fall_latest = since_reset;
+    end
+    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > READY_FALL_CYCLES * period_ns) late_ready(2, since_reset);
     room_check(transfer, '{req_data[0][8], req_data[1][8]});
 
     // slot of port 0
@@ -1338,6 +1348,9 @@ module otx_tb;
       late_count[which] = 0;
       late_worst[which] = 0;
     end
+    fall_resets = 0;
+    fall_reset_time = -1;
+    fall_latest = 0;
     fill_valid = 0;
     fill_data = 0;
     apb_psel = 0;
@@ -2869,8 +2882,9 @@ module otx_tb;
     for (int port = 0; port < 2; port++) begin
       if (divider_idle_from[port] > fast_edge - 8) fail($sformatf("port %0d not Idle in the last 8 fast cycles of div_rst_n", port));
     end
-    if (divider_ready_low_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
-      fail($sformatf("a ready high %0d fast cycles into div_rst_n", divider_ready_low_from - 1 - divider_fall_edge));
+    if (divider_ready_low_from > divider_fall_edge + READY_FALL_CYCLES) begin
+      fail($sformatf("a ready high up to fast edge %0d after div_rst_n fell, bound %0d", divider_ready_low_from - divider_fall_edge,
+                     READY_FALL_CYCLES));
     end
     if (divider_outputs_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
       fail($sformatf("a phase output high %0d fast cycles into div_rst_n", divider_outputs_from - 1 - divider_fall_edge));
@@ -3529,10 +3543,14 @@ module otx_tb;
       if (model.outstanding(port) != 0) fail($sformatf("port %0d: %0d frames never sent", port, model.outstanding(port)));
     end
     if (checked_frames == 0 && test_name != "idle_reset") fail("no frame was checked");
+    if (fall_resets > 0) begin
+      $display("readies high into rst_n at %0d assertions, at the latest at a host edge %0.2f fast cycles after the fall",
+               fall_resets, fall_latest / period_ns);
+    end
     for (int which = 0; which < 3; which++) begin
       if (late_count[which] > 1) begin
-        $display("%s high more than 4 fast cycles into rst_n at %0d host edges, worst %0.2f fast cycles",
-                 which == 2 ? "fill_ready" : $sformatf("req%0d_ready", which), late_count[which],
+        $display("%s high more than %0d fast cycles into rst_n at %0d host edges, worst %0.2f fast cycles",
+                 which == 2 ? "fill_ready" : $sformatf("req%0d_ready", which), READY_FALL_CYCLES, late_count[which],
                  late_worst[which] / period_ns);
       end
     end
