@@ -996,13 +996,16 @@ module otx_tb;
 
   // An access handed over just after a pclk edge has PSEL from the next edge and PENABLE from the one
   // after, so its access phase is first sampled three pclk edges on. The wait picks the pclk edge that
-  // puts that sample in the given phase.
-  task automatic align_access(int target);
+  // puts that sample in the given phase, and with first_half set also in the first half of its fast
+  // cycle, which ties the access to one point of the fast clock.
+  task automatic align_access(int target, bit first_half = 0);
     realtime ahead;
+    int      cycles;
     do begin
       @(posedge pclk);
       ahead = $realtime + 3.0 * PCLK_PERIOD_NS - fast_edge_time;
-    end while ((phase + int'($floor(ahead / period_ns))) % 4 != target);
+      cycles = int'($floor(ahead / period_ns));
+    end while ((phase + cycles) % 4 != target || (first_half && ahead - cycles * period_ns >= period_ns / 2.0));
   endtask
 
   // APB OUTPUT CHECKS
@@ -2204,6 +2207,129 @@ module otx_tb;
     table_check(SEQUENCE, 61);
     send(1, make_request(61, 'h088, 0, 0));
     drain();
+
+    // rst_n across table writes, then traffic on the reloaded registers
+    cut_table_writes();
+    send(0, make_request(60, 'h088, 0, 0));
+    send(1, make_request(61, 'h088, 1, 0));
+    drain();
+  endtask
+
+  // TABLE WRITES CUT BY RST_N
+  // rst_n falls at every half fast cycle from PSEL of a TABLE_CMD write to just past its completion,
+  // with every access started at one point of the fast clock. A write answered without PSLVERR must
+  // be in its row; one answered with PSLVERR may have been done or not.
+  localparam int CUT_LOW_CYCLES = 18;
+  localparam int CUT_ROW = 200;           // each table uses row CUT_ROW plus its number
+
+  function automatic string table_name(int table_id);
+    case (table_id)
+      SEQUENCE: return "sequence";
+      HEADER:   return "header";
+      TOKEN:    return "token";
+      LIMITS:   return "limits";
+      POSITION: return "position";
+      default:  return "instrument";
+    endcase
+  endfunction
+
+  // A token row is compared on its count alone, because every refill moves the stamp.
+  function automatic logic [127:0] cut_compare_mask(int table_id);
+    return (table_id == TOKEN) ? 128'hFFFF : width_mask(table_id);
+  endfunction
+
+  // A negative offset leaves the access alone.
+  task automatic cut_write(int table_id, realtime offset, output bit error, output realtime select_time);
+    logic [31:0] ignored;
+    align_access(0, 1);
+    fork
+      apb_access(1, TABLE_CMD_ADDRESS, table_command(table_id, CUT_ROW + table_id, 1, 4'hF), ignored, error);
+      begin
+        wait (apb_psel === 1'b1 && apb_paddr == TABLE_CMD_ADDRESS);
+        select_time = $realtime;
+        if (offset >= 0.0) begin
+          #(offset);
+          core_reset_pulse(CUT_LOW_CYCLES);
+        end
+      end
+    join
+  endtask
+
+  task automatic cut_table_writes();
+    int           row;
+    int           words;
+    logic [127:0] mask;
+    logic [127:0] old_row;
+    logic [127:0] new_row;
+    logic [127:0] value;
+    realtime      select_time;
+    realtime      window;
+    realtime      offset;
+    bit           error;
+    int           cases;
+    int           done;
+    int           refused;
+    int           written;
+
+    // rate 0 below the burst, so refills leave the token count as written
+    table_write(LIMITS, CUT_ROW + TOKEN, {16'hFFFF, 8'd0, 32'd1000, 40'd1000, 32'd1000});
+    apb_write(TOKEN_TICK_ADDRESS, 0);
+
+    for (int table_id = 0; table_id < 6; table_id++) begin
+      row = CUT_ROW + table_id;
+      words = table_width(table_id) / 32;
+      mask = cut_compare_mask(table_id);
+
+      // an undisturbed write sets the window
+      new_row = {random64(), random64()} & width_mask(table_id);
+      stage_write(new_row, words);
+      cut_write(table_id, -1.0, error, select_time);
+      window = apb_free_time - 1.0 - select_time;
+      if (error) fail($sformatf("%s write with no reset completed with apb_pslverr", table_name(table_id)));
+      table_read(table_id, row, value);
+      if ((value & mask) !== (new_row & mask)) fail($sformatf("%s row %0d reads %032h after a write of %032h",
+                                                              table_name(table_id), row, value, new_row));
+      model.write_row(table_id, row, value, 4'hF);
+
+      cases = 0;
+      done = 0;
+      refused = 0;
+      written = 0;
+      for (int step = 0; step * period_ns / 2.0 <= window + period_ns; step++) begin
+        offset = step * period_ns / 2.0;
+        old_row = model.read_row(table_id, row);
+        do new_row = {random64(), random64()} & width_mask(table_id);
+        while (((new_row ^ old_row) & mask) == 0);
+        stage_write(new_row, words);
+        cut_write(table_id, offset, error, select_time);
+        core_release();
+        enable_ports();
+
+        // the row read back
+        table_read(table_id, row, value);
+        if (!error && (value & mask) !== (new_row & mask)) begin
+          fail($sformatf("%s write answered without apb_pslverr, rst_n %0.1f fast cycles after PSEL: row %0d reads %032h, written %032h",
+                         table_name(table_id), offset / period_ns, row, value, new_row));
+        end else if ((value & mask) !== (new_row & mask) && (value & mask) !== (old_row & mask)) begin
+          fail($sformatf("%s write, rst_n %0.1f fast cycles after PSEL: row %0d reads %032h, neither %032h nor %032h",
+                         table_name(table_id), offset / period_ns, row, value, old_row, new_row));
+        end
+        cases++;
+        if (error) begin
+          refused++;
+          if ((value & mask) === (new_row & mask)) written++;
+        end else begin
+          done++;
+        end
+        model.write_row(table_id, row, value, 4'hF);
+      end
+      $display("rst_n across %s writes: %0d cases over %0.1f fast cycles, %0d answered done, %0d refused (%0d of them written)",
+               table_name(table_id), cases, window / period_ns, done, refused, written);
+      if (done == 0 || refused == 0) fail($sformatf("rst_n across %s writes: none answered %s", table_name(table_id),
+                                                    done == 0 ? "done" : "refused"));
+    end
+    base_setup();
+    enable_ports();
   endtask
 
   // IDLE RESET
