@@ -1,4 +1,4 @@
-.PHONY: ci bench eco-bench fourstate
+.PHONY: ci bench eco-bench fourstate reset-entry
 
 # SOURCE CHECKS
 bench:
@@ -11,5 +11,8 @@ eco-bench: eco-source
 fourstate:
 	tests/fourstate/run.sh
 
+reset-entry:
+	tests/reset_entry/run.sh
+
 # CI
-ci: bench eco-bench fourstate ci-flow
+ci: bench eco-bench fourstate reset-entry ci-flow
