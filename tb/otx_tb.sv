@@ -191,7 +191,7 @@ module otx_tb;
   bit           matched_passed;
 
   // core and divider resets
-  localparam int READY_FALL_CYCLES = 6;   // readies low from the host edge this many fast cycles after the fall
+  localparam int READY_FALL_CYCLES = 6;   // readies low at a host edge within this many fast cycles of the fall
   localparam int DIVIDER_LOW_CYCLES = 8;  // phase outputs low, fast cycles after the fall
   localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
   localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high

@@ -236,7 +236,7 @@ The project needs these installed tools:
 | `signoff` | the project's sign-off command; only its `SIGNOFF PASS` counts as signed off |
 | OpenROAD-flow-scripts in `$FLOW_HOME`, with its ASAP7 platform | synthesis, floorplan, placement, tree, routing, GDS |
 | OpenROAD and OpenSTA, Yosys with `read_slang` | flow, timing and the read-back of the SDC views |
-| Verilator | the testbench, through `signoff` |
+| Verilator | the testbench, through `signoff`, and the reset entry test |
 | Icarus Verilog | the four-state reset run and the scan-shift simulation |
 | KLayout | GDS streaming |
 | rumur (Debian package) | the Murphi models, `make model`, outside CI |
@@ -247,7 +247,7 @@ No package was substituted.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutant and coverage checks, the release 1.3 bench on the patched copy, the four-state run, synthesis and placement, early sign-off in both modes, and the floorplan check |
+| `make ci` | the test command that `.ci/run` calls: lock, design, bench, mutant and coverage checks, the release 1.3 bench on the patched copy, the four-state run, the reset entry test, synthesis and placement, early sign-off in both modes, and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | flow stages; a stage reruns when its inputs' content changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the tree with hold repair a corner a session, global and detailed routing, the ECO stage on the routed database (two passes, each with setup and slew at SS, hold at FF in each mode, then one detailed route), fill and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per mode at SS and FF (one session each), netlist, SPEF, plain SDC per mode read back in OpenSTA |
@@ -261,6 +261,7 @@ No package was substituted.
 | `make eco-signoff` | release 1.3: views of the ECO layout, `signoff run signoff/otx_eco.toml` and the project's checks on it, with the stray clock shapes compared with its start |
 | `make model` | the Murphi models of the pipeline and the APB crossing |
 | `tests/fourstate/run.sh` | the four-state reset run |
+| `tests/reset_entry/run.sh [--rtl DIR]`, `make reset-entry` | `rst_n` and `div_rst_n` falling at each half `clk_fast` cycle of a host cycle at `QUEUE_DEPTH` 2, 3 and 6; fails on a request or fill taken at a `clk_host` edge with `quiet` or `reset_host` high |
 
 `VARIANT` names the flow variant (default `base`), and `make signoff` judges
 that variant's layout. `build/` holds every output and is never committed.
