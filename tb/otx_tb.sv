@@ -82,6 +82,7 @@ module otx_tb;
   int           errors;
   int           checked_frames;
   longint       fast_edge;
+  realtime      fast_edge_time;
   int           phase;
   bit           phase_locked;
   bit           armed;                   // outputs are judged
@@ -189,8 +190,9 @@ module otx_tb;
   longint       verdict_edge [$];
   bit           matched_passed;
 
-  // divider reset
-  localparam int DIVIDER_LOW_CYCLES = 8;  // readies and phase outputs low, fast cycles after the fall
+  // core and divider resets
+  localparam int READY_FALL_CYCLES = 6;   // readies low at a host edge within this many fast cycles of the fall
+  localparam int DIVIDER_LOW_CYCLES = 8;  // phase outputs low, fast cycles after the fall
   localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
   localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high
   bit           divider_watch;           // waiting for the first phase_req after a divider release
@@ -220,10 +222,12 @@ module otx_tb;
   end
 
   // APB clock runs 10 ns with an offset that is no multiple of the fast period.
+  localparam real PCLK_PERIOD_NS = 10.0;
+
   initial begin
     pclk = 0;
     #3.37;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   // ERRORS
@@ -371,6 +375,7 @@ module otx_tb;
   // HOST EDGES
   always @(posedge clk_fast) begin
     fast_edge++;
+    fast_edge_time = $realtime;
     if (phase_locked) begin
       phase = (phase + 1) % 4;
       if (phase == 0) begin
@@ -380,9 +385,13 @@ module otx_tb;
     end
   end
 
-  // A ready still high more than 8 fast cycles into rst_n fails once per ready; repeats are counted.
+  // A ready sampled high at a host edge more than READY_FALL_CYCLES fast cycles into rst_n fails once per
+  // ready; repeats are counted.
   int      late_count [3];
   realtime late_worst [3];
+  int      fall_resets;                  // rst_n assertions with a ready sampled high after the fall
+  realtime fall_reset_time;
+  realtime fall_latest;                  // latest host edge with a ready high, after the fall
 
   function automatic void late_ready(int which, realtime since_reset);
     string name;
@@ -534,7 +543,7 @@ module otx_tb;
       transfer[port] = req_valid[port] && req_ready_sample[port];
       idle[port] = port_idle(port);
       if (armed && req_ready_sample[port]) begin
-        if (rst_n === 1'b0 && since_reset > 8.0 * period_ns) begin
+        if (rst_n === 1'b0 && since_reset > READY_FALL_CYCLES * period_ns) begin
           late_ready(port, since_reset);
         end else if (rst_n === 1'b1 && (core_reset || !port_allowed[port]) && disable_grace[port] == 0) begin
           fail($sformatf("req%0d_ready high while PORT_CTRL.enable is 0 or the core is in reset", port));
@@ -544,7 +553,12 @@ module otx_tb;
       if (disable_grace[port] > 0) disable_grace[port]--;
     end
     fill_transfer = fill_valid && fill_ready_sample;
-    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > 8.0 * period_ns) late_ready(2, since_reset);
+    if (armed && rst_n === 1'b0 && (req_ready_sample[0] || req_ready_sample[1] || fill_ready_sample)) begin
+      if (fall_reset_time != reset_fall_time) fall_resets++;
+      fall_reset_time = reset_fall_time;
+      if (since_reset > fall_latest) fall_latest = since_reset;
+    end
+    if (armed && fill_ready_sample && rst_n === 1'b0 && since_reset > READY_FALL_CYCLES * period_ns) late_ready(2, since_reset);
     room_check(transfer, '{req_data[0][8], req_data[1][8]});
 
     // slot of port 0
@@ -980,6 +994,20 @@ module otx_tb;
     end
   end
 
+  // An access handed over just after a pclk edge has PSEL from the next edge and PENABLE from the one
+  // after, so its access phase is first sampled three pclk edges on. The wait picks the pclk edge that
+  // puts that sample in the given phase, and with first_half set also in the first half of its fast
+  // cycle, which ties the access to one point of the fast clock.
+  task automatic align_access(int target, bit first_half = 0);
+    realtime ahead;
+    int      cycles;
+    do begin
+      @(posedge pclk);
+      ahead = $realtime + 3.0 * PCLK_PERIOD_NS - fast_edge_time;
+      cycles = int'($floor(ahead / period_ns));
+    end while ((phase + cycles) % 4 != target || (first_half && ahead - cycles * period_ns >= period_ns / 2.0));
+  endtask
+
   // APB OUTPUT CHECKS
   // PREADY is high only in an access phase, and PSLVERR and PRDATA stay low while PREADY is low.
   // A transfer that presetn cuts may still end on the slave side after the master has left it, so
@@ -1323,6 +1351,9 @@ module otx_tb;
       late_count[which] = 0;
       late_worst[which] = 0;
     end
+    fall_resets = 0;
+    fall_reset_time = -1;
+    fall_latest = 0;
     fill_valid = 0;
     fill_data = 0;
     apb_psel = 0;
@@ -2176,6 +2207,129 @@ module otx_tb;
     table_check(SEQUENCE, 61);
     send(1, make_request(61, 'h088, 0, 0));
     drain();
+
+    // rst_n across table writes, then traffic on the reloaded registers
+    cut_table_writes();
+    send(0, make_request(60, 'h088, 0, 0));
+    send(1, make_request(61, 'h088, 1, 0));
+    drain();
+  endtask
+
+  // TABLE WRITES CUT BY RST_N
+  // rst_n falls at every half fast cycle from PSEL of a TABLE_CMD write to just past its completion,
+  // with every access started at one point of the fast clock. A write answered without PSLVERR must
+  // be in its row; one answered with PSLVERR may have been done or not.
+  localparam int CUT_LOW_CYCLES = 18;
+  localparam int CUT_ROW = 200;           // each table uses row CUT_ROW plus its number
+
+  function automatic string table_name(int table_id);
+    case (table_id)
+      SEQUENCE: return "sequence";
+      HEADER:   return "header";
+      TOKEN:    return "token";
+      LIMITS:   return "limits";
+      POSITION: return "position";
+      default:  return "instrument";
+    endcase
+  endfunction
+
+  // A token row is compared on its count alone, because every refill moves the stamp.
+  function automatic logic [127:0] cut_compare_mask(int table_id);
+    return (table_id == TOKEN) ? 128'hFFFF : width_mask(table_id);
+  endfunction
+
+  // A negative offset leaves the access alone.
+  task automatic cut_write(int table_id, realtime offset, output bit error, output realtime select_time);
+    logic [31:0] ignored;
+    align_access(0, 1);
+    fork
+      apb_access(1, TABLE_CMD_ADDRESS, table_command(table_id, CUT_ROW + table_id, 1, 4'hF), ignored, error);
+      begin
+        wait (apb_psel === 1'b1 && apb_paddr == TABLE_CMD_ADDRESS);
+        select_time = $realtime;
+        if (offset >= 0.0) begin
+          #(offset);
+          core_reset_pulse(CUT_LOW_CYCLES);
+        end
+      end
+    join
+  endtask
+
+  task automatic cut_table_writes();
+    int           row;
+    int           words;
+    logic [127:0] mask;
+    logic [127:0] old_row;
+    logic [127:0] new_row;
+    logic [127:0] value;
+    realtime      select_time;
+    realtime      window;
+    realtime      offset;
+    bit           error;
+    int           cases;
+    int           done;
+    int           refused;
+    int           written;
+
+    // rate 0 below the burst, so refills leave the token count as written
+    table_write(LIMITS, CUT_ROW + TOKEN, {16'hFFFF, 8'd0, 32'd1000, 40'd1000, 32'd1000});
+    apb_write(TOKEN_TICK_ADDRESS, 0);
+
+    for (int table_id = 0; table_id < 6; table_id++) begin
+      row = CUT_ROW + table_id;
+      words = table_width(table_id) / 32;
+      mask = cut_compare_mask(table_id);
+
+      // an undisturbed write sets the window
+      new_row = {random64(), random64()} & width_mask(table_id);
+      stage_write(new_row, words);
+      cut_write(table_id, -1.0, error, select_time);
+      window = apb_free_time - 1.0 - select_time;
+      if (error) fail($sformatf("%s write with no reset completed with apb_pslverr", table_name(table_id)));
+      table_read(table_id, row, value);
+      if ((value & mask) !== (new_row & mask)) fail($sformatf("%s row %0d reads %032h after a write of %032h",
+                                                              table_name(table_id), row, value, new_row));
+      model.write_row(table_id, row, value, 4'hF);
+
+      cases = 0;
+      done = 0;
+      refused = 0;
+      written = 0;
+      for (int step = 0; step * period_ns / 2.0 <= window + period_ns; step++) begin
+        offset = step * period_ns / 2.0;
+        old_row = model.read_row(table_id, row);
+        do new_row = {random64(), random64()} & width_mask(table_id);
+        while (((new_row ^ old_row) & mask) == 0);
+        stage_write(new_row, words);
+        cut_write(table_id, offset, error, select_time);
+        core_release();
+        enable_ports();
+
+        // the row read back
+        table_read(table_id, row, value);
+        if (!error && (value & mask) !== (new_row & mask)) begin
+          fail($sformatf("%s write answered without apb_pslverr, rst_n %0.1f fast cycles after PSEL: row %0d reads %032h, written %032h",
+                         table_name(table_id), offset / period_ns, row, value, new_row));
+        end else if ((value & mask) !== (new_row & mask) && (value & mask) !== (old_row & mask)) begin
+          fail($sformatf("%s write, rst_n %0.1f fast cycles after PSEL: row %0d reads %032h, neither %032h nor %032h",
+                         table_name(table_id), offset / period_ns, row, value, old_row, new_row));
+        end
+        cases++;
+        if (error) begin
+          refused++;
+          if ((value & mask) === (new_row & mask)) written++;
+        end else begin
+          done++;
+        end
+        model.write_row(table_id, row, value, 4'hF);
+      end
+      $display("rst_n across %s writes: %0d cases over %0.1f fast cycles, %0d answered done, %0d refused (%0d of them written)",
+               table_name(table_id), cases, window / period_ns, done, refused, written);
+      if (done == 0 || refused == 0) fail($sformatf("rst_n across %s writes: none answered %s", table_name(table_id),
+                                                    done == 0 ? "done" : "refused"));
+    end
+    base_setup();
+    enable_ports();
   endtask
 
   // IDLE RESET
@@ -2854,8 +3008,9 @@ module otx_tb;
     for (int port = 0; port < 2; port++) begin
       if (divider_idle_from[port] > fast_edge - 8) fail($sformatf("port %0d not Idle in the last 8 fast cycles of div_rst_n", port));
     end
-    if (divider_ready_low_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
-      fail($sformatf("a ready high %0d fast cycles into div_rst_n", divider_ready_low_from - 1 - divider_fall_edge));
+    if (divider_ready_low_from > divider_fall_edge + READY_FALL_CYCLES) begin
+      fail($sformatf("a ready high up to fast edge %0d after div_rst_n fell, bound %0d", divider_ready_low_from - divider_fall_edge,
+                     READY_FALL_CYCLES));
     end
     if (divider_outputs_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
       fail($sformatf("a phase output high %0d fast cycles into div_rst_n", divider_outputs_from - 1 - divider_fall_edge));
@@ -3053,12 +3208,14 @@ module otx_tb;
     enable_ports();
   endtask
 
-  // crossing time in idle, by the phase of the access phase's first pclk edge
+  // Crossing time in idle, by the phase of the access phase's first pclk edge. The reads are spread
+  // over the four phases, because the time each one takes would otherwise decide the next one's phase.
   task automatic idle_token_reads(output int idle_low [4], output int idle_high [4], output int idle_count [4]);
     int key;
     int offset;
     for (int index = 0; index < 4; index++) idle_count[index] = 0;
     for (int read = 0; read < 64; read++) begin
+      align_access(read % 4);
       token_slot(key, offset);
       if (idle_count[key] == 0 || offset < idle_low[key]) idle_low[key] = offset;
       if (idle_count[key] == 0 || offset > idle_high[key]) idle_high[key] = offset;
@@ -3180,9 +3337,11 @@ module otx_tb;
     return steal_edge.size() - first;
   endfunction
 
-  task automatic probe_burst(int copy_port, int delay, ref int sessions [$], ref int instruments [$],
+  // The token read's access phase starts in the target phase, whatever the last access took.
+  task automatic probe_burst(int copy_port, int delay, int target, ref int sessions [$], ref int instruments [$],
                              output int key, output int offset);
     drain();
+    align_access(target);
     fork
       token_slot(key, offset);
       begin
@@ -3197,8 +3356,9 @@ module otx_tb;
 
   // A token read is timed to a full burst by the phase of the first pclk edge at which its access
   // phase is seen. At phase 3 the read has found no free slot in the whole host cycle before the burst
-  // registers, just as the sweep step starts to wait. At any other phase the read goes without a burst
-  // and is tried again a pclk cycle later.
+  // registers, just as the sweep step starts to wait. Each try is handed over at the pclk edge that
+  // gives phase 3, because the time the last access took must not decide the phase. A read seen in
+  // any other phase goes without a burst and is tried again.
   localparam int READ_TRIES = 8;
 
   task automatic full_burst(bit with_read, int delay, ref int sessions [$], ref int instruments [$], output bit timed);
@@ -3211,6 +3371,7 @@ module otx_tb;
       send_full(sessions, instruments);
     end
     for (int attempt = 0; with_read && attempt < READ_TRIES && !timed; attempt++) begin
+      align_access(3);
       fork
         token_slot(key, offset);
         begin
@@ -3221,8 +3382,8 @@ module otx_tb;
           end
         end
       join
-      @(posedge pclk);
     end
+    if (with_read && !timed) fail($sformatf("token read not timed to a full burst in %0d tries", READ_TRIES));
     drain();
   endtask
 
@@ -3270,7 +3431,7 @@ module otx_tb;
       // probes until a hold is seen
       for (int attempt = 0; attempt < TURN_LEARN_LIMIT && turn_possible[0] && turn_possible[1]; attempt++) begin
         first = steal_edge.size();
-        probe_burst(copy_port, STEAL_DELAY + probes % 3, sessions, instruments, key, offset);
+        probe_burst(copy_port, STEAL_DELAY + probes % 3, (probes / 3) % 4, sessions, instruments, key, offset);
         probe_turn(copy_port, first);
         probes++;
         copy_port = 1 - copy_port;
@@ -3282,6 +3443,10 @@ module otx_tb;
       first = steal_edge.size();
       full_burst(cycle % 2, 1 + cycle % 3, sessions, instruments, timed);
       if (timed) timed_reads++;
+      else if (cycle % 2 == 1) begin
+        turn_possible = '{1, 1};
+        continue;
+      end
       if (held_since(first, port) != 0) begin
         if (!turn_possible[port]) fail($sformatf("req%0d_ready held low with room out of turn in a full burst", port));
         turn_possible = '{1, 1};
@@ -3294,7 +3459,7 @@ module otx_tb;
 
       // probe with the copy on the port that is not in turn
       first = steal_edge.size();
-      probe_burst(turn, STEAL_DELAY + cycle % 3, sessions, instruments, key, offset);
+      probe_burst(turn, STEAL_DELAY + cycle % 3, (cycle / 3) % 4, sessions, instruments, key, offset);
       probe_turn(turn, first);
     end
     $display("turn known before %0d of %0d full bursts, after %0d probes; %0d token reads timed to a full burst",
@@ -3330,6 +3495,7 @@ module otx_tb;
       int copy_port;
       drain();
       copy_port = (round / 2) % 2;
+      align_access((round / 12) % 4);
       fork
         token_slot(key, offset);
         begin
@@ -3503,10 +3669,14 @@ module otx_tb;
       if (model.outstanding(port) != 0) fail($sformatf("port %0d: %0d frames never sent", port, model.outstanding(port)));
     end
     if (checked_frames == 0 && test_name != "idle_reset") fail("no frame was checked");
+    if (fall_resets > 0) begin
+      $display("readies high into rst_n at %0d assertions, at the latest at a host edge %0.2f fast cycles after the fall",
+               fall_resets, fall_latest / period_ns);
+    end
     for (int which = 0; which < 3; which++) begin
       if (late_count[which] > 1) begin
-        $display("%s high more than 4 fast cycles into rst_n at %0d host edges, worst %0.2f fast cycles",
-                 which == 2 ? "fill_ready" : $sformatf("req%0d_ready", which), late_count[which],
+        $display("%s high more than %0d fast cycles into rst_n at %0d host edges, worst %0.2f fast cycles",
+                 which == 2 ? "fill_ready" : $sformatf("req%0d_ready", which), READY_FALL_CYCLES, late_count[which],
                  late_worst[which] / period_ns);
       end
     end
