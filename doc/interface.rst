@@ -865,9 +865,10 @@ accessed after it, and the core reset is asserted at the next ``clk_fast``
 edge. A request or fill transferred at that edge or before it is taken by the
 running core. These bounds hold when the pin meets the setup time of the first
 synchroniser stage, and are one cycle longer otherwise. Queued frames, and requests and fills still in the pipeline, are
-lost. A frame that is being sent is cut: the word at the ``clk_line`` edge after
-the readies' edge is Error (``txc`` 0xFF, 0xFE in every lane), then Idle, and
-earlier words are sent as usual. After ``rst_n`` rises the core leaves reset at
+lost. A frame can still start before the core stops. A frame that is being sent
+when it stops is cut: the word at the ``clk_line`` edge after the readies' edge
+is Error (``txc`` 0xFF, 0xFE in every lane), then Idle, and earlier words are
+sent as usual. After ``rst_n`` rises the core leaves reset at
 a phase-0 edge P, within 4 host cycles, and ``fill_ready`` rises at P + 8. The
 request readies then rise once ``PORT_CTRL.enable`` is written.
 
@@ -882,7 +883,8 @@ are kept in the same way. The readies, ``fill_ready`` and the core fall and stop
 as for ``rst_n``, and the ``phase_*`` outputs are low within 3 ``clk_fast``
 cycles of the fall. Until phase 0 starts again the XLGMII outputs change only at
 the ``clk_line`` edges that ``phase_tx`` marked before the fall, where a frame
-being sent ends with its Terminate word or an Error word as above, then Idle.
+being sent when the core stops ends with its Terminate word or an Error word as
+above, then Idle.
 Phase 0 starts at the second ``clk_fast`` edge after the first edge that samples
 ``div_rst_n`` high. With ``rst_n`` high the core leaves reset at that edge and
 ``fill_ready`` rises 8 ``clk_fast`` cycles later. ``div_rst_n`` must be low for
