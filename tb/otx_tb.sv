@@ -192,8 +192,7 @@ module otx_tb;
 
   // core and divider resets
   localparam int READY_FALL_CYCLES = 6;   // readies low at a host edge within this many fast cycles of the fall
-  localparam int DIVIDER_LOW_CYCLES = 8;  // phase outputs low, fast cycles after the fall
-  localparam int DIVIDER_CUT_CYCLES = 10; // a frame being sent has ended or been cut
+  localparam int DIVIDER_LOW_CYCLES = 3;  // phase outputs low, fast cycles after the fall
   localparam int DIVIDER_PHASE_EDGE = 2;  // phase 0 from this edge after the first to sample div_rst_n high
   bit           divider_watch;           // waiting for the first phase_req after a divider release
   longint       divider_release_edge;    // first fast edge that samples div_rst_n high
@@ -203,8 +202,11 @@ module otx_tb;
   bit           divider_line_checks;     // XLGMII words judged on the old clk_line phase
   longint       divider_fall_edge;
   int           divider_phase;           // phase of the fast cycle in which div_rst_n fell
-  int           divider_frame [2];       // frame at the fall: none, still being sent, ended
   int           divider_in_flight;       // ports sending a frame at the fall
+  longint       divider_stop_edge;       // latest host edge at which the core can stop
+  longint       divider_cut_edge;        // clk_line edge of the first Error word, -1 before it
+  int           divider_started;         // frames started between the fall and the stop
+  int           divider_started_words;   // data words that those frames sent before their cut
   bit           divider_moved [2];       // a word changed between clk_line edges of the old phase
   longint       divider_idle_from [2];   // fast edge from which the line stayed Idle
   longint       divider_ready_low_from;  // fast edge from which every ready stayed low
@@ -320,62 +322,118 @@ module otx_tb;
     if (divider_held) begin
       int held_phase;
       held_phase = int'((longint'(divider_phase) + fast_edge - divider_fall_edge) % 4);
-      for (int port = 0; port < 2; port++) begin
-        if (divider_line_checks) begin
-          if (held_phase % 2 == 0) begin
-            line_txd[port] = txd[port];
-            line_txc[port] = txc[port];
-            divider_word(port);
-          end else if ((txd[port] !== line_txd[port] || txc[port] !== line_txc[port]) && !divider_moved[port]) begin
-            divider_moved[port] = 1;
-            fail($sformatf("xlgmii%0d changed between clk_line edges %0d fast cycles into div_rst_n", port,
-                           fast_edge - divider_fall_edge));
-          end
-          if (divider_frame[port] == 1 && fast_edge - divider_fall_edge > DIVIDER_CUT_CYCLES) begin
-            divider_frame[port] = 2;
-            fail($sformatf("port %0d: frame neither ended nor cut %0d fast cycles into div_rst_n", port,
-                           DIVIDER_CUT_CYCLES));
-          end
-        end
-        if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) divider_idle_from[port] = fast_edge + 1;
-      end
       if ({req_ready[0], req_ready[1], fill_ready} !== 3'b000) divider_ready_low_from = fast_edge + 1;
       if ({phase_req, phase_fill, phase_tx} !== 3'b000) divider_outputs_from = fast_edge + 1;
+      if (divider_line_checks) begin
+        if (held_phase % 2 == 0) divider_line_edge(held_phase);
+        else begin
+          for (int port = 0; port < 2; port++) begin
+            if ((txd[port] !== line_txd[port] || txc[port] !== line_txc[port]) && !divider_moved[port]) begin
+              divider_moved[port] = 1;
+              fail($sformatf("xlgmii%0d changed between clk_line edges %0d fast cycles into div_rst_n", port,
+                             fast_edge - divider_fall_edge));
+            end
+          end
+        end
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) divider_idle_from[port] = fast_edge + 1;
+      end
     end
   end
 
-  // A frame sent at the fall ends with Terminate or is cut by Error, and only Idle follows.
+  // The core stops at a host edge that the pins do not show. A ready high after host edge E shows the
+  // core still running at E, so every transfer is taken, and an Error word needs every ready low from
+  // the host edge before it. Until the first Error word, the stop is taken as late as READY_FALL_CYCLES
+  // allows: frames can start up to that host edge and must be cut by the line edge after it.
+  function automatic void divider_line_edge(int held_phase);
+    longint cut_limit;
+    longint since_fall;
+    since_fall = fast_edge - divider_fall_edge;
+    if (divider_cut_edge < 0 && (word_is(txc[0], txd[0], 8'hFF, ERROR_WORD) || word_is(txc[1], txd[1], 8'hFF, ERROR_WORD))) begin
+      divider_cut_edge = fast_edge;
+      if (held_phase != 2 || since_fall < 3 || divider_ready_low_from > fast_edge - 2) begin
+        fail($sformatf("Error word %0d fast cycles into div_rst_n, not at the clk_line edge after the host edge at which the readies fell",
+                       since_fall));
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      line_txd[port] = txd[port];
+      line_txc[port] = txc[port];
+      divider_word(port);
+    end
+
+    // every frame ends by the cut
+    cut_limit = divider_cut_edge >= 0 ? divider_cut_edge : divider_stop_edge + 2;
+    for (int port = 0; port < 2; port++) begin
+      if (monitor_state[port] == MONITOR_DATA && fast_edge >= cut_limit) begin
+        fail($sformatf("port %0d: frame neither ended nor cut %0d fast cycles into div_rst_n", port, since_fall));
+        monitor_state[port] = MONITOR_IDLE;
+      end
+    end
+  endfunction
+
+  // A frame being sent ends with Terminate or is cut by Error, and a frame that starts before the core
+  // stops is the next one expected on its port.
   function automatic void divider_word(int port);
     Frame            closest;
     longint unsigned matched;
     int              difference;
-    if (divider_frame[port] != 1) begin
-      if (!word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) begin
-        fail($sformatf("port %0d: txc %02h txd %016h in div_rst_n with no frame being sent", port, txc[port], txd[port]));
+    longint          start_limit;
+    start_limit = divider_cut_edge >= 0 ? divider_cut_edge - 2 : divider_stop_edge;
+    case (monitor_state[port])
+      MONITOR_IDLE, MONITOR_TERMINATED: begin
+        if (word_is(txc[port], txd[port], 8'hFF, IDLE_WORD)) begin
+          monitor_state[port] = MONITOR_IDLE;
+        end else if (word_is(txc[port], txd[port], 8'h01, START_WORD)) begin
+          if (monitor_state[port] == MONITOR_TERMINATED) fail($sformatf("port %0d: Start right after Terminate", port));
+          if (fast_edge > start_limit) begin
+            fail($sformatf("port %0d: Start %0d fast cycles into div_rst_n, after the core stopped", port,
+                           fast_edge - divider_fall_edge));
+            monitor_frame[port] = null;
+            received_count[port] = 0;
+            monitor_state[port] = MONITOR_DATA;
+          end else begin
+            begin_frame(port);
+            divider_started++;
+          end
+        end else begin
+          fail($sformatf("port %0d: txc %02h txd %016h in div_rst_n with no frame being sent", port, txc[port], txd[port]));
+          monitor_state[port] = MONITOR_IDLE;
+        end
       end
-    end else if (txc[port] === 8'h00 && received_count[port] + 8 <= 200) begin
-      for (int lane = 0; lane < 8; lane++) received[port].data[received_count[port] + lane] = txd[port][8*lane +: 8];
-      received_count[port] += 8;
-    end else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) begin
-      end_frame(port);
-      divider_frame[port] = 2;
-    end else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) begin
-      cut_frames++;
-      matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
-      if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
-                                       describe(monitor_frame[port]), difference));
-      divider_frame[port] = 2;
-    end else begin
-      fail($sformatf("port %0d: frame left after %0d bytes in div_rst_n by txc %02h txd %016h, with no Terminate or Error",
-                     port, received_count[port], txc[port], txd[port]));
-      divider_frame[port] = 2;
-    end
+      MONITOR_DATA: begin
+        if (txc[port] === 8'h00 && received_count[port] + 8 <= 200) begin
+          for (int lane = 0; lane < 8; lane++) received[port].data[received_count[port] + lane] = txd[port][8*lane +: 8];
+          received_count[port] += 8;
+          if (start_edge[port] > divider_fall_edge) divider_started_words++;
+        end else if (word_is(txc[port], txd[port], 8'hFF, TERMINATE_WORD)) begin
+          end_frame(port);
+          monitor_state[port] = MONITOR_TERMINATED;
+        end else if (word_is(txc[port], txd[port], 8'hFF, ERROR_WORD)) begin
+          cut_frames++;
+          if (monitor_frame[port] != null) begin
+            matched = match_frame(port, monitor_frame[port], received_count[port], difference, closest);
+            if (matched == 0) fail($sformatf("port %0d: %s cut by div_rst_n differs from byte %0d", port,
+                                             describe(monitor_frame[port]), difference));
+            if (monitor_frame[port].race) model.race_frames--;
+          end
+          monitor_state[port] = MONITOR_IDLE;
+        end else begin
+          fail($sformatf("port %0d: frame left after %0d bytes in div_rst_n by txc %02h txd %016h, with no Terminate or Error",
+                         port, received_count[port], txc[port], txd[port]));
+          monitor_state[port] = MONITOR_IDLE;
+        end
+      end
+      default: monitor_state[port] = MONITOR_IDLE;
+    endcase
   endfunction
 
   // HOST EDGES
   always @(posedge clk_fast) begin
     fast_edge++;
     fast_edge_time = $realtime;
+    if (divider_held && phase_locked && fast_edge > divider_stop_edge) divider_stop();
     if (phase_locked) begin
       phase = (phase + 1) % 4;
       if (phase == 0) begin
@@ -571,7 +629,7 @@ module otx_tb;
       model.fill(fill_data);
       void'(fill_queue.pop_front());
       fills_accepted++;
-    end else if (position_pending && !position_applied && !fill_ready_sample && rst_n === 1'b1) begin
+    end else if (position_pending && !position_applied && !fill_ready_sample && rst_n === 1'b1 && div_rst_n === 1'b1) begin
       position_applied = 1;
       position_seen = model.position_table[position_row];
       if (position_write) model.write_row(POSITION, position_row, position_data, position_mask);
@@ -2968,35 +3026,45 @@ module otx_tb;
   endtask
 
   // DIVIDER RESET IN TRAFFIC
-  // div_rst_n falls with frames on both ports, fills waiting and a table command waiting for the core.
-  // test=divider_reset_line runs the same pulse and also reads the XLGMII outputs during the hold on
-  // the clk_line phase from before the fall.
+  // div_rst_n falls twice in traffic. The first pulse catches frames on both ports and a table command
+  // waiting for the core. The second comes as port 0 ends a frame with the next one due, which starts
+  // before the core stops and is cut after its first words.
+  // test=divider_reset_line also reads the XLGMII outputs during the hold, on the clk_line phase from
+  // before the fall.
   // Rows that traffic was writing may hold either value, so every row in use is loaded again, and
   // the fill taken in the first fill_ready cycle goes to a row that no traffic writes.
   task automatic divider_assert();
     divider_fall_edge = fast_edge;
     divider_phase = phase;
+    divider_stop_edge = fast_edge + READY_FALL_CYCLES - longint'((phase + READY_FALL_CYCLES) % 4);
+    divider_cut_edge = -1;
+    divider_started = 0;
+    divider_started_words = 0;
     div_rst_n = 0;
     armed = 0;
+    divider_in_flight = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) divider_in_flight++;
+      divider_moved[port] = 0;
+      divider_idle_from[port] = fast_edge;
+    end
+    divider_ready_low_from = fast_edge;
+    divider_outputs_from = fast_edge;
+    divider_held = 1;
+  endtask
+
+  // Frames queued when the core stops are lost.
+  function automatic void divider_stop();
     phase_locked = 0;
     core_reset = 1;
     for (int port = 0; port < 2; port++) begin
       port_allowed[port] = 0;
-      divider_frame[port] = (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) ? 1 : 0;
-      if (port == 0) divider_in_flight = 0;
-      if (divider_frame[port] == 1) divider_in_flight++;
-      divider_moved[port] = 0;
-      monitor_state[port] = MONITOR_IDLE;
-      last_start_valid[port] = 0;
-      divider_idle_from[port] = fast_edge;
+      script_frame[port].delete();
+      if (!divider_line_checks) monitor_state[port] = MONITOR_IDLE;
     end
-    for (int port = 0; port < 2; port++) script_frame[port].delete();
-    divider_ready_low_from = fast_edge;
-    divider_outputs_from = fast_edge;
-    divider_held = 1;
     sweep_reset();
     flush_after_reset();
-  endtask
+  endfunction
 
   task automatic divider_release();
     longint offset;
@@ -3015,6 +3083,9 @@ module otx_tb;
     if (divider_outputs_from > divider_fall_edge + DIVIDER_LOW_CYCLES) begin
       fail($sformatf("a phase output high %0d fast cycles into div_rst_n", divider_outputs_from - 1 - divider_fall_edge));
     end
+    $display("div_rst_n fell in phase %0d: readies low from fast edge %0d, phase outputs from %0d, latest stop %0d, first Error %0d",
+             divider_phase, divider_ready_low_from - divider_fall_edge, divider_outputs_from - divider_fall_edge,
+             divider_stop_edge - divider_fall_edge, divider_cut_edge < 0 ? -1 : divider_cut_edge - divider_fall_edge);
 
     // the counter starts on the same edge after the release as at power-up
     div_rst_n = 1;
@@ -3046,6 +3117,9 @@ module otx_tb;
     logic [63:0]  fill_row_before;
     logic [63:0]  first_sequence;
     bit           error;
+    bit           both_in_flight;
+    bit           due;
+    int           attempts;
     int           cycles;
     int           fills_before;
     int           restart_edge;
@@ -3064,27 +3138,40 @@ module otx_tb;
     enable_ports();
 
     // traffic, then div_rst_n in mid-frame on both ports and in a table command
+    // The table read is repeated until its access phase begins while both frames have four words or
+    // more to go, so both are still being sent at the latest cut. The fall then comes before the
+    // command can reach the core.
+    traffic_on = 1;
     fork
-      keep_busy(0, 12, sessions, instruments, 30, 10);
-      keep_busy(1, 12, sessions, instruments, 30, 10);
+      keep_busy_while(0, sessions, instruments);
+      keep_busy_while(1, sessions, instruments);
       begin
         for (int index = 0; index < 30; index++) fill_queue.push_back(make_fill(80 + index % 4, 64'd1));
-      end
-    join
-    for (cycles = 0; cycles < 400; cycles++) begin
-      if (monitor_state[0] == MONITOR_DATA && monitor_state[1] == MONITOR_DATA && received_count[0] >= 24) break;
-      @(negedge clk_fast);
-    end
-    if (monitor_state[0] != MONITOR_DATA || monitor_state[1] != MONITOR_DATA) fail("ports not sending together before div_rst_n");
-    stage_write(128'hC0FF_EE00, 1);
-    fork
-      begin
-        apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
-        $display("APB table command caught by div_rst_n completed with pslverr %0d", error);
-      end
-      begin
-        #(12.0);
-        divider_assert();
+        host_cycles(60);
+        stage_write(128'hC0FF_EE00, 1);
+        attempts = 0;
+        do begin
+          fork
+            apb_access(1, TABLE_CMD_ADDRESS, table_command(HEADER, 60, 0, 0), data, error);
+            begin
+              wait (apb_requested != apb_completed && apb_enable_access == apb_completed);
+              @(posedge clk_fast);
+              #(0.75 * period_ns);
+              if (words_left(0) >= 4 && words_left(1) >= 4) begin
+                traffic_on = 0;
+                divider_assert();
+                both_in_flight = divider_in_flight == 2;
+              end
+            end
+          join
+          attempts++;
+        end while (traffic_on && attempts < 20);
+        if (traffic_on) begin
+          fail("no table command began its access phase with both ports four words from the end of a frame");
+          traffic_on = 0;
+          divider_assert();
+        end
+        $display("APB table command caught by div_rst_n completed with pslverr %0d after %0d attempts", error, attempts);
       end
     join
     for (int index = 0; index < 4; index++) stage_known[index] = 0;
@@ -3169,8 +3256,78 @@ module otx_tb;
     end
     table_check(POSITION, 90);
     table_check(HEADER, 60);
-    if (divider_in_flight < 2) fail("frames on both ports were not in flight at div_rst_n");
+
+    // second pulse, as port 0 ends a frame on a phase 2 line edge with the next frame due
+    // The fall comes in the phase 3 cycle after the Idle word, so the next Start is at the first host
+    // edge after the fall and the core stops one host cycle later.
+    traffic_on = 1;
+    fork
+      keep_busy_while(0, sessions, instruments);
+      keep_busy_while(1, sessions, instruments);
+      begin
+        host_cycles(40);
+        cycles = 0;
+        do begin
+          @(posedge clk_fast);
+          #(0.75 * period_ns);
+          cycles++;
+          due = phase == 2 && words_left(0) == 0 && monitor_state[0] == MONITOR_DATA && next_start_due(0);
+        end while (!due && cycles < 2000);
+        repeat (5) @(posedge clk_fast);
+        #(0.75 * period_ns);
+        traffic_on = 0;
+        divider_assert();
+      end
+    join
+    #(40.0 * period_ns);
+    if (line_checks) begin
+      $display("second div_rst_n: %0d frames started before the core stopped, %0d data words before the cut",
+               divider_started, divider_started_words);
+      if (divider_started == 0) fail("no frame started between div_rst_n and the core stop");
+    end
+    divider_release();
+    cycles = 0;
+    do begin
+      apb_read(STATUS_ADDRESS, data);
+      cycles++;
+    end while (data[0] !== 1'b1 && cycles < 40);
+    if (data[0] !== 1'b1) fail("STATUS does not show the core out of reset after the second div_rst_n");
+    core_reset = 0;
+
+    // rows in use loaded again, then traffic
+    base_setup();
+    setup_session(80, 0, 81);
+    setup_session(81, 1, 80);
+    setup_session(82, 0, 83);
+    setup_session(83, 0, 82);
+    enable_ports();
+    fork
+      keep_busy(0, 12, sessions, instruments, 30, 10);
+      keep_busy(1, 12, sessions, instruments, 30, 10);
+    join
+    drain();
+    foreach (sessions[index]) begin
+      table_check(SEQUENCE, sessions[index]);
+      table_check(POSITION, sessions[index]);
+    end
+    if (!both_in_flight) fail("frames on both ports were not in flight at div_rst_n");
+    if (!due) fail("port 0 never ended a frame on a phase 2 line edge with the next frame due");
   endtask
+
+  // Frame words still to come on a port, Terminate not counted.
+  function automatic int words_left(int port);
+    if (monitor_state[port] != MONITOR_DATA || monitor_frame[port] == null) return 0;
+    return (payload_length(monitor_frame[port].header[0]) + 58 - received_count[port]) / 8;
+  endfunction
+
+  // The next frame of a busy port starts at the clk_line edge after the Idle word once its own bound
+  // has passed: the third line edge after registration, or the sixth after the copy for a backup frame.
+  function automatic bit next_start_due(int port);
+    Expected frame;
+    if (model.expected[port].size() == 0) return 0;
+    frame = model.expected[port][0];
+    return frame.registered + (frame.backup ? 12 : 6) <= fast_edge + 6;
+  endfunction
 
   // SLOT WAIT UNDER SATURATION
   // With TOKEN_TICK 0 the tick counts host cycles, so the stamp that a token read leaves shows the
