@@ -208,6 +208,7 @@ module otx_tb;
   int           divider_started;         // frames started between the fall and the stop
   int           divider_started_words;   // data words that those frames sent before their cut
   bit           divider_moved [2];       // a word changed between clk_line edges of the old phase
+  bit           divider_overrun [2];     // a frame was still being sent after the cut
   longint       divider_idle_from [2];   // fast edge from which the line stayed Idle
   longint       divider_ready_low_from;  // fast edge from which every ready stayed low
   longint       divider_outputs_from;    // fast edge after which phase_req, phase_fill and phase_tx stayed low
@@ -364,11 +365,13 @@ module otx_tb;
     end
 
     // every frame ends by the cut
+    // A frame still being sent there fails once and is then followed without comparing its bytes.
     cut_limit = divider_cut_edge >= 0 ? divider_cut_edge : divider_stop_edge + 2;
     for (int port = 0; port < 2; port++) begin
-      if (monitor_state[port] == MONITOR_DATA && fast_edge >= cut_limit) begin
+      if (monitor_state[port] == MONITOR_DATA && fast_edge >= cut_limit && !divider_overrun[port]) begin
         fail($sformatf("port %0d: frame neither ended nor cut %0d fast cycles into div_rst_n", port, since_fall));
-        monitor_state[port] = MONITOR_IDLE;
+        divider_overrun[port] = 1;
+        monitor_frame[port] = null;
       end
     end
   endfunction
@@ -3026,9 +3029,10 @@ module otx_tb;
   endtask
 
   // DIVIDER RESET IN TRAFFIC
-  // div_rst_n falls twice in traffic. The first pulse catches frames on both ports and a table command
-  // waiting for the core. The second comes as port 0 ends a frame with the next one due, which starts
-  // before the core stops and is cut after its first words.
+  // div_rst_n falls three times in traffic. The first pulse catches frames on both ports and a table
+  // command waiting for the core. The others come as port 0 ends a frame with the next one due, first
+  // so that it starts before the core stops and is cut after its first words, then so that it falls
+  // due at the line edge after the stop and must not start.
   // test=divider_reset_line also reads the XLGMII outputs during the hold, on the clk_line phase from
   // before the fall.
   // Rows that traffic was writing may hold either value, so every row in use is loaded again, and
@@ -3046,6 +3050,7 @@ module otx_tb;
     for (int port = 0; port < 2; port++) begin
       if (monitor_state[port] == MONITOR_DATA && monitor_frame[port] != null) divider_in_flight++;
       divider_moved[port] = 0;
+      divider_overrun[port] = 0;
       divider_idle_from[port] = fast_edge;
     end
     divider_ready_low_from = fast_edge;
@@ -3118,7 +3123,8 @@ module otx_tb;
     logic [63:0]  first_sequence;
     bit           error;
     bit           both_in_flight;
-    bit           due;
+    bit           due_before_stop;
+    bit           due_after_stop;
     int           attempts;
     int           cycles;
     int           fills_before;
@@ -3257,9 +3263,21 @@ module otx_tb;
     table_check(POSITION, 90);
     table_check(HEADER, 60);
 
-    // second pulse, as port 0 ends a frame on a phase 2 line edge with the next frame due
-    // The fall comes in the phase 3 cycle after the Idle word, so the next Start is at the first host
-    // edge after the fall and the core stops one host cycle later.
+    // port 0's next Start due at the first host edge after the fall, then at the line edge after the stop
+    divider_frame_end(0, 5, sessions, instruments, due_before_stop);
+    if (line_checks && divider_started == 0) fail("no frame started between div_rst_n and the core stop");
+    divider_frame_end(1, 1, sessions, instruments, due_after_stop);
+    if (!both_in_flight) fail("frames on both ports were not in flight at div_rst_n");
+    if (!due_before_stop || !due_after_stop) fail("port 0 never ended a frame on a phase 2 line edge with the next frame due");
+  endtask
+
+  // div_rst_n as port 0 ends a frame with the next one due. The frame is found in a phase 2 cycle with
+  // the given data words still to come, and the fall follows the given fast cycles later, in a phase 3
+  // cycle, so the core stops at the second host edge after it.
+  task automatic divider_frame_end(int words, int delay, int sessions [$], int instruments [$], output bit due);
+    logic [31:0] data;
+    int          cycles;
+    int          due_after;
     traffic_on = 1;
     fork
       keep_busy_while(0, sessions, instruments);
@@ -3271,19 +3289,20 @@ module otx_tb;
           @(posedge clk_fast);
           #(0.75 * period_ns);
           cycles++;
-          due = phase == 2 && words_left(0) == 0 && monitor_state[0] == MONITOR_DATA && next_start_due(0);
+          due = phase == 2 && monitor_state[0] == MONITOR_DATA && words_left(0) == words &&
+                next_start_due(0, fast_edge + 2 * words + 6);
         end while (!due && cycles < 2000);
-        repeat (5) @(posedge clk_fast);
+        repeat (delay) @(posedge clk_fast);
         #(0.75 * period_ns);
         traffic_on = 0;
         divider_assert();
       end
     join
     #(40.0 * period_ns);
-    if (line_checks) begin
-      $display("second div_rst_n: %0d frames started before the core stopped, %0d data words before the cut",
-               divider_started, divider_started_words);
-      if (divider_started == 0) fail("no frame started between div_rst_n and the core stop");
+    due_after = 2 * words + 6 - delay;
+    if (divider_line_checks) begin
+      $display("div_rst_n with port 0's next Start due %0d fast cycles after the fall: %0d frames started before the core stopped, %0d data words before the cut",
+               due_after, divider_started, divider_started_words);
     end
     divider_release();
     cycles = 0;
@@ -3291,7 +3310,7 @@ module otx_tb;
       apb_read(STATUS_ADDRESS, data);
       cycles++;
     end while (data[0] !== 1'b1 && cycles < 40);
-    if (data[0] !== 1'b1) fail("STATUS does not show the core out of reset after the second div_rst_n");
+    if (data[0] !== 1'b1) fail("STATUS does not show the core out of reset after div_rst_n");
     core_reset = 0;
 
     // rows in use loaded again, then traffic
@@ -3310,8 +3329,6 @@ module otx_tb;
       table_check(SEQUENCE, sessions[index]);
       table_check(POSITION, sessions[index]);
     end
-    if (!both_in_flight) fail("frames on both ports were not in flight at div_rst_n");
-    if (!due) fail("port 0 never ended a frame on a phase 2 line edge with the next frame due");
   endtask
 
   // Frame words still to come on a port, Terminate not counted.
@@ -3322,11 +3339,11 @@ module otx_tb;
 
   // The next frame of a busy port starts at the clk_line edge after the Idle word once its own bound
   // has passed: the third line edge after registration, or the sixth after the copy for a backup frame.
-  function automatic bit next_start_due(int port);
+  function automatic bit next_start_due(int port, longint due_edge);
     Expected frame;
     if (model.expected[port].size() == 0) return 0;
     frame = model.expected[port][0];
-    return frame.registered + (frame.backup ? 12 : 6) <= fast_edge + 6;
+    return frame.registered + (frame.backup ? 12 : 6) <= due_edge;
   endfunction
 
   // SLOT WAIT UNDER SATURATION
