@@ -251,10 +251,10 @@ index 6e216fd..c6a16a2 100644
      # whole ticks only, so a row taken every tick gains what one late refill gives
      slow = limits_row(rate=1, burst=100)
 diff --git a/tb/otx_tb.sv b/tb/otx_tb.sv
-index 48ae5a6..fe9e050 100644
+index 0bd9f20..bd311c0 100644
 --- a/tb/otx_tb.sv
 +++ b/tb/otx_tb.sv
-@@ -108,6 +108,7 @@ module otx_tb;
+@@ -109,6 +109,7 @@ module otx_tb;
    int           accepted [2];
    int           fills_accepted;
    int           fill_edge;               // host edge of the last fill taken
@@ -262,7 +262,7 @@ index 48ae5a6..fe9e050 100644
  
    // APB position operation waiting for its fill slot
    bit           position_pending;
-@@ -554,6 +555,7 @@ module otx_tb;
+@@ -629,6 +630,7 @@ module otx_tb;
      // fill slot, between the two request slots
      if (fill_transfer) begin
        fill_edge = host_edges;
@@ -270,7 +270,7 @@ index 48ae5a6..fe9e050 100644
        model.fill(fill_data);
        void'(fill_queue.pop_front());
        fills_accepted++;
-@@ -767,7 +769,7 @@ module otx_tb;
+@@ -842,7 +844,7 @@ module otx_tb;
      difference = -2;
      closest = null;
      matched_passed = frame.passed;
@@ -279,7 +279,7 @@ index 48ae5a6..fe9e050 100644
        for (int alternative = 0; alternative < frame.count; alternative++) begin
          for (int configuration = 0; configuration < monitor_configs[port]; configuration++) begin
            candidate = new();
-@@ -813,6 +815,13 @@ module otx_tb;
+@@ -888,6 +890,13 @@ module otx_tb;
      end
      release_race(frame, matched);
      checked_frames++;
@@ -293,7 +293,7 @@ index 48ae5a6..fe9e050 100644
      if (frame.verdict_free && matched != 0) begin
        model.settle_verdict(frame, matched_passed);
        verdict_seen.push_back(matched_passed);
-@@ -1415,6 +1424,7 @@ module otx_tb;
+@@ -1507,6 +1516,7 @@ module otx_tb;
    task automatic core_reset_release();
      rst_n = 1;
      reset_rise_time = $realtime;
@@ -301,7 +301,7 @@ index 48ae5a6..fe9e050 100644
      for (int port = 0; port < 2; port++) begin
        for (int index = 0; index < PORT_REGISTERS; index++) model.port_registers[port][index] = 0;
      end
-@@ -1471,6 +1481,8 @@ module otx_tb;
+@@ -1563,6 +1573,8 @@ module otx_tb;
            drain();
            if (command[11:0] >= 12'h100) begin
              config_write(int'(command[6]), int'(command[5:2]), data[31:0]);
@@ -310,7 +310,7 @@ index 48ae5a6..fe9e050 100644
            end else begin
              apb_write(command[11:0], data[31:0]);
            end
-@@ -1551,6 +1563,11 @@ module otx_tb;
+@@ -1643,6 +1655,11 @@ module otx_tb;
      configure_port(1, 0);
    endtask
  
@@ -322,15 +322,15 @@ index 48ae5a6..fe9e050 100644
    task automatic enable_ports();
      config_write(0, 0, 1);
      config_write(1, 0, 1);
-@@ -2842,6 +2859,7 @@ module otx_tb;
-     divider_held = 1;
+@@ -3069,6 +3086,7 @@ module otx_tb;
+     end
      sweep_reset();
      flush_after_reset();
 +    model.checks_reduce_only = 0;
-   endtask
+   endfunction
  
    task automatic divider_release();
-@@ -3388,6 +3406,186 @@ module otx_tb;
+@@ -3728,6 +3746,186 @@ module otx_tb;
      if (worst > SLOT_WAIT_BOUND) fail($sformatf("token read waited %0d host cycles for a read slot, bound %0d", worst, SLOT_WAIT_BOUND));
    endtask
  
@@ -517,7 +517,7 @@ index 48ae5a6..fe9e050 100644
    // Each test runs in its own process, which keeps the generated code of each one apart.
    bit test_go = 0;
    bit test_done = 0;
-@@ -3411,7 +3609,12 @@ module otx_tb;
+@@ -3751,7 +3949,12 @@ module otx_tb;
      if (test_name == "fix" || test_name == "checks") begin
        base_setup();
        run_script({"tests/cases/", test_name, ".hex"});
@@ -531,7 +531,7 @@ index 48ae5a6..fe9e050 100644
        test_done = 1;
      end
    end
-@@ -3460,6 +3663,14 @@ module otx_tb;
+@@ -3800,6 +4003,14 @@ module otx_tb;
      if (test_name inside {"divider_reset", "divider_reset_line", "apb_starvation"}) test_done = 1;
    end
  
@@ -546,7 +546,7 @@ index 48ae5a6..fe9e050 100644
    initial begin
      wait (test_go);
      if (test_name == "slot_steal") begin
-@@ -3477,7 +3688,7 @@ module otx_tb;
+@@ -3817,7 +4028,7 @@ module otx_tb;
      if (!(test_name inside {"workload", "saturate", "copies", "forwarding", "fix", "checks", "fills", "apb",
                               "core_reset", "apb_reset", "idle_reset", "tokens", "copy_idle", "slow_refill",
                               "slow_refill_plain", "cross_port", "apb_preset_write", "divider_reset",
