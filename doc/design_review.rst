@@ -15,7 +15,8 @@ the plans for release 1.2 (clock wire layers) and release 1.3 (a reduce-only
 session check added as a functional ECO on the released layout), and their
 fixes are given in the rows. Rows DR-60 to DR-64 come from one fresh reading
 of release 1.3's RTL patch, cone, map and ECO script, with STA on placement
-wiring and a simulation of the check against the specification. A row stays open until the test or run named in
+wiring and a simulation of the check against the specification. DR-65 comes
+from a bench case of a table write cut by ``rst_n``. A row stays open until the test or run named in
 it has passed, and its state names the commit or run that passed. Release 1.2
 is commit ``0753557`` as run 33 built it. The ``signoff`` command in run 33's
 make failed on electrical alone (28 checks passed), on a pending row for run
@@ -133,7 +134,8 @@ by their plusargs.
        and ``div_rst_n`` falling at every half cycle across a host cycle, at
        depths 2, 3 and 6); the four-state run (the readies fall at the edge at
        which ``quiet`` rises)
-     - STATE8
+     - passed at ``f5e6d9b`` (reset-entry test, four-state run, bench); the
+       reset-entry test and the four-state run fail on ``c6546d6``
    * - DR-9
      - high
      - A write-back valid behind a clock gate that reset holds closed keeps its
@@ -912,7 +914,9 @@ by their plusargs.
      - bench run ``test=apb_reset`` (a write of each table cut by ``rst_n`` at
        every half fast cycle across the access; one answered without
        ``apb_pslverr`` must read back its new row)
-     - STATE65
+     - passed, bench ``f5e6d9b``; it fails on ``c6546d6`` (sequence and token
+       writes answered done with ``rst_n`` falling 32.5 and 33.0 fast cycles
+       after ``apb_psel``)
 
 The first plan was also found sound on these points, which need no row: the slot
 schedule, the idle-port frame timing, every crossing between the divided clocks
