@@ -25,7 +25,9 @@ make failed on electrical alone (28 checks passed), on a pending row for run
 (DR-41). Run 33's routed layout check fails on clock layers alone with 13
 shapes (6.0 um) below M5 on the nets above the leaves, as in run 32 (DR-50).
 Release 1.2 is therefore not signed off. Run 32 (``3d3b0f5``) had failed
-electrical on one pin over its slew limit at SS.
+electrical on one pin over its slew limit at SS. Run 35 lays out the RTL with
+the reset entry mended (``6dc9242``, DR-8 and DR-65); its routed layout check
+fails on clock layers alone with 8 shapes (1.0 um).
 Fast cycles are counted from the registration edge H, and bench runs are named
 by their plusargs.
 
@@ -646,8 +648,8 @@ by their plusargs.
        layout check holds the nets above the leaves to M5 to M7 and measures
        the leaf nets.
      - routed layout check of run 25
-     - open after four attempts: 13 shapes (6.0 um) below M5 on the nets
-       above the leaves in run 33 (release 1.2), as in run 32, from 59
+     - open after four attempts: 8 shapes (1.0 um) below M5 on the nets
+       above the leaves in run 35, 13 (6.0 um) in runs 32 and 33, from 59
        (32.8 um) in run 31, 45 in run 25b and 100 um on one net in run 24.
        Since ``3d3b0f5`` those nets are detail-routed alone before every
        other net, with M2 to M4 closed to them except 0.45 um windows at

@@ -8,29 +8,25 @@ on the block. These notes give what the top level and the neighbours must do for
 the block to work as OTX interface specifies, and where the hand-off views are.
 The block's own structure and derivations are in OTX plan.
 
-Run 33 built one fresh clone of commit ``0753557`` with
-``make signoff NUM_CORES=12``, and release 1.2 is that commit as run 33 built
-it. Its one change from run 32 (``3d3b0f5``) is that the ECO's slew session
-also buffers pins inside its 5% slew margin. The first make of run 33 stopped
-at the first ECO route when it ran out of memory, and the same command, run
-again in that checkout, went on from the start of the ECO stage with every
-earlier stage up to date. The figures below come from run 33's final database
-and from the views that ``make views`` wrote from it. The project's own routed
-layout check fails on clock wire layers alone, with 13 shapes (6.0 um) below
-M5 on the clock nets above the leaves, as in run 32 and down from 59 shapes
-(32.8 um) in run 31. Release 1.2 is therefore not signed off, and a layout
-that closes that class can still move the timing figures.
+Run 35 built one fresh clone of commit ``6dc9242`` with ``make signoff
+NUM_CORES=12``. Its RTL differs from release 1.2 (``0753557``, run 33) at the
+entry into a core reset only: the core now stops at the ``clk_host`` edge that
+loads the readies low, and an APB table access answers only once its memory
+has taken it (OTX interface, Resets). Later commits change the bench, tests,
+model and documents, never the RTL or the flow. The figures below come from
+run 35's final database and from the views that ``make views`` wrote from it.
+The project's own routed layout check fails on clock wire layers alone, with
+8 shapes (1.0 um) below M5 on the clock nets above the leaves, down from 13
+(6.0 um) in run 33. The block is therefore not signed off, and a layout that
+closes that class can still move the timing figures.
 
-In run 33 slew and capacitance are met at SS, TT and FF in both modes, with a
-worst slew of 303 ps at SS against the 320 ps limit. In run 32 one pin
-(``_61950_/B``) had reached that limit (0.320 ns) at SS in both modes. The
-``signoff`` command in run 33's make still failed on electrical
-(``SIGNOFF FAIL otx (not signed off): 28 passed; failed: electrical``),
-because the clone's pending list kept run 32's slew miss, and the check fails
-a pending row under which nothing fails. The sign-off command's verdict on run
-33 is therefore that of a second ``signoff run`` on its layout with that row
-removed, which passes every check (``SIGNOFF PASS otx: 29 passed``), among
-them setup and hold in both modes at SS, TT and FF.
+In run 35 slew and capacitance are met at SS, TT and FF in both modes, with a
+worst slew of 302.7 ps at SS against the 320 ps limit. The ``signoff`` command
+of the head on run 35's layout failed first on ``record`` alone, because the
+bench's corrected ``test=slot_steal`` changed two of its figures and the wire
+came out 5.9% shorter than the recorded run 30b's. With ``--record`` it wrote
+run 35's figures and passed every other check (``SIGNOFF PASS otx: 28
+passed``), among them setup and hold in both modes at SS, TT and FF.
 
 Pins
 ----
@@ -38,7 +34,7 @@ Pins
 Every output is driven by a register, and every clocked input is sampled on the
 rising edge. Each neighbour sits on the edge that carries its signals, since the
 port budgets leave no room for a bus that wraps around the block. The pin counts
-are those of run 33's LEF view.
+are those of run 35's LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -184,57 +180,57 @@ memories left out. The range is the Liberty view's ``min_clock_tree_path`` and
      - range, FF (ps)
    * - ``clk_fast``
      - ``func``
-     - 274.4
-     - 247.7 to 356.1
-     - 181.7
-     - 160.5 to 230.8
+     - 258.3
+     - 234.1 to 339.9
+     - 167.3
+     - 144.8 to 228.5
    * - ``clk_line``
      - ``func``
-     - 258.0
+     - 255.7
      - within ``clk_fast``
-     - 161.5
+     - 161.0
      - within ``clk_fast``
    * - ``clk_host``
      - ``func``
-     - 277.4
+     - 278.3
      - within ``clk_fast``
-     - 180.2
+     - 181.1
      - within ``clk_fast``
    * - ``pclk``
      - ``func``
-     - 101.0
-     - 93.9 to 116.5
-     - 61.8
-     - 56.6 to 67.7
+     - 96.4
+     - 89.7 to 110.9
+     - 59.4
+     - 55.3 to 64.0
    * - ``clk_fast``
      - ``shift``
-     - 274.4
-     - 247.7 to 356.1
-     - 181.7
-     - 160.5 to 230.8
+     - 258.3
+     - 234.1 to 339.9
+     - 167.3
+     - 144.8 to 228.5
    * - ``pclk``
      - ``shift``
-     - 101.0
-     - 93.9 to 116.5
-     - 61.8
-     - 56.6 to 67.7
+     - 96.4
+     - 89.7 to 110.9
+     - 59.4
+     - 55.3 to 64.0
 
-These come from the views of run 33. The means are printed in the logs of the
+These come from the views of run 35. The means are printed in the logs of the
 view sessions, under ``logs`` in the views folder, and the ranges are read
 from the four Liberty views. The top of the ``clk_fast`` range at SS is a
-falling edge, and the latest rising edge arrives at 321.5 ps. In shift mode
+falling edge, and the latest rising edge arrives at 313.8 ps. In shift mode
 the divided clocks count from the root through their open divider gates, as
-sign-off times them. Sign-off's own clocks check reports other means (283.4 ps
-for ``clk_fast`` and 136.2 ps for ``pclk`` at SS in run 33), and the SDC views
+sign-off times them. Sign-off's own clocks check reports other means (267.6 ps
+for ``clk_fast`` and 133.3 ps for ``pclk`` at SS in run 35), and the SDC views
 count from the means above.
 
 OTX plan, Clock tree, sets 350 ps for ``clk_fast`` and 420 ps through the
-dividers, with 80 ps of skew. The project's clock report on run 33's layout
-meets them at SS with at most 331.3, 294.4 and 322.1 ps of insertion
-(``clk_fast``, ``clk_line``, ``clk_host``), 55.6, 35.3 and 39.9 ps of skew in
-the domains and 58.7 ps at the worst crossing pair (``clk_fast`` to
-``clk_line``). At FF it reads 218.6, 185.2 and 210.5 ps of insertion and
-47.1 ps at the worst crossing pair.
+dividers, with 80 ps of skew. The project's clock report on run 35's layout
+meets them at SS with at most 323.8, 292.4 and 316.6 ps of insertion
+(``clk_fast``, ``clk_line``, ``clk_host``), 62.8, 32.0 and 29.6 ps of skew in
+the domains and 45.2 ps at the worst crossing pair (``clk_host`` to
+``clk_fast``). At FF it reads 216.5, 189.1 and 204.0 ps of insertion and
+38.1 ps at the worst crossing pair.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -340,9 +336,9 @@ M7 band and power
 
 The top runs its market-data bus over the block on M7. The block leaves it a
 vertical band over its full height, from x = 10.560 um to x = 62.208 um in run
-33's final database, which is 807 of the 2,421 M7 tracks, one third (OTX plan,
+35's final database, which is 807 of the 2,421 M7 tracks, one third (OTX plan,
 M7 band and power grid). Inside the band the block has an M7 routing blockage
-and no M7 wire of its own, signal or supply (run 33's layout check), and the
+and no M7 wire of its own, signal or supply (run 35's layout check), and the
 LEF view leaves that span free of M7 obstruction. The block still routes on M6
 and below under the band, so
 the top must not drop vias below M7 inside it. The block uses no layer above
@@ -358,24 +354,24 @@ both sides through M6. The straps are made by the grid script ``flow/pdn.tcl``
 on either side of the band that ``flow/plan.toml`` places.
 
 The chip's static IR-drop budget is 3% of the 0.7 V supply, 21 mV per rail.
-Run 33's sign-off gives the block a static drop from its M7 pins of 1.69%
-(11.8 mV) on VDD and 1.61% (11.3 mV) on VSS, at the workload's power. The worst
-point is at the north end of channel AB, under the band (x = 30.456 um,
+Run 35's sign-off gives the block a static drop from its M7 pins of 1.82%
+(12.7 mV) on VDD and 1.76% (12.3 mV) on VSS, at the workload's power. The worst
+point is at the north end of channel AB, under the band (x = 30.294 um,
 y = 229.77 um). Drops of the levels add, so the top's grid must deliver the
-supply at the block's pins within the remaining 1.31% (9.2 mV), shared by every
+supply at the block's pins within the remaining 1.18% (8.3 mV), shared by every
 level above.
 
-The block draws 63.5 mW in the sustained workload at TT (run 33), about 91 mA
+The block draws 63.3 mW in the sustained workload at TT (run 35), about 90 mA
 per rail. The memories account for 54.6 mW of it. The fakeram Liberty gives
 each macro 3.51 mW whatever its size (31.6 mW for nine), and sign-off adds the
 stated 3, 2 and 1 mW for each 256x128, 256x64 and 256x32 macro (23.0 mW).
 Neither is a model of the memories, so the total is an estimate. The logic
-draws the other 8.9 mW (3.9 mW clock, 3.3 mW sequential, 1.7 mW
+draws the other 8.7 mW (3.7 mW clock, 3.3 mW sequential, 1.7 mW
 combinational).
 
-The finish stage's log of run 33 also holds the flow's stock IR report, which
-gives VDD 167 mW, an average drop of 4.65 mV and a worst drop of 52.8 mV,
-8.39% of 0.63 V. That report is not the block's figure. It takes the power at
+The finish stage's log of run 35 also holds the flow's stock IR report, which
+gives VDD 156 mW, an average drop of 4.43 mV and a worst drop of 42.9 mV,
+6.81% of 0.63 V. That report is not the block's figure. It takes the power at
 the SS corner with the timer's default switching activity, since no simulation
 is read there. In run 31 its logic drew 136 mW (114 mW of it combinational)
 against 8.9 mW in the workload, and the memories only their Liberty's 31.6 mW.
@@ -393,9 +389,9 @@ Scan
 The block has full scan with 16 chains (OTX plan, Scan). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]`` on the north edge. Chains 0 to 14 shift on the
 core clocks, which ``test_mode`` turns into ``clk_fast`` by opening both divider
-gates, and chain 15 shifts on ``pclk``. The scan trace of run 33's final netlist
-finds 9,099 scan flops, 591 to 593 on each of chains 0 to 14 and 230 on chain
-15, and the shift simulation of run 33 passes on every chain.
+gates, and chain 15 shifts on ``pclk``. The layout check of run 35's final
+database finds 9,101 scan flops, 591 to 593 on each of chains 0 to 14 and 230
+on chain 15, and the shift simulation of run 35 passes on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -463,10 +459,10 @@ committed.
    * - SPEF
      - ``otx.spef``
      - parasitics of the routed layout, extracted by the finish stage with the
-       kit's RCX rules. Run 33's view has the same SHA-1 as the finish
-       stage's ``6_final.spef``, and a line-by-line ``diff`` of the view
-       with sign-off's SS, TT and FF extractions of run 33 differs only in
-       the date line.
+       kit's RCX rules. Run 35's view has the same SHA-1 as the finish
+       stage's ``6_final.spef``. In run 33 a line-by-line ``diff`` of the
+       view with sign-off's SS, TT and FF extractions differed only in the
+       date line; that comparison was not repeated for run 35.
    * - SDC
      - ``otx_func.sdc``, ``otx_shift.sdc``
      - plain constraints for each mode, as described below
@@ -487,12 +483,13 @@ sign-off's own ``func.sdc`` and a missing SDC each fail for their own reason.
 The Liberty views are written without input drivers too, because the timing
 model counts a clock port's driving cell into every arc. The memories have only
 a typical Liberty, derated by 10% at SS and FF, so any arc or figure that rests
-on them is an estimate. In run 33's views the library comments of both
+on them is an estimate. In run 35's views the library comments of both
 modes, at SS and FF, name no port arc that rests on a memory. In run 10's
 ``shift`` views the arcs of ``rst_n`` and ``div_rst_n`` did, through the test
-bypass of the resets to the memory enables. Both SDC views of run 33 were read
+bypass of the resets to the memory enables. Both SDC views of run 35 were read
 back with the netlist and SPEF to the end, with no warning (worst setup slack
-19.6 ps in ``func`` and 299.3 ps in ``shift``).
+20.4 ps in ``func`` and 338.3 ps in ``shift``, from the finish stage's
+extraction).
 
 Release 1.3
 -----------
@@ -517,4 +514,6 @@ release 1.2. What changes for the top:
   The SDC views are those of release 1.2, since no constraint changes.
 
 No release run of release 1.3 has been made yet, so its views and figures are
-not given here.
+not given here. Its ECO was stated against release 1.2's database and runs at
+commit ``c6546d6``. On run 35's layout it must be stated again, with the
+reset-entry change in its cone.

@@ -191,15 +191,16 @@ review, DR-50). Those nets are therefore detail-routed first and alone
 (``flow/clock_route.py``): every other net's guides are set aside, and M2 to
 M4 are closed by obstructions except for a window of 0.45 um around each of
 their pins, inside the 0.5 um that the layout check takes for pin access. The
-main detailed route then keeps their wires. In run 33's routed layout 88.9%
-of the 5,305 um of clock wire above the leaves lies on M5 to M7, and the rest
-is pin access inside the windows, apart from 13 shapes (6.0 um) that the
-layout check counts, as in run 32. In run 32 eleven of them were M4 steps
+main detailed route then keeps their wires. In run 35's routed layout 89.2%
+of the 4,874 um of clock wire above the leaves lies on M5 to M7, and the rest
+is pin access inside the windows, apart from 8 shapes (1.0 um, the longest
+0.25 um on M2) that the layout check counts, against 13 (6.0 um) in runs 32
+and 33. In run 32 eleven of those were M4 steps
 between M5 tracks inside another clock net's pin window, which obstructions
 shared by every net cannot keep apart, and two were M4 runs into the ``pclk``
 root buffer on nets that a later route tore up and routed again. Run 33's
 check lists the same two runs (2.46 and 2.70 um). Leaf nets take the signal
-layers, and in run 33 83.8% of the 13,993 um of leaf wire lies on M2 and M3.
+layers, and in run 35 83.8% of the 13,643 um of leaf wire lies on M2 and M3.
 Before the first hold repair the scan chains are stitched again leaf by leaf
 along this tree, so that a scan hop rarely joins two leaves (run 13), and each
 chain runs out from its ports on the north edge and back, so that its first
@@ -1010,8 +1011,8 @@ a core of 152.82 x 229.23 um (35,031 um2, 53.2% planned) and, with the 1.08 um
 margin on each side, a die of 154.98 x 231.39 um at 1.5:1. The clock tree and
 timing repair come on top of the cells counted here, so the measured
 utilization after routing is reported against this outline rather than used to
-move it. After routing, run 33 fills 54.16% of the core with its cells, tap
-cells and memories. The outline stands in ``flow/plan.toml`` and no longer
+move it. After routing, run 35 fills 53.95% of the core with its cells, tap
+cells and memories (run 33: 54.16%). The outline stands in ``flow/plan.toml`` and no longer
 follows the netlist.
 
 Columns and channels
@@ -1179,15 +1180,15 @@ M7 straps 0.544 um wide in VDD and VSS pairs on a 10.8 um pitch. In run 33 one
 pair stands west of the band (VDD at x = 5.820 um) and nine east of it (VDD
 from x = 64.024 um to 150.424 um), each from y = 1.071 um to 230.319 um.
 
-Sign-off puts run 33's worst static drop at 1.69% (11.8 mV) on VDD and 1.61%
-(11.3 mV) on VSS, at the north end of channel AB under the band
-(x = 30.456 um).
+Sign-off puts run 35's worst static drop at 1.82% (12.7 mV) on VDD and 1.76%
+(12.3 mV) on VSS, at the north end of channel AB under the band
+(x = 30.294 um).
 
-The finish stage also prints the flow's stock IR report, 52.8 mV (8.39% of
-0.63 V) on VDD in run 33, but the block's figure is sign-off's. The stock report
+The finish stage also prints the flow's stock IR report, 42.9 mV (6.81% of
+0.63 V) on VDD in run 35, but the block's figure is sign-off's. The stock report
 reads no simulation, so it takes the timer's default switching activity at SS
-and draws 167 mW in run 33. In run 31 it put 114 mW of its power in
-combinational logic. The sustained workload draws 63.5 mW at TT in run 33,
+and draws 156 mW in run 35. In run 31 it put 114 mW of its power in
+combinational logic. The sustained workload draws 63.3 mW at TT in run 35,
 with 1.7 mW there. It counts each memory at its Liberty's 3.51 mW without the stated power, and it measures the
 drop against 0.63 V rather than the 0.7 V of the limit. Both feed each net at
 its ten M7 pins with the same layer and via resistances.
@@ -1291,9 +1292,9 @@ not on the path.
 
 This leaves about 320 ps. The request word registers sit behind a clock gate on
 ``clk_host``, so the SRAM leaves of the tree are tuned to that gated branch. In
-run 33 the clock report puts the SRAM clock pins 30.2 to 50.3 ps from their
+run 35 the clock report puts the SRAM clock pins 21.1 to 55.1 ps from their
 registers at SS, inside the 80 ps above, and sign-off meets setup at SS on
-every path (+19.6 ps). Run 20 had read up to 103.1 ps there.
+every path (+20.4 ps). Run 20 had read up to 103.1 ps there.
 
 Forwarding loop
 ~~~~~~~~~~~~~~~
@@ -1425,10 +1426,10 @@ never scheduled. Their
 50 ps hold is met with about 5,000 delay cells, which the area estimate counts
 (Design review, DR-14). Scheduled skew is allowed only among ``clk_fast``
 registers that share no crossing pair. Our own clock report measures the
-insertion and skew per domain on the routed layout. In run 33 it reads 331.3,
-294.4 and 322.1 ps of insertion at SS (``clk_fast``, ``clk_line``,
-``clk_host``), 55.6, 35.3 and 39.9 ps of skew in the domains, and 58.7 ps at
-the worst crossing pair (``clk_fast`` to ``clk_line``). The tree stage's hold
+insertion and skew per domain on the routed layout. In run 35 it reads 323.8,
+292.4 and 316.6 ps of insertion at SS (``clk_fast``, ``clk_line``,
+``clk_host``), 62.8, 32.0 and 29.6 ps of skew in the domains, and 45.2 ps at
+the worst crossing pair (``clk_host`` to ``clk_fast``). The tree stage's hold
 sessions of run 33 placed 2,092 hold buffers, and its final database holds
 2,178 (2,177 in runs 31 and 32).
 
@@ -1440,10 +1441,10 @@ the SRAMs at their stated 23 mW (six 256x128 at 3 mW, two 256x64 at 2 mW, one
 256x32 at 1 mW), 33 mA per rail, and estimated that the four instrument SRAMs
 and channel AB, at about 27 mA per rail and fed from both sides of the band,
 drop about 5.5 mV. Sign-off adds the stated power to the fakeram Liberty's own
-3.51 mW a macro, so in run 33 the memories draw 54.6 mW of the block's 63.5 mW
-in the sustained workload at TT, about 91 mA per rail. Its drop map gives
-11.8 mV (1.69%) at worst, at the north end of channel AB, and 7.3 to 8.4 mV at
-the four instrument SRAMs (M7 band and power grid above).
+3.51 mW a macro, so in run 35 the memories draw 54.6 mW of the block's 63.3 mW
+in the sustained workload at TT, about 90 mA per rail. Its drop map gives
+12.7 mV (1.82%) at worst, at the north end of channel AB (run 33: 11.8 mV and
+7.3 to 8.4 mV at the four instrument SRAMs; M7 band and power grid above).
 
 Scan
 ----

@@ -381,6 +381,15 @@ memories, over the core.
      - not judged
      - 0 router violations; DRC and LVS clean
      - 54.3%
+   * - `35 <35-reset-entry-run.rst>`_ reset entry mended: the core stops at the host edge that loads the readies low, APB table accesses answer at their memory write
+     - ``6dc9242``
+     - fresh clone of ``6dc9242`` at 12 threads, ``make signoff`` from synthesis, its sign-off stopped on the old bench's ``test=slot_steal``; ``signoff run`` of the head on the layout fails on ``record`` alone (bench figures and a 5.9% shorter wire), with ``--record`` it gives ``SIGNOFF PASS otx: 28 passed``; scan, clock report and four-state pass, clock layers fail (8 shapes, 1.0 um)
+     - +20.4 func at SS, sign-off
+     - 0
+     - met in both modes at SS, TT and FF (+5.2 at FF)
+     - no overflow, 27.8%
+     - 0 router violations; DRC, LVS and equiv clean
+     - 54.0%
 
 The layout after placement in run 05 at ``da930da`` (memories in green, the M7 band over
 columns A and B is not drawn):

@@ -9,9 +9,9 @@ divided on the block, and on a 100 MHz APB clock. The block `otx` is one flat
 level in ASAP7, about 55,900 cells after synthesis at `QUEUE_DEPTH` 3, to be
 signed off in the functional and scan-shift modes at the SS and FF corners.
 
-![Routed layout of run 33](runs/33-routed.png)
+![Routed layout of run 35](runs/35-routed.png)
 
-The layout of run 33 (release 1.2) with its clock nets: the nine memories in
+The layout of run 35 with its clock nets: the nine memories in
 light green, port 0's group in green and port 1's in yellow in the east band.
 
 The specification is in `doc/` (OTX interface for the ports, registers, tables
@@ -19,10 +19,13 @@ and frames; the plan for clocks, pipeline, floorplan and margins; integration
 notes with the hand-off views; the design review table). The runs are recorded
 in `runs/`.
 
-The RTL was frozen at commit `9883be0`. One change came after the freeze, with
-its reason from a failing figure: own and backup frames share each queue's
-entries (`ec3c7ff`), so a port keeps 19 line cycles per frame with copies too
-(Design review, DR-34). The outline was fixed at the freeze and is a locked goal:
+The RTL was frozen at commit `9883be0`. Two changes came after the freeze,
+each with its reason from a failing case. Own and backup frames share each
+queue's entries (`ec3c7ff`), so a port keeps 19 line cycles per frame with
+copies too (Design review, DR-34). At the entry into a core reset the core
+stops at the `clk_host` edge that loads the readies low, so no request or
+fill is taken by a core in reset, and an APB table access answers only once
+its memory has taken it (`c704689` and `6dc9242`, DR-8 and DR-65). The outline was fixed at the freeze and is a locked goal:
 die 154.98 x 231.39 um, core 152.82 x 229.23 um (OTX plan, Outline at RTL
 freeze).
 
@@ -30,99 +33,122 @@ freeze).
 
 **The block is not signed off**: the project's own routed layout check fails
 on clock wire layers (`clock_layers` in `signoff/pending`), the one open
-layout class. Four attempts have not closed it. The fourth (release 1.2) cut
-it from 59 shapes (32.8 um) in run 31 to 13 shapes (6.0 um) in runs 32 and
-33, and no further attempt is planned.
+layout class. Four attempts have not closed it. Run 35 has 8 shapes (1.0 um)
+below M5 on the nets above the leaves, from 13 (6.0 um) in runs 32 and 33 and
+59 (32.8 um) in run 31, and no further attempt is planned.
 
-The latest layout is run 33 (runs/33-release-run.rst): one fresh clone of
-`0753557` with an empty `build/` and `make signoff NUM_CORES=12`. An
-out-of-memory kill stopped its first ECO route, and the same command, run
-again in that checkout, went on from the start of the ECO stage. The make
-target's own sign-off failed only on the clone's `signoff/pending`, which
-still listed run 32's slew miss. `signoff run signoff/otx.toml` on run 33's
-layout with the head's pending list gave `SIGNOFF PASS otx: 29 passed`. In the target the
-scan-shift simulation, the clock report at SS and FF and the four-state run
-pass, and the routed layout check fails on clock layers alone. The final
-DEF's SHA-1 is `96cd1d68daf9b2d7c49abbf5df0fd2a791b9485a` and the netlist's
-`11ec8fa4f51fdaf5425f195d46ab1de2c47b96e0`.
+The latest layout is run 35 (runs/35-reset-entry-run.rst): one fresh clone of
+`6dc9242` with an empty `build/` and `make signoff NUM_CORES=12`. It lays out
+the mended reset entry. The target's own sign-off, which runs the bench of
+`6dc9242`, was stopped once its bench had failed on `test=slot_steal`, whose
+timing the bench later stopped taking from the length of an APB access.
+`signoff run signoff/otx.toml` of the head on run 35's layout then failed on
+`record` alone: two figures of that bench run changed with it (holds seen on
+port 0 48 against 47, on port 1 28 against 39), and the wire is 628,796 um
+against run 30b's recorded 667,980 um. `signoff run --record` on the same
+layout then gave `SIGNOFF PASS otx: 28 passed` (record not applicable while
+it writes `runs/signoff.csv`). In the target the scan-shift
+simulation, the clock report at SS and FF and the four-state run pass, and
+the routed layout check fails on clock layers alone. The commits after
+`6dc9242` change the bench, tests, model and documents, never the RTL or the
+flow, so the head builds run 35's layout. The final DEF's SHA-1 is
+`58777a553aabf8f0aaa5bf35710d38540df42b15` and the netlist's `ec2f95e5941b93208c0ba613c604f8ed993438f8`.
 
-Release 1.2 is commit `0753557`, built by run 33, with clock wire layers
-open. Its changes to the layout are that the clock nets above the leaves are
-detail-routed alone before every other net (OTX plan, Clock tree), and that
-the ECO's slew session also buffers pins inside its 5% margin. Run 32 built
-`3d3b0f5` without the second change and failed sign-off on one pin at 0.320
-ns of slew. Release 1.1 was commit `ab7c49c`, built by run 31
+Release 1.2 is commit `0753557`, built by run 33 (runs/33-release-run.rst),
+with clock wire layers open and `SIGNOFF PASS otx: 29 passed` from a second
+`signoff run` on its layout. Release 1.1 was commit `ab7c49c`, built by run 31
 (runs/31-release-run.rst), which gave `SIGNOFF PASS` with 59 stray clock
 shapes. Release 1.0 was commit `b853313`, built by run 20
 (runs/20-release-run.rst).
 
 Release 1.3 adds the reduce-only check (OTX interface, Checks, check 8, and
-the `CHECKS` register) as a functional ECO on release 1.2's routed database
-(OTX plan, Release 1.3). It is in progress and has no release run:
+the `CHECKS` register) as a functional ECO (OTX plan, Release 1.3). It is in
+progress and has no release run:
 
-- the specification, the RTL, bench and model patches in `eco/`, the cone
-  stated against the released netlist with its map, the patch script
-  `flow/eco_patch.tcl`, the make targets and the ECO's sign-off
-  configuration `signoff/otx_eco.toml` are in place;
-- on the patched copy the bench (with `test=reduce_only`), coverage and
-  mutants pass (`signoff run signoff/otx_eco.toml --only
-  lock,design,bench`, and the mutant and coverage run of the bench's own
-  checkout), and CI runs that bench;
+- the RTL, bench and model patches in `eco/` apply to the head, where the
+  patched bench passes (`make eco-bench`, run by CI) and its coverage and
+  mutants passed before the reset-entry change;
+- the ECO itself was stated against release 1.2's database: the cone
+  (`eco/otx_eco_cone.sv` with `eco/cone.map`), the start check
+  (`eco/start.sha1`, run 33's values), the patch script `flow/eco_patch.tcl`,
+  the targets `make eco-start`, `eco-layout` and `eco-signoff`, and
+  `signoff/otx_eco.toml`. They run at commit `c6546d6`, the last with release
+  1.2's RTL, and stay outside `make signoff` and CI. At the head the start
+  check fails, because the rebuilt layout is run 35's. The cone does not
+  hold the reset-entry change, so the ECO must be stated again against the
+  next release's netlist;
 - the ECO ran once, on run 32's database (run 34, runs/34-eco-trial.rst):
-  the patch added 39 flops and 341 gates with no existing cell moved, the
-  two repair passes and their routes converged, and `signoff run
-  signoff/otx_eco.toml --only bench,logic,timing,layout,decks` gave 22
-  passes, `equiv` open (below) and `frozen` passing with logic kept. Setup
-  and hold are met in both modes at SS, TT and FF (+20.1 ps func setup at
-  SS), and the scan-shift simulation, the clock report and the four-state
-  run pass. Its routes added stray clock shapes below M5 (21 against the
-  start's 13), which breaks the ECO's own rule;
-- `eco/start.sha1` holds run 33's values, the start of the ECO. The ECO has
-  not yet run on run 33's database.
+  the patch added 39 flops and 341 gates with no existing cell moved, and
+  `signoff run signoff/otx_eco.toml --only bench,logic,timing,layout,decks`
+  gave 22 passes with `equiv` open. Its routes added stray clock shapes
+  below M5 (21 against the start's 13).
 
 ## Targets
 
-Figures come from run 33 (fresh clone of `0753557`, `make signoff`,
-runs/33-release-run.rst) unless another run is named. Sign-off's figures are
-read with extracted parasitics and 5% OCV.
+Figures come from run 35 (fresh clone of `6dc9242`, `make signoff`, and
+`signoff run` of the head on its layout, runs/35-reset-entry-run.rst) unless
+another run is named. Sign-off's figures are read with extracted parasitics
+and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 | +19.6 / +118.8 / +167.3 ps | run 33 |
-| hold, func, SS / TT / FF | slack >= 0 | +10.4 / +12.4 / +5.3 ps | run 33 |
-| setup, shift, SS / TT / FF | slack >= 0 | +299.3 / +453.4 / +529.5 ps | run 33 |
-| hold, shift, SS / TT / FF | slack >= 0 | +10.4 / +12.2 / +5.3 ps | run 33 |
-| slew, capacitance | 320 ps, Liberty limits | met at SS, TT and FF in both modes, worst slew 303 ps at `_61317_/B` at SS. Fanout is limited by neither Liberty nor the SDC | run 33 (run 32: 0.320 ns at one pin, over) |
-| port buffers | a buffer between each port and the logic | met | run 33 |
-| clock pin slew, port skew | sign-off limits | met at every corner; port skew 27.8 ps, clock slew 35.7 ps | run 33 |
-| insertion delay | 350 ps `clk_fast`, 420 ps divided | 331.3 / 294.4 / 322.1 ps at SS, 218.6 / 185.2 / 210.5 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 33, `scripts/clock_report.tcl` |
-| skew in a domain and at crossing pairs | 80 ps | 55.6 / 35.3 / 39.9 ps in the domains at SS; 58.7 ps at the worst crossing pair (clk_fast to clk_line) at SS, 47.1 ps at FF; 30.2 to 50.3 ps from the SRAMs to their registers at SS | run 33, `scripts/clock_report.tcl` |
-| routing, DRC, LVS | no violation | 0 router violations; DRC with only the rule classes that stock blocks break; LVS clean | run 33 |
-| equivalence, RTL match, gate-level bench | pass | pass | run 33 |
-| clock wire layers | M5 to M7 above the leaves, pin access aside (OTX plan) | 88.9% of the 5,305 um above the leaves on M5 to M7; **13 shapes (6.0 um) below M5** beyond pin access (59 shapes, 32.8 um, in run 31). Leaf nets on the signal layers | run 33, `tests/layout/run.sh` (fails) |
-| SLVT share | at most 28% of cells | 11.1% (6,509 of 58,407) | run 33 |
+| setup, func, SS / TT / FF | slack >= 0 | +20.4 / +116.4 / +169.4 ps | run 35 |
+| hold, func, SS / TT / FF | slack >= 0 | +26.8 / +19.5 / +5.2 ps | run 35 |
+| setup, shift, SS / TT / FF | slack >= 0 | +338.3 / +486.3 / +556.5 ps | run 35 |
+| hold, shift, SS / TT / FF | slack >= 0 | +19.5 / +13.6 / +5.2 ps | run 35 |
+| slew, capacitance | 320 ps, Liberty limits | met at SS, TT and FF in both modes, worst slew 302.7 ps at `_76098_/B1` at SS. Fanout is limited by neither Liberty nor the SDC | run 35 |
+| port buffers | a buffer between each port and the logic | met | run 35 |
+| clock pin slew, port skew | sign-off limits | met at every corner; port skew 20.3 ps, clock slew 38.0 ps | run 35 |
+| insertion delay | 350 ps `clk_fast`, 420 ps divided | 323.8 / 292.4 / 316.6 ps at SS, 216.5 / 189.1 / 204.0 ps at FF (`clk_fast` / `clk_line` / `clk_host`) | run 35, `scripts/clock_report.tcl` |
+| skew in a domain and at crossing pairs | 80 ps | 62.8 / 32.0 / 29.6 ps in the domains at SS; 45.2 ps at the worst crossing pair (clk_host to clk_fast) at SS, 38.1 ps at FF; 21.1 to 55.1 ps from the SRAMs to their registers at SS | run 35, `scripts/clock_report.tcl` |
+| routing, DRC, LVS | no violation | 0 router violations; DRC with only the rule classes that stock blocks break; LVS clean | run 35 |
+| equivalence, RTL match, gate-level bench | pass | pass | run 35 |
+| clock wire layers | M5 to M7 above the leaves, pin access aside (OTX plan) | 89.2% of the 4,874 um above the leaves on M5 to M7; **8 shapes (1.0 um) below M5** beyond pin access (13 shapes, 6.0 um, in run 33). Leaf nets on the signal layers | run 35, `tests/layout/run.sh` (fails) |
+| SLVT share | at most 28% of cells | 10.8% (6,264 of 57,965) | run 35 |
 | binary frame rate per port | 19 line cycles | 19.00, with 30% copies too, at depths 2, 3, 4 and 6 | bench `test=workload`, `test=saturate`, `test=cross_port` |
 | request to Start word, idle port | 3 line cycles on the request's own port | 3.00 | bench `test=workload` |
 | backup frame of a copy to Start word | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
 | APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 | bench `test=slot_steal` |
-| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,907 synthesized, 58,407 placed and routed | run 33 |
-| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 33 |
-| utilization | at most 56% | 54.16% with the memories, routed | run 33 |
-| static IR drop | 3% per rail | 1.69% | run 33 |
-| power, workload | | 63.5 mW, an estimate: 54.6 mW of it is the memories (31.6 mW from their Liberty and the stated 23.0 mW) | run 33 |
-| coverage | 90% lines and branches | 99.6% and 97.9% | run 33 |
-| mutants | 26 of 30, 14 of 20 | 100% of all and of control | run 33 |
-| scan-shift simulation, four-state run | pass | pass | run 33 |
+| readies and core stop after a reset assertion | 6 fast cycles (OTX interface, Resets) | latest transfer 5.75 fast cycles after the fall, none with `quiet` or the core reset high | `tests/reset_entry` |
+| size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,754 synthesized, 57,965 placed and routed | run 35 |
+| outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 35 |
+| utilization | at most 56% | 53.95% with the memories, routed | run 35 |
+| static IR drop | 3% per rail | 1.82% (12.7 mV) on VDD, 1.76% on VSS | run 35 |
+| power, workload | | 63.3 mW, an estimate: 54.6 mW of it is the memories (31.6 mW from their Liberty and the stated 23.0 mW) | run 35 |
+| coverage | 90% lines and branches | 99.8% and 97.9% | run 35 |
+| mutants | 26 of 30, 14 of 20 | 100% of all and of control; 100% and 95.0% by the design's own bench alone | run 35 |
+| scan-shift simulation, four-state run | pass | pass | run 35 |
 
 The block is flat, so the sign-off timing is its flat timing.
-`runs/signoff.csv` holds run 30b's figures (`signoff run --record` on that
-layout, after its `make signoff`); the sign-off of runs 31, 32 and 33
-compared their figures with them and passed.
+`runs/signoff.csv` holds run 35's figures (`signoff run --record` of the head
+on its layout). Runs 31, 32 and 33 compared theirs with run 30b's and passed;
+run 35 differed from run 30b's record in two bench figures, which the
+corrected `test=slot_steal` changed, and in a wire 5.9% shorter.
 
 ## State
 
 Closed in this work, each with its row in the Design review where it has one:
 
+- requests and fills taken by a core in reset (DR-8). The readies are
+  `clk_host` registers and cannot fall between host edges, so the core now
+  stops at the host edge that loads them low, and a stopped core always goes
+  through a core reset, also after a pulse shorter than the minimum width.
+  The reset-entry test (`tests/reset_entry`, `rst_n` and `div_rst_n` falling
+  at every half fast cycle of a host cycle at depths 2, 3 and 6) finds no
+  transfer at a host edge with `quiet` or the core reset high, the latest
+  5.75 fast cycles after the fall; it fails on `c6546d6`. OTX interface,
+  Resets, gives the readies 6 fast cycles and stops the core at their edge;
+- APB sequence and token writes cut by `rst_n` answered done and not done
+  (DR-65). Every table access answers only once its memory has taken it, and
+  the acknowledge is held through the core reset until the request falls.
+  `test=apb_reset` cuts a write of each table at every half fast cycle of its
+  access, and fails on `c6546d6`. The APB message model holds the
+  acknowledge in the same way and passes (`make model`);
+- OTX interface, integration notes and plan state the reset timing, register
+  corners and ordering rules as built (`fill_ready` at P + 8, the cut frame,
+  APB accesses until STATUS bit 0, bits that a register does not name, slot
+  steals, the readies, the busy port's Start word, backup frames);
+- run 35 lays out the mended RTL (figures in the table above);
 - release 1.2's slew miss: the ECO's slew session lowers the limit by its 5%
   margin before it buffers long routed nets, so pins inside the margin are
   buffered too (`0753557`). Run 33 meets slew at every corner (303 ps at
@@ -171,23 +197,18 @@ Closed in this work, each with its row in the Design review where it has one:
 
 Open, each with its figure in `signoff/pending`:
 
-- clock wire layers: 13 short shapes (6.0 um) below M5 on the nets above the
-  leaves in runs 32 and 33, from 59 (32.8 um) in run 31 (`clock_layers`, DR-50). The
-  nets are now routed alone first with the signal layers closed to them away
-  from their pins. Eleven of the shapes are steps of 0.01 to 0.14 um from one
-  M5 track to the next inside the pin window of another clock net, which the
-  obstructions cannot keep apart. Two are runs of 2.5 and 2.7 um on M4 into
-  the `pclk` root buffer's pins, on nets that a later route tore up and routed
-  again (the main route for `pclk`, the ECO's second route for
-  `clknet_0_pclk`). Four attempts have not closed the class, so the block is
-  not signed off;
+- clock wire layers: 8 short shapes (1.0 um) below M5 on the nets above the
+  leaves in run 35, from 13 (6.0 um) in runs 32 and 33 and 59 (32.8 um) in
+  run 31 (`clock_layers`, DR-50). The nets are routed alone first with the
+  signal layers closed to them away from their pins, and what is left are
+  eight short pieces, 1.0 um in all, the longest 0.25 um on M2. Four
+  attempts have not closed the class, so the block is not signed off;
 - at `QUEUE_DEPTH` 2 the bench run `test=forwarding` fails, so the depth stays 3
   (`depth2_forwarding`);
-- release 1.3 has no release run. The ECO has run once, on run 32's database
-  (run 34), and not yet on run 33's, which is its start. `make signoff` does
-  not yet build the ECO; `make eco-signoff` does. The `[frozen]` list of
-  flops that follow a new scan flop comes from run 34's patch and must be
-  read again from the ECO on run 33's database (DR-60);
+- release 1.3 has no release run. Its ECO was stated against release 1.2's
+  database and runs at `c6546d6`; for the head's layout it must be stated
+  again, with the reset-entry change in the cone. The `[frozen]` list of
+  flops that follow a new scan flop comes from run 34's patch (DR-60);
 - the ECO's routes add stray clock shapes below M5 on the nets above the
   leaves: 21 (11.6 um) against its start's 13 in run 34 (`eco_clock_layers`,
   DR-59);
@@ -199,6 +220,18 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses known and not answered:
 
+- The reset-entry bounds are shown only with the pin meeting the first
+  synchroniser stage's setup time; no simulation models a late resolution.
+- The readies fall from the synchroniser output and the core stops from a
+  separate register at the same host edge. A fault that let the two drift
+  apart is caught by the reset-entry test and the bench's divider line run,
+  not by the bench's ready bound.
+- The bench's `rst_n` runs allow 10 fast cycles for a cut and keep expected
+  frames for 10, where OTX interface, Resets, gives at most 8, so a late
+  Start after an `rst_n` stop would pass there (the reset-entry test and the
+  divider runs check the entry itself).
+- A transfer at the stop edge itself is not seen through to a row in the
+  divider runs, because the rows are reloaded after each pulse.
 - The ECO puts each new scan flop into the chain of the nearest flop on its
   leaf, so the chains grow unevenly (591 to 611 flops on `clk_fast` in run
   34, from 591), and shift takes about 3% longer.
