@@ -71,10 +71,11 @@ progress and has no release run:
 - the ECO itself was stated against release 1.2's database: the cone
   (`eco/otx_eco_cone.sv` with `eco/cone.map`), the start check
   (`eco/start.sha1`, run 33's values), the patch script `flow/eco_patch.tcl`,
-  the targets `make eco-start`, `eco-layout` and `eco-signoff`, and
-  `signoff/otx_eco.toml`. They run at commit `c6546d6`, the last with release
-  1.2's RTL, and stay outside `make signoff` and CI. At the head the start
-  check fails, because the rebuilt layout is run 35's. The cone does not
+  the targets `make eco-start`, `eco-layout` and `eco-signoff`, and the
+  layout part of `signoff/otx_eco.toml`. They run at commit `c6546d6`, the
+  last with release 1.2's RTL, and stay outside `make signoff` and CI. At the
+  head the start check cannot pass, because the head builds run 35's layout,
+  whose final DEF's SHA-1 differs from `eco/start.sha1`. The cone does not
   hold the reset-entry change, so the ECO must be stated again against the
   next release's netlist;
 - the ECO ran once, on run 32's database (run 34, runs/34-eco-trial.rst):
@@ -290,8 +291,8 @@ No package was substituted.
 | `make picture`, `make picture-routed` | layout pictures |
 | `tests/scan/run.sh`, `tests/layout/run.sh`, `tests/clock/run.sh`, `tests/views/run.sh` | own checks (each with `--self-test` or a bad input that must fail) |
 | `make eco-source`, `make eco-synth` | release 1.3: the patched copy of RTL, bench and model in `build/eco`, the patched RTL's synthesis and the cone's |
-| `make eco-layout` | release 1.3: the release's base stages at 12 threads, the start check against `eco/start.sha1`, the patch on the routed database, its route and the two ECO repair passes, fill and GDS (variant `eco`) |
-| `make eco-signoff` | release 1.3: views of the ECO layout, `signoff run signoff/otx_eco.toml` and the project's checks on it, with the stray clock shapes compared with its start |
+| `make eco-layout` | release 1.3, at `c6546d6` only: the release's base stages at 12 threads, the start check against `eco/start.sha1`, the patch on the routed database, its route and the two ECO repair passes, fill and GDS (variant `eco`) |
+| `make eco-signoff` | release 1.3, at `c6546d6` only: views of the ECO layout, `signoff run signoff/otx_eco.toml` and the project's checks on it, with the stray clock shapes compared with its start |
 | `make model` | the Murphi models of the pipeline and the APB crossing |
 | `tests/fourstate/run.sh` | the four-state reset run |
 | `tests/reset_entry/run.sh [--rtl DIR]`, `make reset-entry` | `rst_n` and `div_rst_n` falling at each half `clk_fast` cycle of a host cycle at `QUEUE_DEPTH` 2, 3 and 6; fails on a request or fill taken at a `clk_host` edge with `quiet` or `reset_host` high |
