@@ -171,6 +171,29 @@ constraints' ``c7f69c2521c30445cae9693ae7a006e1e4684c06``.
 
 .. image:: 35-routed.png
 
+Ready bound
+-----------
+
+OTX interface, Resets, first gave both readies and ``fill_ready`` low within
+4 ``clk_fast`` cycles of the assertion. The first RTL missed it, and
+the text was changed to two host cycles (8 fast cycles, ``cc23537``) and,
+with the core stopping at the readies' edge, to 6 (``c704689``). Neither
+change met the first bound. The readies are ``clk_host`` registers behind a
+two-stage synchroniser, so they fall at the first host edge after the
+synchroniser output, up to 6 fast cycles after the pin, or 7 when the first
+stage resolves late. The reset-entry test on ``2cf822c`` (the RTL of
+``6dc9242``) gives:
+
+.. code-block:: text
+
+   RESET_ENTRY QUEUE_DEPTH 2: 32 cases, 84 transfers after an assertion, latest 5.75 fast cycles after the fall
+   RESET_ENTRY QUEUE_DEPTH 3: 32 cases, 100 transfers after an assertion, latest 5.75 fast cycles after the fall
+   RESET_ENTRY QUEUE_DEPTH 6: 32 cases, 100 transfers after an assertion, latest 5.75 fast cycles after the fall
+
+The bound of 4 is therefore listed as a miss (``ready_fall`` in
+``signoff/pending``), and OTX interface, Resets, states the 6 cycles that the
+design meets.
+
 Not checked
 -----------
 

@@ -35,7 +35,9 @@ freeze).
 on clock wire layers (`clock_layers` in `signoff/pending`), the one open
 layout class. Four attempts have not closed it. Run 35 has 8 shapes (1.0 um)
 below M5 on the nets above the leaves, from 13 (6.0 um) in runs 32 and 33 and
-59 (32.8 um) in run 31, and no further attempt is planned.
+59 (32.8 um) in run 31, and no further attempt is planned. The readies
+also miss the first text's bound of 4 fast cycles after a reset assertion
+(`ready_fall`, up to 6).
 
 The latest layout is run 35 (runs/35-reset-entry-run.rst): one fresh clone of
 `6dc9242` with an empty `build/` and `make signoff NUM_CORES=12`. It lays out
@@ -110,7 +112,7 @@ and 5% OCV.
 | request to Start word, idle port | 3 line cycles on the request's own port | 3.00 | bench `test=workload` |
 | backup frame of a copy to Start word | stated apart (OTX interface, Latency and rate) | line edge 4 for a copy on port 0, 6 on port 1 | bench `test=copy_idle` |
 | APB table access wait for a slot | 4.5 host cycles (OTX interface, Order of operations) | 2 | bench `test=slot_steal` |
-| readies and core stop after a reset assertion | 6 fast cycles (OTX interface, Resets) | latest transfer 5.75 fast cycles after the fall, none with `quiet` or the core reset high | `tests/reset_entry` |
+| readies low after a reset assertion | 4 fast cycles (first text of OTX interface, Resets) | **not met**: up to 6 fast cycles, 7 when the first synchroniser stage resolves late; latest transfer 5.75 fast cycles after the fall, none at a host edge with `quiet` or the core reset high | `tests/reset_entry` at `2cf822c` |
 | size | 55,685 planned at `QUEUE_DEPTH` 3 | 55,754 synthesized, 57,965 placed and routed | run 35 |
 | outline | die fixed at RTL freeze, at most 35,861 um2 | 154.98 x 231.39 um (35,860.8 um2) | run 35 |
 | utilization | at most 56% | 53.95% with the memories, routed | run 35 |
@@ -198,6 +200,13 @@ Closed in this work, each with its row in the Design review where it has one:
 
 Open, each with its figure in `signoff/pending`:
 
+- readies after a reset assertion: the first text of OTX interface, Resets,
+  gave both readies and `fill_ready` low within 4 fast cycles of the
+  assertion. The design takes up to 6, or 7 when the first synchroniser
+  stage resolves late, because the readies are `clk_host` registers behind a
+  two-stage synchroniser and can fall only at a host edge (`ready_fall`).
+  OTX interface, Resets, states the 6 cycles, and no transfer reaches a core
+  in reset;
 - clock wire layers: 8 short shapes (1.0 um) below M5 on the nets above the
   leaves in run 35, from 13 (6.0 um) in runs 32 and 33 and 59 (32.8 um) in
   run 31 (`clock_layers`, DR-50). The nets are routed alone first with the
